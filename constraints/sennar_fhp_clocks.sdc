@@ -7,7 +7,9 @@ foreach lane {0 1 2 3} {
 
 # FORWARDED TRANSMIT CLOCKS
 # Each tx_fclk<lane> port is driven by a pair of output-stage flops on tx_clk that toggle like the clock, built
-# like the data pins' pairs, so the generated clock follows tx_clk through those flops to its port.
+# like the data pins' pairs, so the generated clock follows tx_clk through those flops to its port. The edges
+# are listed instead of a divide by one, because only then does the timer take the rising edge through the
+# rising-edge flop and the falling edge through the falling-edge flop, and not the earlier of the two.
 foreach lane {0 1 2 3} {
     create_generated_clock -name tx_fclk$lane -source [get_ports tx_clk] -edges {1 2 3} [get_ports tx_fclk$lane]
 }
