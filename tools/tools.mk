@@ -1,0 +1,57 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH_VT ?= RVT LVT SLVT
+SYN_DIR := build/syn
+SYN_NETLIST := $(SYN_DIR)/sennar_fhp.synth.v
+SYN_INPUTS := tools/synth.tcl rtl/files.f $(shell cat rtl/files.f) $(wildcard constraints/*.sdc)
+
+synth: $(SYN_NETLIST)
+
+# EPC is passed only when given on the command line, so the RTL default holds otherwise.
+$(SYN_NETLIST): $(SYN_INPUTS)
+	rm -f $@
+	mkdir -p $(SYN_DIR)/ref
+	SYNTH_VT="$(SYNTH_VT)" $(GATESYN) --run-record $(SYN_DIR)/sennar_fhp.synth.json \
+	    tools/synth.tcl rtl/files.f $(SYN_DIR) $(EPC) > $(SYN_DIR)/sennar_fhp.synth.log 2>&1 \
+	    || { tail -20 $(SYN_DIR)/sennar_fhp.synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYN_DIR)/sennar_fhp.synth.log
+
+# EQUIVALENCE
+# eqcheck refuses a candidate in its working folder and paths through links or with '..', so it runs in the
+# real synthesis folder on a copy of the netlist one level down.
+EQCHECK ?= eqcheck
+EQ_WALL_S ?= 3600
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+    $(ASAP7_LIB_DIR)/fakeram7_2048x39.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+EQ_CLOCKS := core_clk tx_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3
+comma := ,
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+$(SYN_DIR)/eq/synth.yaml: $(SYN_NETLIST) tools/tools.mk
+	mkdir -p $(SYN_DIR)/eq
+	cp $(SYN_NETLIST) $(SYN_DIR)/eq/sennar_fhp.synth.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['ref/sennar_fhp.ref.v', 'ref/sennar_fhp.ref.v.boxes']"; \
+	  echo "  - ['eq/sennar_fhp.synth.v', 'ref/sennar_fhp.ref.v.boxes']"; \
+	  echo "verilog_design1_top: sennar_fhp"; \
+	  echo "verilog_design2_top: sennar_fhp"; \
+	  echo "liberty_files: $(call yaml_list,$(EQ_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$(EQ_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: eq/synth.report.json"; \
+	  echo "log_file: eq/synth.log"; \
+	} > $@
+
+eqcheck: $(SYN_DIR)/eq/synth.yaml
+	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/synth.yaml > eq/synth.out 2>&1; \
+	    status=$$?; tail -1 eq/synth.out; exit $$status
+
+.PHONY: synth eqcheck
