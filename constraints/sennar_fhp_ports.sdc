@@ -19,10 +19,11 @@ set_false_path -hold -to $register_outputs
 
 # RESETS
 # Each reset port asserts its domain at once and is released through that domain's own reset synchroniser,
-# so its wire is bounded by one core_clk period and removal is not checked.
-set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# so its wire is bounded by one period of the domain that it resets and removal is not checked.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set lane_resets [get_ports {tx_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_max_delay $lane_period -ignore_clock_latency -from $lane_resets
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 
 # SCAN
 # Chains 0 to 9 hold core_clk flops, 10 and 11 tx_clk flops, and 12 to 15 those of rx_fclk0 to rx_fclk3.
