@@ -134,6 +134,8 @@ module fhp_downlink
     .rec_malformed(rec_malformed),
     .rec_unknown(rec_unknown),
     .rec_seqerr(rec_seqerr),
+    .cur_sym(cur_sym),
+    .time_valid(time_valid),
     .lock(lock),
     .write_busy(write_busy),
     .init_done(init_done),

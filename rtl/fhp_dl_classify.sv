@@ -1,0 +1,211 @@
+// Early, on-time and late classification of a downlink packet against the playing symbol.
+module fhp_dl_classify
+  import fhp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // PACKET
+  input  logic        start,
+  input  logic [23:0] packet_time,
+
+  // SYMBOL TIME AND LOCKS
+  input  logic [23:0] cur_sym,
+  input  logic        time_valid,
+  input  logic [15:0] elapsed,
+  input  logic [1:0]  lock,
+  input  logic [15:0] lead,
+  input  logic [15:0] symbol_len0,
+  input  logic [15:0] symbol_len,
+
+  // RESULT, FOUR CYCLES AFTER START
+  output logic        early,
+  output logic        ontime,
+  output logic        late
+);
+
+  localparam int HALF_CYCLE = SYMBOL_CYCLE / 2;
+
+  // Splits the symbol count ((frame * 10 + subframe) * 2 + slot) * 14 + symbol into two sums.
+  function automatic logic [16:0] frame_part(logic [11:0] frame_subframe);
+    return 17'(frame_subframe[11:4] * 280 + frame_subframe[3:0] * 28);
+  endfunction
+
+  function automatic logic [10:0] slot_part(logic [11:0] slot_symbol);
+    return 11'(slot_symbol[11:6] * 14 + slot_symbol[5:0]);
+  endfunction
+
+  // SYMBOL CONTEXT
+  // Every context figure comes from one sample of the symbol time and the locks, taken two
+  // cycles earlier, so a strobe never mixes two symbols into one classification.
+  logic [23:0] sample_sym;
+  logic        sample_valid;
+  logic [15:0] sample_elapsed;
+  logic [1:0]  sample_lock;
+  logic [15:0] sample_len;
+  logic [15:0] sample_len_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= time_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_sym <= cur_sym;
+    sample_elapsed <= elapsed;
+    sample_lock <= lock;
+    sample_len <= (cur_sym[5:0] == 6'd0) ? symbol_len0 : symbol_len;
+    sample_len_next <= (cur_sym[5:0] == 6'd13) ? symbol_len0 : symbol_len;
+  end
+
+  logic [16:0]        now_frame;
+  logic [10:0]        now_slot;
+  logic signed [18:0] remaining_one;
+  logic signed [18:0] remaining_two;
+  logic               context_valid;
+  logic [1:0]         context_lock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_valid <= 1'b0;
+    end else begin
+      context_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    now_frame <= frame_part(sample_sym[23:12]);
+    now_slot <= slot_part(sample_sym[11:0]);
+    remaining_one <= 19'(sample_len) - 19'(sample_elapsed);
+    remaining_two <= 19'(sample_len) + 19'(sample_len_next) - 19'(sample_elapsed);
+    context_lock <= sample_lock;
+  end
+
+  logic [16:0] now_index;
+  logic        late_one;
+  logic        late_two;
+  logic        now_valid;
+  logic [1:0]  now_lock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_valid <= 1'b0;
+    end else begin
+      now_valid <= context_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    now_index <= now_frame + 17'(now_slot);
+    late_one <= remaining_one <= $signed(19'(lead));
+    late_two <= remaining_two <= $signed(19'(lead));
+    now_lock <= context_lock;
+  end
+
+  // PACKET SYMBOL
+  logic [16:0] packet_frame;
+  logic [10:0] packet_slot;
+  logic        packet_parity;
+  logic [16:0] packet_index;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      packet_frame <= frame_part(packet_time[23:12]);
+      packet_slot <= slot_part(packet_time[11:0]);
+      packet_parity <= packet_time[0];
+    end
+  end
+
+  logic [3:1] start_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[2:1], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_index <= packet_frame + 17'(packet_slot);
+  end
+
+  // DISTANCE
+  // All three candidates of the modulo are formed at once and chosen by sign in the next cycle.
+  logic signed [18:0] distance_raw;
+  logic signed [18:0] distance_up;
+  logic signed [18:0] distance_down;
+  logic               class_valid;
+  logic               class_late_one;
+  logic               class_late_two;
+  logic               class_lock;
+
+  always_ff @(posedge clk) begin
+    distance_raw <= 19'(packet_index) - 19'(now_index);
+    distance_up <= 19'(packet_index) - 19'(now_index) + 19'(SYMBOL_CYCLE);
+    distance_down <= 19'(packet_index) - 19'(now_index) - 19'(SYMBOL_CYCLE);
+    class_valid <= now_valid;
+    class_late_one <= late_one;
+    class_late_two <= late_two;
+    class_lock <= now_lock[packet_parity];
+  end
+
+  logic signed [18:0] distance;
+
+  always_comb begin
+    if (distance_raw < 0) begin
+      distance = distance_up;
+    end else if (distance_down >= 0) begin
+      distance = distance_down;
+    end else begin
+      distance = distance_raw;
+    end
+  end
+
+  // CLASS
+  logic early_now;
+  logic ontime_now;
+  logic late_now;
+
+  always_comb begin
+    early_now = 1'b0;
+    ontime_now = 1'b0;
+    late_now = 1'b0;
+    if (!class_valid) begin
+      early_now = 1'b1;
+    end else if (distance == 19'sd0 || distance >= 19'(HALF_CYCLE)) begin
+      late_now = 1'b1;
+    end else if (distance == 19'sd1) begin
+      if (class_late_one) begin
+        late_now = 1'b1;
+      end else if (class_lock) begin
+        early_now = 1'b1;
+      end else begin
+        ontime_now = 1'b1;
+      end
+    end else if (distance == 19'sd2) begin
+      if (class_lock) begin
+        early_now = 1'b1;
+      end else if (class_late_two) begin
+        late_now = 1'b1;
+      end else begin
+        ontime_now = 1'b1;
+      end
+    end else begin
+      early_now = 1'b1;
+    end
+  end
+
+  // The class is taken once and then held for the whole packet.
+  always_ff @(posedge clk) begin
+    if (start_delay[3]) begin
+      early <= early_now;
+      ontime <= ontime_now;
+      late <= late_now;
+    end
+  end
+
+endmodule
