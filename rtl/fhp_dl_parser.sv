@@ -452,4 +452,12 @@ module fhp_dl_parser
     rec_seqerr
   } = queue_mem[read_pointer];
 
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && push) begin
+      assert (queue_count != (POINTER_BITS + 1)'(QUEUE_DEPTH) || pop)
+        else $error("fhp_dl_parser: write queue overrun");
+    end
+  end
+
 endmodule

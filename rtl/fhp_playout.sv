@@ -288,4 +288,21 @@ module fhp_playout
     end
   end
 
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && pair_valid[5]) begin
+      assert (latency <= 8'd7)
+        else $error("fhp_playout: playout latency %0d above 7", latency);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst_n && tx_wr_en[l]) begin
+        assert (tx_wr_free[l] != '0)
+          else $error("fhp_playout: write to the full FIFO of lane %0d", l);
+      end
+    end
+  end
+
 endmodule

@@ -230,12 +230,14 @@ module fhp_reorder_buf
   end
 
   // MACROS
+  // The enables are forced low while reset is asserted, because the request registers reset
+  // synchronously and hold unknown values until the first clock edge.
   logic [MACROS-1:0][38:0] rd_out;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     fhp_sram_2048x39 u_sram (
       .clk(clk),
-      .ce_in(req_ce[m]),
+      .ce_in(req_ce[m] & rst_n),
       .we_in(req_we[m]),
       .addr_in(req_addr[m]),
       .wd_in(req_wd[m]),
