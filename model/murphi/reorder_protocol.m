@@ -386,8 +386,8 @@ begin
         write_sym := head.tag;
         write_prb := head.prb;
       else
-        if distance(head.tag) >= 3 & distance(head.tag) < HALF then
-          error "prb of an on-time packet refused as early";
+        if distance(head.tag) >= 1 & distance(head.tag) < HALF then
+          error "prb of an on-time packet refused before its symbol started";
         endif;
         packet_refused := true;
       endif;
