@@ -271,7 +271,9 @@ Downlink
 
 The downlink runs while ``DL_ENABLE`` is set. While it is clear, ``dl_axis_tready`` is high and
 packets are discarded without being counted. ``dl_axis_tready`` is low during core reset and the
-initialisation pass after it, and otherwise low only while the reorder write queue is full.
+initialisation pass after it, and otherwise low only while the reorder write queue is full. The
+queue holds four PRBs, and ``dl_axis_tready`` is registered, so it falls when fewer than two entries
+are free.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -287,15 +289,19 @@ header shows any of:
 * payload size other than 14 + 28 N,
 * tlast within the 18 header bytes.
 
-Byte 7 is not checked. A PC_ID that matches no ``EAXC_ID`` register drops the packet and counts
-``DL_UNKNOWN``.
+Byte 7 is not checked, and ``tkeep`` is read only on the last beat. A PC_ID that matches no
+``EAXC_ID`` register drops the packet and counts ``DL_UNKNOWN``. If two ``EAXC_ID`` registers hold the
+same value, the lower stream takes the packet. A packet that is malformed counts only
+``DL_MALFORMED``, whatever else is wrong with it. Time fields out of range (subframeId above 9, for
+example) do not make a packet malformed, but its PRBs are never admitted.
 
 Sequence check
 ~~~~~~~~~~~~~~
 
 Each stream expects a SEQ_ID. The first packet after reset sets the expectation. After that, a
 packet whose SEQ_ID differs counts ``DL_SEQERR[s]``. Every packet of a known eAxC that passes the
-header checks sets the expectation to its SEQ_ID + 1 (mod 256).
+header checks sets the expectation to its SEQ_ID + 1 (mod 256). A malformed packet neither counts a
+sequence error nor moves the expectation.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -334,11 +340,14 @@ The lock of a parity is set while a symbol of that parity plays (see Reorder buf
 Symbol N+1 has symbolId 0 when N has symbolId 13. A packet for symbol N+3 while N plays is
 therefore early and never overwrites the data of N+1, which shares its parity.
 
-The PRBs of an on-time packet are written to the reorder buffer with the tag of P. Early and late
-packets are read and discarded. A packet counts once, at its end, in exactly one of
+A packet is classified once, from the symbol time and locks sampled a few cycles after its
+header, and keeps its class. The PRBs of an on-time packet are written to the reorder buffer with the
+tag of P. Early and late packets are read and discarded. A packet counts once, at its end, in exactly one of
 ``DL_EARLY[s]``, ``DL_ONTIME[s]`` and ``DL_LATE[s]``. If a PRB of an on-time packet finds its parity
-locked, that PRB and the rest of the packet are discarded without stalling ``dl_axis``, and the
-packet counts late.
+locked, or finds that its symbol is no longer one or two symbols ahead of the playing one, that PRB
+and the rest of the packet are discarded without stalling ``dl_axis``, and the packet counts late.
+The second rule matters when ``dl_axis`` pauses inside a packet for longer than a whole playout
+pass, which the protocol model showed (see the plan, section Reorder protocol models).
 
 Short and long packets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +386,9 @@ The playout latency, from the cycle a pair read is requested to the cycle its el
 written into the lane FIFO, counting both, is 6 core cycles. ``PLAYOUT_LAT_LAST`` and
 ``PLAYOUT_LAT_MAX`` report it, and it must never exceed 7.
 
-A strobe that arrives while a playout pass still runs is served after that pass ends. While the
+A parity is locked while its pass runs and while a strobe for it waits. A strobe that arrives
+while a playout pass still runs is served after that pass ends. A second waiting strobe replaces the
+first, whose lock is then released. While the
 transmit side is in reset, playout still reads and invalidates every PRB but writes no lane FIFO,
 so every lock is released.
 

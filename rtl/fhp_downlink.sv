@@ -66,6 +66,7 @@ module fhp_downlink
   logic             rec_unknown;
   logic             rec_seqerr;
   logic [1:0]       lock;
+  logic [1:0]       parser_lock;
   logic [1:0]       write_busy;
   logic             play_ce;
   logic             play_we;
@@ -74,6 +75,10 @@ module fhp_downlink
   logic [7:0][35:0] rd_data;
 
   // PARSER
+  // The strobe moves cur_sym a cycle before the playout raises the new symbol's lock, so the
+  // classifier sees that lock from the strobe cycle on and never takes N+2 of the old symbol as on time.
+  assign parser_lock = lock | ({2{strobe}} & {cur_sym[0], ~cur_sym[0]});
+
   fhp_dl_parser u_parser (
     .clk(clk),
     .rst_n(rst_n),
@@ -92,7 +97,7 @@ module fhp_downlink
     .cur_sym(cur_sym),
     .time_valid(time_valid),
     .elapsed(elapsed),
-    .lock(lock),
+    .lock(parser_lock),
     .init_done(init_done),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
