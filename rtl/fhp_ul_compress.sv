@@ -136,8 +136,9 @@ module fhp_ul_compress
   assign advance = ~(rb_valid & ~rb_ready);
 
   // FIFO READ
-  // A stream stops reading while its RB waits for the datapath, while a flush is owed, and when the element in
-  // the fetch register will complete the RB.
+  // A stream stops reading while its RB waits for the datapath and when the element in the fetch register will
+  // complete the RB. It also stops while a flush is owed, so that the flush of a cut symbol cannot fall behind
+  // the first RB of the next one.
   for (genvar s = 0; s < STREAMS; s++) begin : g_fetch
     assign stall[s] = rb_full[s] | flush_pending[s] | (fetch_valid[s] & (fill[s] == 4'd11));
     assign rx_rd_en[s] = rx_rd_valid[s] & ~stall[s];
@@ -174,7 +175,7 @@ module fhp_ul_compress
     assign position = element_first ? 4'd0 : fill[s];
     assign complete = accept & (position == 4'd11);
 
-    assign magnitude_next = (element_first ? 15'd0 : magnitude_acc[s])
+    assign magnitude_next = ((position == 4'd0) ? 15'd0 : magnitude_acc[s])
                           | magnitude_of(fetch_data[s][31:16])
                           | magnitude_of(fetch_data[s][15:0]);
 
@@ -233,6 +234,9 @@ module fhp_ul_compress
         held_last[s] <= (prb_count[s] == prbs_per_symbol - 9'd1);
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) complete |-> !rb_full[s])
+      else $error("fhp_ul_compress: RB completed while the previous one is held");
   end
 
   // ROUND ROBIN

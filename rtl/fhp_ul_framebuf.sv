@@ -27,8 +27,12 @@ module fhp_ul_framebuf
   output logic [3:0]   ul_packets
 );
 
-  localparam int WRITE_DEPTH = 8;
-  localparam int OUTPUT_DEPTH = 4;
+  // A stream that waits on its macro waits for at most three packets read in a row (186 cycles), which its
+  // receive FIFO covers, so four words a stream are enough.
+  localparam int WRITE_BITS = 2;
+  localparam int WRITE_DEPTH = 1 << WRITE_BITS;
+  localparam int OUTPUT_BITS = 2;
+  localparam int OUTPUT_DEPTH = 1 << OUTPUT_BITS;
 
   typedef struct packed {
     logic        slot;
@@ -62,9 +66,9 @@ module fhp_ul_framebuf
 
   // WRITE FIFOS
   write_entry_t [3:0][WRITE_DEPTH-1:0] write_fifo;
-  logic [3:0][2:0]   write_head;
-  logic [3:0][2:0]   write_tail;
-  logic [3:0][3:0]   write_count;
+  logic [3:0][WRITE_BITS-1:0] write_head;
+  logic [3:0][WRITE_BITS-1:0] write_tail;
+  logic [3:0][WRITE_BITS:0]   write_count;
   logic [3:0]        write_push;
   logic [3:0]        write_pop;
   write_entry_t [3:0] write_front;
@@ -116,14 +120,14 @@ module fhp_ul_framebuf
 
   // OUTPUT
   output_entry_t [OUTPUT_DEPTH-1:0] output_fifo;
-  logic [1:0]        output_head;
-  logic [1:0]        output_tail;
-  logic [2:0]        output_count;
+  logic [OUTPUT_BITS-1:0] output_head;
+  logic [OUTPUT_BITS-1:0] output_tail;
+  logic [OUTPUT_BITS:0]   output_count;
   logic              output_pop;
   logic [1:0]        ul_axis_stream;
 
   // INPUT AND SLOT ALLOCATION
-  assign wr_ready = (write_count[wr_stream] != 4'(WRITE_DEPTH));
+  assign wr_ready = (write_count[wr_stream] != (WRITE_BITS+1)'(WRITE_DEPTH));
   assign accept_word = wr_valid & wr_ready;
   assign free_first = ~slot_busy[{wr_stream, 1'b0}];
   assign free_second = ~slot_busy[{wr_stream, 1'b1}];
@@ -186,12 +190,12 @@ module fhp_ul_framebuf
         write_count[s] <= '0;
       end else begin
         if (write_push[s]) begin
-          write_tail[s] <= write_tail[s] + 3'd1;
+          write_tail[s] <= write_tail[s] + 1'b1;
         end
         if (write_pop[s]) begin
-          write_head[s] <= write_head[s] + 3'd1;
+          write_head[s] <= write_head[s] + 1'b1;
         end
-        write_count[s] <= write_count[s] + {3'd0, write_push[s]} - {3'd0, write_pop[s]};
+        write_count[s] <= write_count[s] + (WRITE_BITS+1)'(write_push[s]) - (WRITE_BITS+1)'(write_pop[s]);
       end
     end
 
@@ -208,8 +212,8 @@ module fhp_ul_framebuf
     logic have_low;
     logic have_high;
 
-    assign have_low = (write_count[2*m] != 4'd0);
-    assign have_high = (write_count[2*m+1] != 4'd0);
+    assign have_low = (write_count[2*m] != '0);
+    assign have_high = (write_count[2*m+1] != '0);
     assign read_now[m] = reader_issue & (reader_slot[2] == 1'(m));
     assign write_pick[m] = have_high & (~have_low | write_prefer[m]);
     assign write_now[m] = ~read_now[m] & (have_low | have_high);
@@ -280,7 +284,9 @@ module fhp_ul_framebuf
 
   // READER
   assign reader_start = ~reader_active & ~done_empty;
-  assign reader_issue = reader_active & ((output_count + {2'd0, issue_valid} + {2'd0, access_valid}) < 3'(OUTPUT_DEPTH));
+  assign reader_issue = reader_active
+                      & ((output_count + (OUTPUT_BITS+1)'(issue_valid) + (OUTPUT_BITS+1)'(access_valid))
+                         < (OUTPUT_BITS+1)'(OUTPUT_DEPTH));
   assign reader_final = (reader_word == reader_last_word);
   assign start_length = slot_length[done_queue[done_head[2:0]]];
   assign start_last_byte = start_length - 9'd1;
@@ -333,7 +339,7 @@ module fhp_ul_framebuf
   // OUTPUT FIFO
   // Reads are issued only while the FIFO has room for every word in flight, so ul_axis_tready reaches no
   // further than the FIFO pop.
-  assign output_pop = (~ul_axis_tvalid | ul_axis_tready) & (output_count != 3'd0);
+  assign output_pop = (~ul_axis_tvalid | ul_axis_tready) & (output_count != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,12 +348,12 @@ module fhp_ul_framebuf
       output_count <= '0;
     end else begin
       if (access_valid) begin
-        output_tail <= output_tail + 2'd1;
+        output_tail <= output_tail + 1'b1;
       end
       if (output_pop) begin
-        output_head <= output_head + 2'd1;
+        output_head <= output_head + 1'b1;
       end
-      output_count <= output_count + {2'd0, access_valid} - {2'd0, output_pop};
+      output_count <= output_count + (OUTPUT_BITS+1)'(access_valid) - (OUTPUT_BITS+1)'(output_pop);
     end
   end
 
