@@ -31,11 +31,9 @@ module fhp_cdc_fifo #(
     return binary;
   endfunction
 
-  logic wr_req;
-  logic wr_ack;
+  logic [4:0] wr_status;
   logic wr_clear;
-  logic rd_req;
-  logic rd_ack;
+  logic [4:0] rd_status;
   logic rd_clear;
 
   logic [WIDTH-1:0] storage [DEPTH];
@@ -56,25 +54,21 @@ module fhp_cdc_fifo #(
 
   // RESET HANDSHAKE
   fhp_cdc_link u_wr_link (
-    .clk         (wr_clk),
-    .rst_n       (wr_rst_n),
-    .partner_req (rd_req),
-    .partner_ack (rd_ack),
-    .req         (wr_req),
-    .ack         (wr_ack),
-    .link_up     (wr_link_up),
-    .clear       (wr_clear)
+    .clk            (wr_clk),
+    .rst_n          (wr_rst_n),
+    .partner_status (rd_status),
+    .status         (wr_status),
+    .link_up        (wr_link_up),
+    .clear          (wr_clear)
   );
 
   fhp_cdc_link u_rd_link (
-    .clk         (rd_clk),
-    .rst_n       (rd_rst_n),
-    .partner_req (wr_req),
-    .partner_ack (wr_ack),
-    .req         (rd_req),
-    .ack         (rd_ack),
-    .link_up     (rd_link_up),
-    .clear       (rd_clear)
+    .clk            (rd_clk),
+    .rst_n          (rd_rst_n),
+    .partner_status (wr_status),
+    .status         (rd_status),
+    .link_up        (rd_link_up),
+    .clear          (rd_clear)
   );
 
   // WRITE SIDE
@@ -92,8 +86,8 @@ module fhp_cdc_fifo #(
   assign wr_push = wr_en & ~wr_full;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  // Pointers are cleared by the handshake, not by the local reset, to keep the partner from seeing them move
-  // before it has seen the request.
+  // Pointers are cleared by the handshake and never by the local reset, so that they only move while the
+  // partner is known to be down.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_binary <= '0;

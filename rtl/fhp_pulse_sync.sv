@@ -11,11 +11,9 @@ module fhp_pulse_sync (
   output logic dst_link_up
 );
 
-  logic src_req;
-  logic src_ack;
+  logic [4:0] src_status;
   logic src_clear;
-  logic dst_req;
-  logic dst_ack;
+  logic [4:0] dst_status;
 
   logic src_toggle;
   logic dst_toggle_sync;
@@ -24,25 +22,21 @@ module fhp_pulse_sync (
 
   // RESET HANDSHAKE
   fhp_cdc_link u_src_link (
-    .clk         (src_clk),
-    .rst_n       (src_rst_n),
-    .partner_req (dst_req),
-    .partner_ack (dst_ack),
-    .req         (src_req),
-    .ack         (src_ack),
-    .link_up     (src_link_up),
-    .clear       (src_clear)
+    .clk            (src_clk),
+    .rst_n          (src_rst_n),
+    .partner_status (dst_status),
+    .status         (src_status),
+    .link_up        (src_link_up),
+    .clear          (src_clear)
   );
 
   fhp_cdc_link u_dst_link (
-    .clk         (dst_clk),
-    .rst_n       (dst_rst_n),
-    .partner_req (src_req),
-    .partner_ack (src_ack),
-    .req         (dst_req),
-    .ack         (dst_ack),
-    .link_up     (dst_link_up),
-    .clear       ()
+    .clk            (dst_clk),
+    .rst_n          (dst_rst_n),
+    .partner_status (src_status),
+    .status         (dst_status),
+    .link_up        (dst_link_up),
+    .clear          ()
   );
 
   // SOURCE TOGGLE
