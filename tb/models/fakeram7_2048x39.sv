@@ -22,7 +22,7 @@ module fakeram7_2048x39 (
     end
   end
 
-  assert property (@(posedge clk) ce_in |-> !$isunknown({we_in, addr_in}))
+  assert property (@(posedge clk) !(ce_in && $isunknown({we_in, addr_in})))
     else $error("fakeram7_2048x39: unknown control with ce_in high");
 
 endmodule
