@@ -521,6 +521,10 @@ or unknown addresses are ignored, and reads of unknown addresses return 0.
      - 0
      - counter
 
+The range rules of ``PRBS_PER_SYMBOL`` and ``PRBS_PER_PACKET`` apply to the whole 32-bit word, so a
+write of 0x10001 is ignored rather than cut to 1. A request raised while the core is in reset is
+served after the reset ends.
+
 Counters are 32 bits, wrap, and are cleared only by core reset. A read returns a value sampled in
 one cycle. ``PRBS_PER_SYMBOL`` reaches the receive lanes as a static value, so it may be changed
 only while ``UL_ENABLE`` is clear and the lanes are idle. Other configuration takes effect from the
