@@ -141,7 +141,7 @@ module fhp_ul_compress
   // the first RB of the next one.
   for (genvar s = 0; s < STREAMS; s++) begin : g_fetch
     assign stall[s] = rb_full[s] | flush_pending[s] | (fetch_valid[s] & (fill[s] == 4'd11));
-    assign rx_rd_en[s] = rx_rd_valid[s] & ~stall[s];
+    assign rx_rd_en[s] = rx_rd_valid[s] & ~stall[s] & rst_n;
   end
 
   always_ff @(posedge clk) begin

@@ -62,7 +62,7 @@ module fhp_ul_framebuf
   logic              open_slot;
   logic              keep_word;
   logic              entry_slot;
-  logic [2:0]        length_slot;
+  logic [2:0]        global_slot;
 
   // WRITE FIFOS
   write_entry_t [3:0][WRITE_DEPTH-1:0] write_fifo;
@@ -135,7 +135,7 @@ module fhp_ul_framebuf
   assign open_slot = ~free_first;
   assign keep_word = wr_open ? open_ok : ~dropping[wr_stream];
   assign entry_slot = wr_open ? open_slot : current_slot[wr_stream];
-  assign length_slot = {wr_stream, entry_slot};
+  assign global_slot = {wr_stream, entry_slot};
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_push
     assign write_push[s] = accept_word & keep_word & (wr_stream == 2'(s));
@@ -159,7 +159,7 @@ module fhp_ul_framebuf
       current_slot[wr_stream] <= open_slot;
     end
     if (accept_word & keep_word & wr_close) begin
-      slot_length[length_slot] <= wr_length;
+      slot_length[global_slot] <= wr_length;
     end
   end
 
@@ -170,7 +170,7 @@ module fhp_ul_framebuf
       slot_busy <= '0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        if (accept_word & wr_open & open_ok & (length_slot == 3'(g))) begin
+        if (accept_word & wr_open & open_ok & (global_slot == 3'(g))) begin
           slot_busy[g] <= 1'b1;
         end else if (reader_issue & reader_final & (reader_slot == 3'(g))) begin
           slot_busy[g] <= 1'b0;
@@ -244,7 +244,9 @@ module fhp_ul_framebuf
       end else begin
         macro_addr[m] <= {write_pick[m], write_word[m].slot, write_word[m].addr};
       end
-      macro_wd[m] <= write_word[m].data;
+      if (write_now[m]) begin
+        macro_wd[m] <= write_word[m].data;
+      end
     end
 
     fhp_sram_256x64 u_sram (

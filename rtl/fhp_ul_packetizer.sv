@@ -26,7 +26,7 @@ module fhp_ul_packetizer
   output logic              wr_valid,
   input  logic              wr_ready,
   output logic [1:0]        wr_stream,
-  output logic [5:0]        wr_addr,        // word of the packet, byte 8k first
+  output logic [5:0]        wr_addr,        // packet word k holds bytes 8k to 8k+7
   output logic [63:0]       wr_data,        // packet byte 8k+b in bits 8b+7:8b
   output logic              wr_open,        // first word written of a packet
   output logic              wr_close,       // last word written of a packet
