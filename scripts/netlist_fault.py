@@ -63,7 +63,7 @@ def main():
     if arguments.kind == "tie":
         text = reconnect(text, instances, target, arguments.pin, arguments.value)
     else:
-        # Buffers that the layout put into the chain are walked through to the scan flop ahead.
+        # Buffers and inverters that repair put into the chain are walked through to the scan flop ahead.
         net = instances[target][1]["SI"]
         while True:
             driver = driver_of(instances, net)
@@ -72,7 +72,7 @@ def main():
             driver_name, master, pins = driver
             if "SI" in pins:
                 break
-            if not master.startswith("BUF") or "A" not in pins:
+            if not master.startswith(("BUF", "INV")) or "A" not in pins:
                 sys.exit(f"netlist_fault: {net} is driven by {master} {driver_name}, not by a scan flop")
             net = pins["A"]
         print(f"netlist_fault: {driver_name} leaves the chain")

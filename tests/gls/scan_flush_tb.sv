@@ -196,6 +196,10 @@ module scan_flush_tb;
       if (failures[chain] != 0 || early[chain] != 0 || compared[chain] != COMPARE_BITS) begin
         total_failures++;
       end
+      if (failures[chain] == COMPARE_BITS && early[chain] == 0) begin
+        $display("scan_flush: chain %0d shifts with the listed length but the other polarity, so an odd number of inverters sits in it",
+                 chain);
+      end
     end
     $display("scan_flush: %0d passed, %0d failed", CHAINS - total_failures, total_failures);
     if (total_failures != 0) begin
