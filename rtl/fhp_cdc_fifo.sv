@@ -80,9 +80,18 @@ module fhp_cdc_fifo #(
     .q   (rd_gray_sync)
   );
 
-  assign rd_binary_sync = gray_to_binary(rd_gray_sync);
-  assign wr_full = ~wr_link_up | (wr_gray == {~rd_gray_sync[POINTER_BITS-1:POINTER_BITS-2], rd_gray_sync[POINTER_BITS-3:0]});
+  // The converted pointer is registered to keep the XOR chain out of the credit path, and held at zero
+  // while the link is down. Free space is then one cycle old or low, which only errs on the safe side.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_link_up) begin
+      rd_binary_sync <= '0;
+    end else begin
+      rd_binary_sync <= gray_to_binary(rd_gray_sync);
+    end
+  end
+
   assign wr_free = wr_link_up ? POINTER_BITS'(DEPTH) - (wr_binary - rd_binary_sync) : '0;
+  assign wr_full = (wr_free == '0);
   assign wr_push = wr_en & ~wr_full;
   assign wr_binary_next = wr_binary + 1'b1;
 
@@ -113,7 +122,14 @@ module fhp_cdc_fifo #(
     .q   (wr_gray_sync)
   );
 
-  assign wr_binary_sync = gray_to_binary(wr_gray_sync);
+  always_ff @(posedge rd_clk) begin
+    if (!rd_link_up) begin
+      wr_binary_sync <= '0;
+    end else begin
+      wr_binary_sync <= gray_to_binary(wr_gray_sync);
+    end
+  end
+
   assign rd_empty = ~rd_link_up | (rd_gray == wr_gray_sync);
   assign rd_count = rd_link_up ? wr_binary_sync - rd_binary : '0;
   assign rd_pop = rd_en & ~rd_empty;
