@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam real RX_HALF [LANES] = '{1.0170, 1.0176, 1.0172, 1.0174};
   localparam int RESET_CYCLES = 8;        // of each clock, while every reset is asserted
   localparam real WATCH_NS = 3000.0;      // covers the reorder initialisation pass and the crossing handshakes
+  localparam real LATE_START_NS = 500.0;
+  localparam int TX_SETTLE_EDGES = 4;
   localparam int MIN_FCLK_EDGES = 1000;
   localparam int MAX_REPORTS = 8;
   localparam bit [31:0] ID_VALUE = 32'h46485001;
@@ -17,11 +19,11 @@ module reset_x_tb;
 
   // DUT PORTS
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n;
   logic tx_clk = 1'b0;
-  logic tx_rst_n = 1'b0;
+  logic tx_rst_n;
   logic [LANES-1:0] rx_fclk = '0;
-  logic [LANES-1:0] rx_rst_n = '0;
+  logic [LANES-1:0] rx_rst_n;
   logic [3:0] rx_d [LANES] = '{default: '0};
   logic [LANES-1:0] rx_frm = '0;
   wire [LANES-1:0] tx_fclk;
@@ -108,11 +110,24 @@ module reset_x_tb;
   );
 
   // CLOCKS
+  // With +late_clocks the transmit and receive clocks stay stopped until well after every reset port is
+  // released, as for a clock that starts after its reset. The domains must then still come up known.
+  bit lane_clocks_on;
+
   initial forever #(CORE_HALF) core_clk = ~core_clk;
-  initial forever #(TX_HALF) tx_clk = ~tx_clk;
+
+  initial begin
+    if ($test$plusargs("late_clocks")) begin
+      wait (lane_clocks_on);
+    end
+    forever #(TX_HALF) tx_clk = ~tx_clk;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
     initial begin
+      if ($test$plusargs("late_clocks")) begin
+        wait (lane_clocks_on);
+      end
       #(0.25 * lane);
       forever #(RX_HALF[lane]) rx_fclk[lane] = ~rx_fclk[lane];
     end
@@ -123,6 +138,7 @@ module reset_x_tb;
   int failures;
   int reports;
   bit watching;
+  bit watching_tx;
 
   task automatic expect_known(input string what, input logic [63:0] value);
     checks++;
@@ -163,7 +179,7 @@ module reset_x_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tx_watch
     always @(tx_clk) begin
       #(TX_HALF / 2.0);
-      if (watching) begin
+      if (watching_tx) begin
         expect_known($sformatf("tx_fclk%0d", lane), tx_fclk[lane]);
         expect_value($sformatf("tx_d%0d", lane), tx_d[lane], '0);
         expect_value($sformatf("tx_frm%0d", lane), tx_frm[lane], '0);
@@ -171,7 +187,7 @@ module reset_x_tb;
     end
 
     always @(tx_fclk[lane]) begin
-      if (watching && !$isunknown(tx_fclk[lane])) begin
+      if (watching_tx && !$isunknown(tx_fclk[lane])) begin
         fclk_edges[lane]++;
       end
     end
@@ -195,7 +211,7 @@ module reset_x_tb;
   logic [31:0] read_data;
 
   initial begin
-    #(WATCH_NS + 20000.0);
+    #(LATE_START_NS + WATCH_NS + 20000.0);
     $error("reset_x: time-out, %0d checks, %0d failed so far", checks, failures);
     $finish;
   end
@@ -204,14 +220,26 @@ module reset_x_tb;
     // The macro enables come from flops with a synchronous reset and stay unknown until the first core
     // edges, so the macro models' control checks start only after the reset has been held for a while.
     $assertoff;
-    fork
+
+    // The reset ports start unknown and fall just after time zero, so that the asynchronous assertion of
+    // the reset synchronisers sees an edge even where no clock runs yet.
+    #(0.1);
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = '0;
+
+    if ($test$plusargs("late_clocks")) begin
       repeat (RESET_CYCLES) @(posedge core_clk);
-      repeat (RESET_CYCLES) @(posedge tx_clk);
-      repeat (RESET_CYCLES) @(posedge rx_fclk[0]);
-      repeat (RESET_CYCLES) @(posedge rx_fclk[1]);
-      repeat (RESET_CYCLES) @(posedge rx_fclk[2]);
-      repeat (RESET_CYCLES) @(posedge rx_fclk[3]);
-    join
+    end else begin
+      fork
+        repeat (RESET_CYCLES) @(posedge core_clk);
+        repeat (RESET_CYCLES) @(posedge tx_clk);
+        repeat (RESET_CYCLES) @(posedge rx_fclk[0]);
+        repeat (RESET_CYCLES) @(posedge rx_fclk[1]);
+        repeat (RESET_CYCLES) @(posedge rx_fclk[2]);
+        repeat (RESET_CYCLES) @(posedge rx_fclk[3]);
+      join
+    end
     $asserton;
     #(0.3);
     core_rst_n = 1'b1;
@@ -219,6 +247,14 @@ module reset_x_tb;
     rx_rst_n = '1;
     watching = 1'b1;
     $display("%t reset_x: resets released", $realtime);
+
+    if ($test$plusargs("late_clocks")) begin
+      #(LATE_START_NS);
+      lane_clocks_on = 1'b1;
+      $display("%t reset_x: transmit and receive clocks started", $realtime);
+      repeat (TX_SETTLE_EDGES) @(posedge tx_clk);
+    end
+    watching_tx = 1'b1;
 
     #(WATCH_NS);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -246,6 +282,7 @@ module reset_x_tb;
     end
 
     watching = 1'b0;
+    watching_tx = 1'b0;
     $display("reset_x: %0d checks, %0d failed", checks, failures);
     if (failures != 0) begin
       $error("reset_x: unknown or wrong control outputs after reset");
