@@ -46,7 +46,19 @@ gls-reset-placed: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v
 gls-scan: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v $(GLS_CHAINS)
 	$(call gls_run,scan_flush,scan_flush_tb,$(GLS_GATES) $(GLS_DIR)/sennar_fhp.placed.v $(GLS_SCAN_TB),$(GLS_SCAN_LINE),pass)
 
-gls: gls-reset-rtl gls-reset-synth gls-reset-placed gls-scan
+# The same benches with the transmit and receive clocks started only after their resets are released.
+gls-reset-late-rtl:
+	$(call gls_run,reset_late_rtl,reset_x_tb,$(GLS_RTL) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+
+gls-reset-late-synth: $(GLS_DIR)/cells.f $(GLS_SYNTH_NETLIST)
+	$(call gls_run,reset_late_synth,reset_x_tb,$(GLS_GATES) $(GLS_SYNTH_NETLIST) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+
+gls-reset-late-placed: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v
+	$(call gls_run,reset_late_placed,reset_x_tb,$(GLS_GATES) $(GLS_DIR)/sennar_fhp.placed.v $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+
+gls-reset: gls-reset-rtl gls-reset-synth gls-reset-placed
+gls-reset-late: gls-reset-late-rtl gls-reset-late-synth gls-reset-late-placed
+gls: gls-reset gls-reset-late gls-scan
 
 # BAD INPUTS
 gls-faults: $(GLS_DIR)/cells.f $(GLS_FAULT_DIR)/files.f $(GLS_FAULT_DIR)/gate_closed.v $(GLS_FAULT_DIR)/chain_short.v
@@ -54,4 +66,5 @@ gls-faults: $(GLS_DIR)/cells.f $(GLS_FAULT_DIR)/files.f $(GLS_FAULT_DIR)/gate_cl
 	$(call gls_run,fault_reset_synth,reset_x_tb,$(GLS_GATES) $(GLS_FAULT_DIR)/gate_closed.v $(GLS_RESET_TB),$(GLS_RESET_LINE),fail)
 	$(call gls_run,fault_scan_flush,scan_flush_tb,$(GLS_GATES) $(GLS_FAULT_DIR)/chain_short.v $(GLS_SCAN_TB),$(GLS_SCAN_LINE),fail)
 
-.PHONY: gls gls-reset-rtl gls-reset-synth gls-reset-placed gls-scan gls-faults
+.PHONY: gls gls-reset gls-reset-late gls-reset-rtl gls-reset-synth gls-reset-placed gls-reset-late-rtl \
+    gls-reset-late-synth gls-reset-late-placed gls-scan gls-faults
