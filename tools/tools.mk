@@ -54,4 +54,42 @@ eqcheck: $(SYN_DIR)/eq/synth.yaml
 	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/synth.yaml > eq/synth.out 2>&1; \
 	    status=$$?; tail -1 eq/synth.out; exit $$status
 
-.PHONY: synth eqcheck
+# PLACED NETLIST
+# The layout adds scan flops and stitches the chains to scan_out, which the RTL ties low. The check holds
+# scan_en low and compares the rest, with scan_out taken off the reference and off a copy of the netlist.
+PLACED_NETLIST ?= build/pnr/sennar_fhp.placed.v
+
+$(SYN_DIR)/ref_scan/sennar_fhp.ref.v: $(SYN_NETLIST)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top sennar_fhp --unit-per-file $(if $(EPC),-G EPC=$(EPC)) $(addprefix --lib ,$(EQ_LIBS)) \
+	    --remove-port scan_out --findings $@.findings -o $@ $(shell cat rtl/files.f) > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+$(SYN_DIR)/eq/placed.yaml: $(PLACED_NETLIST) $(SYN_DIR)/ref_scan/sennar_fhp.ref.v tools/tools.mk
+	mkdir -p $(SYN_DIR)/eq
+	perl -0pe 's/(module\s+sennar_fhp\s*\([^;]*?)\s*,?\s*\bscan_out\b(\s*\))/$$1$$2/s; s/\boutput(\s+\[15:0\]\s+scan_out\s*;)/wire$$1/' \
+	    $(PLACED_NETLIST) > $(SYN_DIR)/eq/sennar_fhp.placed.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['ref_scan/sennar_fhp.ref.v', 'ref_scan/sennar_fhp.ref.v.boxes']"; \
+	  echo "  - ['eq/sennar_fhp.placed.v', 'ref_scan/sennar_fhp.ref.v.boxes']"; \
+	  echo "verilog_design1_top: sennar_fhp"; \
+	  echo "verilog_design2_top: sennar_fhp"; \
+	  echo "liberty_files: $(call yaml_list,$(EQ_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$(EQ_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: eq/placed.report.json"; \
+	  echo "log_file: eq/placed.log"; \
+	} > $@
+
+eqcheck-placed: $(SYN_DIR)/eq/placed.yaml
+	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/placed.yaml > eq/placed.out 2>&1; \
+	    status=$$?; tail -1 eq/placed.out; exit $$status
+
+.PHONY: synth eqcheck eqcheck-placed
