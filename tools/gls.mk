@@ -46,18 +46,29 @@ gls-reset-placed: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v
 gls-scan: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v $(GLS_CHAINS)
 	$(call gls_run,scan_flush,scan_flush_tb,$(GLS_GATES) $(GLS_DIR)/sennar_fhp.placed.v $(GLS_SCAN_TB),$(GLS_SCAN_LINE),pass)
 
-# The same benches with the transmit and receive clocks started only after their resets are released.
+# LATE CLOCKS
+# The transmit and receive clocks start only after their resets are released. Each side of a crossing
+# handshake then reads flops of the other side that have never been clocked, and from all-unknown flops
+# the gates stay unknown for good (gls-reset-late-x fails so). The netlists therefore start from random
+# flop states, one run per seed, as silicon does. Note that a flop without reset then shows as a wrong
+# value, not as an unknown one.
+GLS_LATE_SEEDS ?= 1 2 3
+
 gls-reset-late-rtl:
 	$(call gls_run,reset_late_rtl,reset_x_tb,$(GLS_RTL) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
 
-gls-reset-late-synth: $(GLS_DIR)/cells.f $(GLS_SYNTH_NETLIST)
-	$(call gls_run,reset_late_synth,reset_x_tb,$(GLS_GATES) $(GLS_SYNTH_NETLIST) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+gls-reset-late-synth-%: $(GLS_DIR)/cells.f $(GLS_SYNTH_NETLIST)
+	$(call gls_run,reset_late_synth_$*,reset_x_tb,-initreg random:$* $(GLS_GATES) $(GLS_SYNTH_NETLIST) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
 
-gls-reset-late-placed: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v
-	$(call gls_run,reset_late_placed,reset_x_tb,$(GLS_GATES) $(GLS_DIR)/sennar_fhp.placed.v $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+gls-reset-late-placed-%: $(GLS_DIR)/cells.f $(GLS_DIR)/sennar_fhp.placed.v
+	$(call gls_run,reset_late_placed_$*,reset_x_tb,-initreg random:$* $(GLS_GATES) $(GLS_DIR)/sennar_fhp.placed.v $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
+
+gls-reset-late-x: $(GLS_DIR)/cells.f $(GLS_SYNTH_NETLIST)
+	$(call gls_run,reset_late_x,reset_x_tb,$(GLS_GATES) $(GLS_SYNTH_NETLIST) $(GLS_RESET_TB) +late_clocks,$(GLS_RESET_LINE),pass)
 
 gls-reset: gls-reset-rtl gls-reset-synth gls-reset-placed
-gls-reset-late: gls-reset-late-rtl gls-reset-late-synth gls-reset-late-placed
+gls-reset-late: gls-reset-late-rtl $(addprefix gls-reset-late-synth-,$(GLS_LATE_SEEDS)) \
+    $(addprefix gls-reset-late-placed-,$(GLS_LATE_SEEDS))
 gls: gls-reset gls-reset-late gls-scan
 
 # BAD INPUTS
@@ -67,4 +78,4 @@ gls-faults: $(GLS_DIR)/cells.f $(GLS_FAULT_DIR)/files.f $(GLS_FAULT_DIR)/gate_cl
 	$(call gls_run,fault_scan_flush,scan_flush_tb,$(GLS_GATES) $(GLS_FAULT_DIR)/chain_short.v $(GLS_SCAN_TB),$(GLS_SCAN_LINE),fail)
 
 .PHONY: gls gls-reset gls-reset-late gls-reset-rtl gls-reset-synth gls-reset-placed gls-reset-late-rtl \
-    gls-reset-late-synth gls-reset-late-placed gls-scan gls-faults
+    gls-reset-late-x gls-scan gls-faults
