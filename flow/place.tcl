@@ -3,7 +3,11 @@ open_stage scan_swap
 set_routing_layers -signal $signal_layers
 
 # PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis, so the test controls get their buffers by hand.
 buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_buffered
+}
 
 # LANE PIN STAGES
 # The DDR flops of every lane pin are placed in the row of their pin at the west core edge and fixed there,

@@ -38,6 +38,7 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set reorder_macro fakeram7_2048x39
 set framebuf_macro fakeram_256x64
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Cells that repair must not add: the smallest drive strengths, plain flops without a scan twin, and the
 # scan flops and clock gates that only the scan and clock steps may place.
