@@ -89,6 +89,18 @@ def pin_sides_of_macro(macro, orient):
     return sides
 
 
+def read_pins_on_top(macro, orient):
+    """Whether the read data pins of the placed macro lie above its address pins."""
+    width, height = macro['size']
+
+    def middle(prefix):
+        ys = [sum(defread.transform(rect, orient, width, height)[1::2]) / 2
+              for name, pin in macro['pins'].items() if name.startswith(prefix) for layer, rect in pin['shapes']]
+        return sum(ys) / len(ys)
+
+    return middle('rd_out') > middle('addr_in')
+
+
 def utilization(layout, lef):
     units = layout.units
     area = 0.0
@@ -152,8 +164,10 @@ def check_macros(report, layout, lef, settings):
         west_sides = pin_sides_of_macro(lef.macros[REORDER_MACRO], layout.components[west]['orient'])
         east_sides = pin_sides_of_macro(lef.macros[REORDER_MACRO], layout.components[east]['orient'])
         channel = (boxes[east][0] - boxes[west][2]) / units
-        report.check(west_sides == {'east'} and east_sides == {'west'} and channel >= CHANNEL_MIN,
-                     'macros: stream %d pair %s %s faces across a %.2f um channel' %
+        upright = all(read_pins_on_top(lef.macros[REORDER_MACRO], layout.components[name]['orient'])
+                      for name in (west, east))
+        report.check(west_sides == {'east'} and east_sides == {'west'} and channel >= CHANNEL_MIN and upright,
+                     'macros: stream %d pair %s %s faces across a %.2f um channel, read pins on top' %
                      (stream, layout.components[west]['orient'], layout.components[east]['orient'], channel))
     for name in framebuf:
         sides = pin_sides_of_macro(lef.macros[FRAMEBUF_MACRO], layout.components[name]['orient'])
