@@ -1,0 +1,6 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+pnr-01,work tree before 30f2250,detail_place,-136.7,-4431.5,,,,42190,,reorder macros R0/MY with read pins at the foot; transmit FIFOs and playout drawn into the channels; worst path a tx FIFO read crossing
+pnr-02,work tree before 30f2250,detail_place,-103.7,-2653.7,,,,42078,,reorder macros flipped; worst core_clk path parser read pointer to reorder request register -94.1 ps; -103.7 on transmit pins before the tree
+pnr-03,work tree before 30f2250,detail_place,99.6,-1850.2,,,,41988,,channel feet closed; figure is core_clk; transmit pins -102.8 before the tree with repair buffers in the output stage
+pnr-04,30f2250,detail_place,46.1,-3094.1,,0,,41268,76858,lane pin stages fixed and kept from repair; WNS without the transmit pins (-184.3 before the tree); global route overflow 0 after 10 rounds
+pnr-05,88091c4,detail_place,124.8,,,,,41264,76861,scan_en and test_mode buffered at their ports; WNS without the transmit pins (-227.6 before the tree)
