@@ -242,7 +242,7 @@ Uplink
 ------
 
 Stream s is receive lane s. The uplink runs while ``UL_ENABLE`` is set, and discards elements while
-it is clear.
+it is clear. If ``UL_ENABLE`` falls inside a symbol, the PRBs so far are sent as a shorter packet.
 
 The core keeps a time-valid flag. It is set by every symbol strobe that the core accepts and
 cleared by core reset and while ``tx_rst_n`` holds the transmit side in reset. A stream takes
@@ -251,7 +251,7 @@ whole. Elements before it are discarded, so no packet is built from data whose t
 is unknown.
 
 At its first element a stream latches the symbol time that the core is playing, less
-``RX_LATENCY`` symbols. The subtraction wraps through symbolId (0 to 13), slotId (0 to 1),
+``RX_LATENCY`` symbols. ``PRBS_PER_PACKET`` and ``EAXC_ID[s]`` are read when each packet opens. The subtraction wraps through symbolId (0 to 13), slotId (0 to 1),
 subframeId (0 to 9) and frameId (0 to 255). Every packet of that symbol carries this time.
 
 The stream cuts its symbol into packets of ``PRBS_PER_PACKET`` PRBs, in PRB order from 0. The last
@@ -262,7 +262,8 @@ new symbol. A partial PRB is never sent.
 Each packet is assembled in one of the stream's two 512-byte frame slots and sent whole on
 ``ul_axis`` once complete (store and forward), in order of completion. ``ul_axis_tvalid`` holds its
 beat until ``ul_axis_tready`` takes it. A packet that starts while both of its stream's slots are
-busy is discarded whole and counted in ``UL_DROP[s]``, and its SEQ_ID is still used. This is the
+busy is discarded whole and counted in ``UL_DROP[s]``, and its SEQ_ID is still used. A slot is
+freed when the read of its last word is issued. This is the
 only place where the uplink drops data, so back-pressure on ``ul_axis`` never reaches the receive
 lanes. ``UL_PACKETS[s]`` counts packets sent.
 
@@ -551,7 +552,7 @@ Requests that meet
    * - ``ul_axis`` reads and packet writes to one frame-buffer macro
      - The read goes first. The write waits in its stream's write FIFO.
    * - Two streams that finish a packet in one cycle
-     - Both are queued for ``ul_axis``. The lower stream number is sent first.
+     - Both are queued for ``ul_axis``. The order between them is free.
 
 Resets
 ------
@@ -571,7 +572,7 @@ ignore their pins, and transmit lanes send idle.
    * - ``tx_rst_n``
      - Transmit lanes send idle and their FIFOs are emptied on both sides. Time becomes not valid, so strobes are ignored, the uplink discards data until a first element with valid time, and downlink packets classify early. A playout pass in progress finishes without writing the lane FIFOs.
    * - ``rx_rst_n<i>``
-     - Lane i loses alignment and its FIFO is emptied on both sides. The stream's partial RB and the packet under assembly are discarded (the packet counts ``UL_DROP[i]``). The stream waits for a first element with valid time.
+     - Lane i loses alignment and its FIFO is emptied on both sides. The stream's partial RB is discarded. The packet under assembly is closed with its whole PRBs when the stream's next first element arrives. The stream waits for a first element with valid time.
 
 A crossing FIFO passes no data after a reset of either side until both sides have been cleared and
 each has seen the other out of reset. This also holds when one side's clock is stopped during the
