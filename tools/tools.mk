@@ -58,6 +58,9 @@ eqcheck: $(SYN_DIR)/eq/synth.yaml
 # The layout adds scan flops and stitches the chains to scan_out, which the RTL ties low. The check holds
 # scan_en low and compares the rest, with scan_out taken off the reference and off a copy of the netlist.
 PLACED_NETLIST ?= build/pnr/sennar_fhp.placed.v
+DROP_SCAN_OUT := s/(module\s+sennar_fhp\s*\((?:(?!\);).)*?)\bscan_out\b\s*,\s*/$$1/s; \
+    s/(module\s+sennar_fhp\s*\((?:(?!\);).)*?)\s*,\s*\bscan_out\b(\s*\);)/$$1$$2/s; \
+    s/\boutput(\s+\[15:0\]\s+scan_out\s*;)/wire$$1/
 
 $(SYN_DIR)/ref_scan/sennar_fhp.ref.v: $(SYN_NETLIST)
 	mkdir -p $(@D)
@@ -67,7 +70,7 @@ $(SYN_DIR)/ref_scan/sennar_fhp.ref.v: $(SYN_NETLIST)
 
 $(SYN_DIR)/eq/placed.yaml: $(PLACED_NETLIST) $(SYN_DIR)/ref_scan/sennar_fhp.ref.v tools/tools.mk
 	mkdir -p $(SYN_DIR)/eq
-	perl -0pe 's/(module\s+sennar_fhp\s*\([^;]*?)\s*,?\s*\bscan_out\b(\s*\))/$$1$$2/s; s/\boutput(\s+\[15:0\]\s+scan_out\s*;)/wire$$1/' \
+	perl -0pe '$(DROP_SCAN_OUT)' \
 	    $(PLACED_NETLIST) > $(SYN_DIR)/eq/sennar_fhp.placed.v
 	@{ echo "input_paths:"; \
 	  echo "  - ['ref_scan/sennar_fhp.ref.v', 'ref_scan/sennar_fhp.ref.v.boxes']"; \
