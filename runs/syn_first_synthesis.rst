@@ -53,19 +53,22 @@ propagated.
 Equivalence
 -----------
 
-``make eqcheck`` proved the netlist equal to the RTL in 27 s, with synthesis stages as hints, every clock
-listed and ``golden_x: dont_care``. The RTL reference has two reads past the end of an array
-(``fhp_ul_compress.sv`` line 302 and ``fhp_counters.sv`` line 96), which leave the value open.
+The equivalence check proved the netlist equal to the RTL in 27 s, with the synthesis stages as hints
+and every clock listed. The RTL reference has two reads past the end of an array
+(``fhp_ul_compress.sv`` line 302 and ``fhp_counters.sv`` line 96), so its unknown values may take any
+value in the netlist.
 
-We checked the placed-netlist job before a layout existed, on a copy of this netlist with every rising
+We tried the placed-netlist check before a layout existed, on a copy of this netlist with every rising
 flop swapped for SDFHx and stitched into one chain to ``scan_out[0]``. With ``scan_en`` held at 0 and
 ``scan_out`` taken off both sides it passed in about 20 s. The same copy with one transmit XOR2 turned
-into an XNOR2 ended NOT-EQUIVALENT (exit 1). An earlier attempt compared a netlist with a reference made
-from newer RTL and stopped undecided after the search budget. The make rules now rebuild the reference
-from the same sources as the netlist.
+into an XNOR2 was found not equivalent. An earlier attempt compared a netlist with a reference made
+from newer RTL and stopped undecided when its time ran out. The make rules now build the reference from
+the same sources as the netlist.
+
+The first scan-stitched placement (16 chains, 6,142 tap cells, which the check leaves out) then passed
+against the RTL that it was synthesized from in 22 s, and against its own synthesized netlist in 66 s.
 
 Not checked
 -----------
 
-- The placed netlist of the real layout, which the router step still has to write.
 - Setup with wires and a clock tree, hold, and the transmit pin window.
