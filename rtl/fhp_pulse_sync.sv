@@ -12,13 +12,12 @@ module fhp_pulse_sync (
 );
 
   logic [4:0] src_status;
-  logic src_clear;
   logic [4:0] dst_status;
-
-  logic src_toggle;
-  logic dst_toggle_sync;
-  logic dst_toggle_last;
-  logic dst_pulse_q;
+  logic       src_clear;
+  logic       src_toggle;
+  logic       dst_toggle_sync;
+  logic       dst_toggle_last;
+  logic       dst_pulse_q;
 
   // RESET HANDSHAKE
   fhp_cdc_link u_src_link (

@@ -24,7 +24,7 @@ module fhp_symtime (
   // TRANSMIT CLOCK SIDE
   always_ff @(posedge tx_clk) begin
     time_in <= sym_time;
-    if (strobe_in) begin
+    if (strobe_event) begin
       held_time <= time_in;
     end
   end
