@@ -7,7 +7,9 @@ PNR_THREADS ?= 8
 # Messages that --no-guess lets pass, each a deliberate part of the constraints:
 #   STA-9737, STA-9740  multicycle 0 and -1 on the transmit pins, which compare with the same forwarded clock edge
 #   STA-3438            the transmit pin window, written with -min above -max
-PNR_ALLOW ?= STA-9737,STA-9740,STA-3438
+#   STA-9764            check_setup's list of unconstrained endpoints, which the scan stitch stage sorts itself
+#                       and fails on any endpoint that is neither a forwarded clock port nor bounded by a path
+PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9764
 
 PNR_STAGE = $(PNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW) \
     --run-record $(PNR_DIR)/$*.record.json -exit

@@ -1,1 +1,1 @@
-check_run placement timed
+check_run placement
