@@ -7,8 +7,14 @@ SYN_INPUTS := tools/synth.tcl rtl/files.f $(shell cat rtl/files.f) $(wildcard co
 
 synth: $(SYN_NETLIST)
 
+# The netlist is rebuilt when the checksum of its inputs changes, not their dates.
+$(SYN_DIR)/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo 'EPC=$(EPC) SYNTH_VT=$(SYNTH_VT)'; sha256sum $(SYN_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # EPC is passed only when given on the command line, so the RTL default holds otherwise.
-$(SYN_NETLIST): $(SYN_INPUTS)
+$(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	rm -f $@
 	mkdir -p $(SYN_DIR)/ref
 	SYNTH_VT="$(SYNTH_VT)" $(GATESYN) --run-record $(SYN_DIR)/sennar_fhp.synth.json \
@@ -95,4 +101,4 @@ eqcheck-placed: $(SYN_DIR)/eq/placed.yaml
 	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/placed.yaml > eq/placed.out 2>&1; \
 	    status=$$?; tail -1 eq/placed.out; exit $$status
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth eqcheck eqcheck-placed FORCE
