@@ -1,0 +1,237 @@
+source [file join [file dirname [info script]] corners.tcl]
+open_route_stage $placed_db 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TREE SETTINGS
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40.0                ;# ps, half of the limit, the rest kept for routing and derates
+set clock_max_slew 50.0                ;# ps at the slow corner, for 60 ps at typical
+set lane_stage_buffer BUFx6f_ASAP7_75t_SL
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# LANE PIN STAGES
+# The flops at the pins of a lane (the twelve transmit output flops, or the ten receive capture flops) hang on
+# one buffer placed beside them, so every pin of the lane sees the same clock arrival, and the tree balances
+# that buffer as one sink. The transmit flops are kept from repair, so their dont_touch is lifted only while
+# the clock pins are moved.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hang_on_buffer {pattern count clock_port name} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    if {[llength $flops] != $count} {
+        error "$name: found [llength $flops] flops, expected $count"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::lane_stage_buffer] ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$block findBTerm $clock_port] getNet]
+    [$buffer findITerm Y] connect $net
+    set x_sum 0
+    set y_sum 0
+    foreach flop $flops {
+        set kept [$flop isDoNotTouch]
+        $flop setDoNotTouch 0
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $net
+        $flop setDoNotTouch $kept
+        lassign [inst_center $flop] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    $buffer setLocation [expr {$x_sum / $count + 3 * [$block getDbUnitsPerMicron]}] [expr {$y_sum / $count}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    hang_on_buffer "^u_tx_lane${lane}\\.u_out\\.(rise|fall)_q" 12 tx_clk tx_out_clock$lane
+    hang_on_buffer "^u_rx_lane${lane}\\.capture_(rise|fall)" 10 rx_fclk$lane rx_capture_clock$lane
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets its own strong buffer, which the tree then balances as one sink of the register
+# tree. The reorder macros have their clock pins at the closed foot of their channel, about 160 um from the
+# nearest row, so the wire from the buffer to the pin gets three times the width to keep its edges short.
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+create_ndr -name sram_clock -width *3 -spacing *2
+set sram_index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buf$sram_index]
+    set net [odb::dbNet_create $block sram_clock$sram_index]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $core_clock_net
+    [$buffer findITerm Y] connect $net
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -2 * $dbu : 2 * $dbu}]
+    $buffer setLocation [expr {$pin_x + $side}] $pin_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    assign_ndr -ndr sram_clock -net [$net getName]
+    incr sram_index
+}
+global_connect
+detailed_placement
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file [file join $route_reports cts_tree.rpt]
+
+# Every clock must have a buffer between its port and its registers, however few they are.
+foreach clock_port {core_clk tx_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
+    set net [[$block findBTerm $clock_port] getNet]
+    set register_pins 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            incr register_pins
+        }
+    }
+    if {$register_pins > 0} {
+        puts "Clock tree: $clock_port drives $register_pins register pins directly, buffering it"
+        insert_buffer -buffer_cell [lindex $clock_buffers 2] -net [$net getName] \
+            -buffer_name ${clock_port}_root_buf -net_name ${clock_port}_root
+    }
+}
+
+# LANE PIN STAGES AFTER THE TREE
+# The lane buffers move up from the leaves to the net that drives the leaf buffers. That keeps the transmit
+# tree plus output stage within 300 ps at the slow corner, and gives the receive capture flops hold margin out
+# of their several hundred ps of setup slack.
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach name [list rx_capture_clock${lane}_buf tx_out_clock${lane}_buf] {
+        set buffer [$block findInst $name]
+        set input [$buffer findITerm A]
+        set leaf [driver_of_net [$input getNet]]
+        if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+            set upper_net [[$leaf findITerm A] getNet]
+            $buffer setDoNotTouch 0
+            $input disconnect
+            $input connect $upper_net
+            $buffer setDoNotTouch 1
+        }
+    }
+}
+
+# TRANSMIT OUTPUT STAGE CELLS
+# The output flops, their XOR and the port buffer take the SLVT cells of the same footprints, in all lanes
+# alike. The forwarded clock and the data pass the same cells but may switch through opposite edges and the
+# other XOR input, and the faster cells narrow that spread. A scan input on a flop output gets a buffer of its
+# own, so that hold repair can pad the chain without touching the matched net.
+proc slvt_master {master_name} {
+    regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} name
+    return [[ord::get_db] findMaster $name]
+}
+
+proc isolate_scan_input {iterm net name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_isolate_buffer] ${name}_buf]
+    set isolated [odb::dbNet_create $block $name]
+    set load [$iterm getInst]
+    set load_kept [$load isDoNotTouch]
+    $net setDoNotTouch 0
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $isolated
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolated
+    $net setDoNotTouch 1
+    $load setDoNotTouch $load_kept
+    $buffer setLocation {*}[$load getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+set scan_isolate_buffer BUFx2_ASAP7_75t_R
+set scan_isolate_index 0
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach iterm [[$block findNet tx_out_clock$lane] getITerms] {
+        set flop [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set flop_output [[$flop findITerm QN] getNet]
+        set stage [list $flop]
+        foreach load [$flop_output getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match XOR* [[$inst getMaster] getName]]} {
+                lappend stage $inst
+                foreach pin_load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$pin_load isInputSignal]} {
+                        lappend stage [$pin_load getInst]
+                    }
+                }
+            }
+        }
+        foreach load [$flop_output getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+                isolate_scan_input $load $flop_output scan_isolate$scan_isolate_index
+                incr scan_isolate_index
+            }
+        }
+        foreach inst [lsort -unique $stage] {
+            set master [slvt_master [[$inst getMaster] getName]]
+            if {$master ne "NULL" && $master ne [$inst getMaster]} {
+                $inst setDoNotTouch 0
+                $inst swapMaster $master
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+}
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# TIMING AFTER THE TREE
+# The SDC is read again now that the tree is built, so the port budgets follow the mean register arrival. The
+# flow alone adds hold uncertainty at the SRAM clock pins, to keep a margin on their 50 ps hold time.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set sram_hold_margin 10.0
+set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -of_objects [get_cells *.u_macro] -filter "name == clk"]
+estimate_parasitics -placement
+report_stage cts_built
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORT
+estimate_parasitics -placement
+report_stage cts
+save_route_stage cts
