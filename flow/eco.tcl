@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] corners.tcl]
+open_route_stage [file join $route_dir route.odb]
+
+# PARASITICS
+# The round starts from extracted wires, so that repair sees what sign-off sees.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef_file [file join $route_dir eco_before.spef]
+write_spef $spef_file
+read_spef $spef_file
+report_stage eco_before
+
+# REPAIR
+# Only new and resized cells may move: the others are locked around the legalizer.
+set block [ord::get_db_block]
+set movable {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend movable $inst
+    }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+foreach inst $movable {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $movable {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# REROUTE
+set bottom_layer [lindex [split $route_signal_layers -] 0]
+set top_layer [lindex [split $route_signal_layers -] 1]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $route_reports eco_drc.rpt] -verbose 1
+puts "Antenna: [check_antennas -report_file [file join $route_reports eco_antenna.rpt]] nets over the ratios after the round"
+
+# REPORT
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef_file [file join $route_dir eco_after.spef]
+write_spef $spef_file
+read_spef $spef_file
+report_stage eco
+save_route_stage eco
