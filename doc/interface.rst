@@ -572,7 +572,7 @@ ignore their pins, and transmit lanes send idle.
    * - ``tx_rst_n``
      - Transmit lanes send idle and their FIFOs are emptied on both sides. Time becomes not valid, so strobes are ignored, the uplink discards data until a first element with valid time, and downlink packets classify early. A playout pass in progress finishes without writing the lane FIFOs.
    * - ``rx_rst_n<i>``
-     - Lane i loses alignment and its FIFO is emptied on both sides. The stream's partial RB is discarded. The packet under assembly is closed with its whole PRBs when the stream's next first element arrives. The stream waits for a first element with valid time.
+     - Lane i loses alignment and its FIFO is emptied on both sides. The stream's partial RB is discarded and the packet under assembly is closed with its whole PRBs. The stream waits for a first element with valid time.
 
 A crossing FIFO passes no data after a reset of either side until both sides have been cleared and
 each has seen the other out of reset. This also holds when one side's clock is stopped during the

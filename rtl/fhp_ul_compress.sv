@@ -19,6 +19,7 @@ module fhp_ul_compress
   input  logic [3:0]        rx_rd_valid,
   input  logic [3:0][32:0]  rx_rd_data,
   output logic [3:0]        rx_rd_en,
+  input  logic [3:0]        rx_link_up,
 
   // RESOURCE BLOCKS TO THE PACKETIZER
   output logic              rb_valid,
@@ -201,7 +202,7 @@ module fhp_ul_compress
           taking[s] <= start_symbol;
           fill[s] <= start_symbol ? 4'd1 : 4'd0;
           prb_count[s] <= 9'd0;
-        end else if (taking[s] & ~ul_enable) begin
+        end else if (taking[s] & ~(ul_enable & rx_link_up[s])) begin
           flush_pending[s] <= 1'b1;
           taking[s] <= 1'b0;
           fill[s] <= 4'd0;

@@ -84,6 +84,7 @@ module sennar_fhp #(
   logic [3:0][32:0]  rx_wr_data;
   logic [3:0]        rx_wr_full;
   logic [3:0]        rx_wr_link_up;
+  logic [3:0]        rx_rd_link_up;
   logic [3:0]        rx_rd_en;
   logic [3:0][32:0]  rx_rd_data;
   logic [3:0]        rx_rd_empty;
@@ -269,7 +270,7 @@ module sennar_fhp #(
     .rd_data    (rx_rd_data[0]),
     .rd_empty   (rx_rd_empty[0]),
     .rd_count   (),
-    .rd_link_up ()
+    .rd_link_up (rx_rd_link_up[0])
   );
 
   fhp_cdc_fifo #(
@@ -289,7 +290,7 @@ module sennar_fhp #(
     .rd_data    (rx_rd_data[1]),
     .rd_empty   (rx_rd_empty[1]),
     .rd_count   (),
-    .rd_link_up ()
+    .rd_link_up (rx_rd_link_up[1])
   );
 
   fhp_cdc_fifo #(
@@ -309,7 +310,7 @@ module sennar_fhp #(
     .rd_data    (rx_rd_data[2]),
     .rd_empty   (rx_rd_empty[2]),
     .rd_count   (),
-    .rd_link_up ()
+    .rd_link_up (rx_rd_link_up[2])
   );
 
   fhp_cdc_fifo #(
@@ -329,7 +330,7 @@ module sennar_fhp #(
     .rd_data    (rx_rd_data[3]),
     .rd_empty   (rx_rd_empty[3]),
     .rd_count   (),
-    .rd_link_up ()
+    .rd_link_up (rx_rd_link_up[3])
   );
 
   assign rx_rd_valid = ~rx_rd_empty;
@@ -349,6 +350,7 @@ module sennar_fhp #(
     .rx_rd_valid     (rx_rd_valid),
     .rx_rd_data      (rx_rd_data),
     .rx_rd_en        (rx_rd_en),
+    .rx_link_up      (rx_rd_link_up),
     .rb_valid        (rb_valid),
     .rb_ready        (rb_ready),
     .rb_stream       (rb_stream),
