@@ -2,7 +2,7 @@
 module fhp_ul_compress
   import fhp_pkg::*;
 #(
-  parameter int EPC = 4
+  parameter int EPC = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,6 +1,6 @@
 // O-RAN 7.2x fronthaul U-plane packetizer and reorder engine.
 module sennar_fhp #(
-  parameter int EPC = 4,
+  parameter int EPC = 2,
   parameter int SCAN_CHAINS = 16
 ) (
   // CLOCKS AND RESETS

@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who took no part in it, from the requirements and the plan
+alone, by working concrete cases through it. Every finding below was fixed in the plan or the
+specification before the RTL, and each has a test or a run that covers it. Runs named
+``test=...`` are runs of the top-level testbench. A run that still fails stays in and is marked.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - An 8-byte section header shifted every uplink PRB by 2 bytes and made a standard 17-PRB downlink packet fail its size check.
+     - high
+     - 6-byte section header, 18 header bytes in all.
+     - ``test=uplink`` and ``test=dl_format`` check every byte against the reference model, which builds packets from the O-RAN field layout.
+   * - R2
+     - Uplink packets had no source for frameId, subframeId, slotId and symbolId.
+     - high
+     - Each stream latches the playing symbol at its first element, less ``RX_LATENCY``.
+     - ``test=workload`` and ``test=uplink`` check the time fields of every uplink packet.
+   * - R3
+     - Idle slots were compressed as 92 extra PRBs a symbol, and the transmit lanes counted 1,108 underflows a symbol.
+     - high
+     - Receive lanes keep only the data elements. Transmit lanes send idle between symbols and count underflow only inside one.
+     - ``test=uplink`` (idle gaps on every lane, PRB count), ``test=workload`` (``TX_UNDERFLOW`` stays 0).
+   * - R4
+     - A packet arriving between the end of symbol m-2's playout and its strobe was counted on time but refused, and symbol m played as zeros without a count.
+     - high
+     - One ownership lock per parity, set at the strobe and cleared after the last invalidate write. Classification and admission both use it.
+     - Protocol models (``make model``), ``test=window`` (each symbol at the earliest and latest edge of its window), ``test=lock``.
+   * - R5
+     - A transmit FIFO entry of one element missed the 7-cycle playout latency for the second element of each pair.
+     - high
+     - 66-bit entries hold an element pair.
+     - RTL assertion on the latency monitor, ``FIGURE playout_latency_cycles`` in ``test=workload``.
+   * - R6
+     - An output mux selected by tx_clk made the clock data, so 10% OCV over the tree and stage (43 ps) exceeded the 40 ps left of the pin window.
+     - high
+     - XOR DDR output stage with a matched forwarded clock on a short tx_clk sub-tree, at most 300 ps with the stage.
+     - Per-lane transmit skew table at SS and FF from extracted parasitics, sign-off port budgets. Open until the routed layout.
+   * - R7
+     - The plan allowed 5% static IR drop where the requirement is 3% a rail.
+     - medium
+     - 3% in the plan and the locked limits. M8 and M9 mesh.
+     - Sign-off ir check. Open until the routed layout.
+   * - R8
+     - Clock gates closed during reset kept gated flops from their synchronous reset, so ``dl_axis_tready`` and counters were unknown.
+     - high
+     - The domain reset is ORed into every clock-gate enable.
+     - Four-state reset runs on RTL, synthesized and placed netlists (``make gls``), seen to fail with one gate's reset term removed.
+   * - R9
+     - Tags repeat every 2.56 s and are random after power-up, so stale or random PRBs played, with exponents up to 15.
+     - high
+     - Playout invalidates each tag after reading it, an initialisation pass invalidates all tags after reset, and an exponent above 7 plays as zeros.
+     - ``test=lock`` (a PRB skipped for one symbol plays as zeros), ``test=dl_format`` (exponent above 7), protocol models, gate-level runs from random starts in sign-off.
+   * - R10
+     - A MAC holding ``ul_axis_tready`` low for 10 us filled every slot, back-pressure reached the lanes, and the RB grid slipped for good.
+     - high
+     - The frame buffer is the only drop point. A packet without a free slot is dropped whole and counted, and SEQ_ID still advances. The compressor restarts at every first element.
+     - ``test=ul_stall`` (drop count, SEQ_ID gap, the next symbol's packets).
+   * - R11
+     - A packet passing the on-time check just before its playout stalled ``dl_axis`` for about 26.7 us.
+     - high
+     - Every PRB write checks the lock and the symbol window. A refused PRB is dropped without a stall and the packet counts late.
+     - ``test=lock`` (a packet that straddles its playout start, ``dl_axis_tready`` and the late count).
+   * - R12
+     - A clock starting after its reset, or one domain reset alone, left random FIFO pointers and strobe toggles that the other side read as data.
+     - high
+     - Each crossing carries each side's reset state to the other, and a crossing FIFO clears both sides and completes a handshake before data flows.
+     - ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx`` (mid-traffic, late clocks, an access in the first cycle after each reset), late-clock gate-level runs (``make gls``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With N playing, a packet for N+3 found its parity unlocked and more than the lead away, so it was taken on time and overwrote N+1's data.
+     - high
+     - On time only for d = 1 or 2 ahead of the playing symbol, with the lock rules of the interface specification. The same window is checked again at each PRB.
+     - ``test=window`` (N+3 counted early, N+1 plays intact), protocol model counterexample B.
+   * - 2
+     - A PRB write in progress at the strobe met the playout on the single-port macro, and the lock cleared before the last invalidate write.
+     - high
+     - Playout starts only after the admitted PRB write ends (at most 7 cycles). The lock clears after the last invalidate write.
+     - ``test=lock``, cycle-level protocol model (counterexample D).
+   * - 3
+     - The plan had no symbol length, and symbol 0 of each slot is 553 core cycles longer than the others, so a single length misjudged packets in every slot.
+     - medium
+     - ``SYMBOL_LEN0`` and ``SYMBOL_LEN`` registers (38,460 and 37,907 core cycles).
+     - ``test=fullsize`` (the lead check after a symbol 0 at full lengths), ``test=window``.
+   * - 4
+     - A one-sided reset of a crossing FIFO left the two pointers different, so stale entries were read as new, and lost credits stalled playout with its parity locked.
+     - high
+     - A reset of either side clears both sides, with a handshake before data flows. Playout runs on without credit while the transmit side is down.
+     - ``test=reset_rx``, ``test=reset_tx``, late-clock gate-level runs.
+   * - 5
+     - During a tx reset, or after a core reset, uplink packets carried a stale or missing symbol time, and a lane resuming mid-symbol could be sent as PRB 0.
+     - high
+     - A time-valid flag, cleared by either reset and set by the next strobe. A stream waits for a first element with valid time.
+     - ``test=reset_tx``, ``test=reset_core``.
+   * - 6
+     - A packet with early tlast cannot be dropped, because its first PRBs are already committed.
+     - medium
+     - Whole PRBs before the early tlast stay written and play, the partial PRB is discarded, and the packet counts ``DL_MALFORMED``.
+     - ``test=dl_format``.
