@@ -1,37 +1,144 @@
 {
   "top": "sennar_fhp",
-  "files": [],
+  "files": [
+    "rtl/fhp_pkg.sv",
+    "rtl/fhp_sync2.sv",
+    "rtl/fhp_reset_sync.sv",
+    "rtl/fhp_clock_gate.sv",
+    "rtl/fhp_cdc_link.sv",
+    "rtl/fhp_cdc_fifo.sv",
+    "rtl/fhp_pulse_sync.sv",
+    "rtl/fhp_sram_2048x39.sv",
+    "rtl/fhp_sram_256x64.sv",
+    "rtl/fhp_rx_lane.sv",
+    "rtl/fhp_tx_ddr_out.sv",
+    "rtl/fhp_tx_lane.sv",
+    "rtl/fhp_symtime.sv",
+    "rtl/fhp_ul_compress.sv",
+    "rtl/fhp_ul_packetizer.sv",
+    "rtl/fhp_ul_framebuf.sv",
+    "rtl/fhp_dl_classify.sv",
+    "rtl/fhp_dl_parser.sv",
+    "rtl/fhp_reorder_buf.sv",
+    "rtl/fhp_playout.sv",
+    "rtl/fhp_downlink.sv",
+    "rtl/fhp_regs.sv",
+    "rtl/fhp_counters.sv",
+    "rtl/sennar_fhp.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9412, "target_ns": 0.9412},
-    {"port": "tx_clk", "period_ns": 2.0346, "target_ns": 2.0346},
-    {"port": "rx_fclk0", "period_ns": 2.0346, "target_ns": 2.0346},
-    {"port": "rx_fclk1", "period_ns": 2.0346, "target_ns": 2.0346},
-    {"port": "rx_fclk2", "period_ns": 2.0346, "target_ns": 2.0346},
-    {"port": "rx_fclk3", "period_ns": 2.0346, "target_ns": 2.0346}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 2.0346,
+      "target_ns": 2.0346
+    },
+    {
+      "port": "rx_fclk0",
+      "period_ns": 2.0346,
+      "target_ns": 2.0346
+    },
+    {
+      "port": "rx_fclk1",
+      "period_ns": 2.0346,
+      "target_ns": 2.0346
+    },
+    {
+      "port": "rx_fclk2",
+      "period_ns": 2.0346,
+      "target_ns": 2.0346
+    },
+    {
+      "port": "rx_fclk3",
+      "period_ns": 2.0346,
+      "target_ns": 2.0346
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "tx_rst_n", "active": "low", "sync": false},
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false}
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sennar_fhp_tb",
-    "files": [],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
+    "files": [
+      "model/fhp_ref_pkg.sv",
+      "tb/fhp_tb_pkg.sv",
+      "tb/sennar_fhp_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fullsize",
+      "+test=registers",
+      "+test=uplink",
+      "+test=ul_stall",
+      "+test=dl_format",
+      "+test=window",
+      "+test=lock",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fhp_ref_pkg.sv",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sennar_fhp_func.sdc"]},
-  "goal": {"figure": "bench_ul_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/sennar_fhp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ul_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
