@@ -4,3 +4,4 @@ pnr-02,work tree before 30f2250,detail_place,-103.7,-2653.7,,,,42078,,reorder ma
 pnr-03,work tree before 30f2250,detail_place,99.6,-1850.2,,,,41988,,channel feet closed; figure is core_clk; transmit pins -102.8 before the tree with repair buffers in the output stage
 pnr-04,30f2250,detail_place,46.1,-3094.1,,0,,41268,76858,lane pin stages fixed and kept from repair; WNS without the transmit pins (-184.3 before the tree); global route overflow 0 after 10 rounds
 pnr-05,88091c4,detail_place,124.8,,,,,41264,76861,scan_en and test_mode buffered at their ports; WNS without the transmit pins (-227.6 before the tree)
+pnr-06,f4e472d,detail_place,113.6,,,,,41318,77140,EPC 2 netlist of 72345 cells; WNS is core_clk at SS with scan flops and OCV; transmit pins -204.8 before the tree; SLVT 2.8% of cells
