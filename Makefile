@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/sennar_fhp.toml
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make ci         checks of every landing (sign-off function checks, flow to placement, equivalence, early sign-off)"
+	@echo "make synth      synthesized netlist"
+	@echo "make pnr        placed design with scan chains"
+	@echo "make route      routed design, GDS"
+	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views in build/handoff"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make sim        every testbench run in the simulator"
+
+# TOOLS AND STAGES
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+include tools/sim.mk
+include mk/gls.mk
+include tools/gls.mk
+include mk/model.mk
+
+# FUNCTION
+# The bench, its structure and the mutants, as sign-off runs them.
+check-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+check-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The scan stitch stage writes the placed netlist beside its database.
+$(PNR_DIR)/sennar_fhp.placed.v: $(PNR_DIR)/scan_stitch.odb
+	@test -f $@
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed design with its chains stitched.
+check-early: $(PNR_DIR)/detail_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/detail_place.def --out build/signoff/early
+
+# CI
+ci: check-function pnr pnr-check pnr-check-cases check-early eqcheck-placed
+	@echo "CI PASS"
+
+# SIGN-OFF
+signoff: pnr
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+.PHONY: help check-function check-bench check-early ci signoff
