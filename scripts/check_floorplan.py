@@ -295,7 +295,7 @@ def check_chains(report, layout, lef):
     repeater_output = {}
     for name, component in layout.components.items():
         macro = lef.macros.get(component['master'])
-        if not macro or not component['master'].startswith(('BUF', 'INV', 'HB')):
+        if not macro or not component['master'].startswith(('BUF', 'INV', 'HB', 'CKINV', 'CKBUF')):
             continue
         signals = {pin: data['direction'] for pin, data in macro['pins'].items() if data['use'] not in ('POWER', 'GROUND')}
         outputs = [pin for pin, kind in signals.items() if kind == 'OUTPUT']
