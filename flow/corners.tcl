@@ -39,6 +39,15 @@ proc open_route_stage {db_file {tree_built 1}} {
     set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
 }
 
+# The repairs alone add hold uncertainty at the SRAM clock pins, to keep a margin on their 50 ps hold time
+# beyond the SDC's 8 ps. With 10 ps, sign-off still found one SRAM input 0.5 ps short at the fast corner.
+set sram_hold_margin 20.0
+
+proc add_sram_hold_margin {} {
+    set pins [get_pins -of_objects [get_cells *.u_macro] -filter "name == clk"]
+    set_clock_uncertainty -hold [expr {8.0 + $::sram_hold_margin}] $pins
+}
+
 proc save_route_stage {stage} {
     write_db [file join $::route_dir $stage.odb]
     write_def [file join $::route_dir $stage.def]

@@ -11,6 +11,31 @@ set clock_max_skew 40.0                ;# ps, half of the limit, the rest kept f
 set clock_max_slew 50.0                ;# ps at the slow corner, for 60 ps at typical
 set lane_stage_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_SL
+
+# OUTPUT PORT BUFFERS
+# The scan outputs were stitched after the port buffers were placed, so a chain's last flop can drive its port
+# directly. Every output port gets a buffer of its own at the port.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver ne "" && ![string match BUF* [$driver getName]]} {
+        set box [$bterm getBBox]
+        set name [string map {[ _ ] ""} [$bterm getName]]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_port_buf \
+            -net_name ${name}_port -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        puts "Ports: buffer added at [$bterm getName]"
+    }
+}
 
 # LANE PIN STAGES
 # The flops at the pins of a lane (the twelve transmit output flops, or the ten receive capture flops) hang on
@@ -214,12 +239,10 @@ detailed_placement
 check_placement -verbose
 
 # TIMING AFTER THE TREE
-# The SDC is read again now that the tree is built, so the port budgets follow the mean register arrival. The
-# flow alone adds hold uncertainty at the SRAM clock pins, to keep a margin on their 50 ps hold time.
+# The SDC is read again now that the tree is built, so the port budgets follow the mean register arrival.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set sram_hold_margin 10.0
-set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -of_objects [get_cells *.u_macro] -filter "name == clk"]
+add_sram_hold_margin
 estimate_parasitics -placement
 report_stage cts_built
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 open_route_stage [file join $route_dir route.odb]
+add_sram_hold_margin
 
 # PARASITICS
 # The round starts from extracted wires, so that repair sees what sign-off sees.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 open_route_stage [file join $route_dir cts.odb]
+add_sram_hold_margin
 
 # GLOBAL ROUTE
 # The reserved M7 tracks are routing obstructions in the database and stay so through both routers.

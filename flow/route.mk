@@ -12,7 +12,7 @@ KLAYOUT ?= klayout
 define route_stage
 	@mkdir -p $(ROUTE_DIR)
 	@echo "layout stage $(1)"
-	@ROUTE_DIR=$(CURDIR)/$(ROUTE_DIR) PLACED_DB=$(CURDIR)/$(ROUTE_PLACED) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@ROUTE_DIR=$(CURDIR)/$(ROUTE_DIR) PLACED_DB=$(CURDIR)/$(ROUTE_PLACED) PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
 	    $(ROUTE_RUN) flow/$(1).tcl > $(ROUTE_DIR)/$(1).log 2>&1 || { rm -f $@; tail -20 $(ROUTE_DIR)/$(1).log; exit 1; }
 endef
 
@@ -37,9 +37,11 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/def_to_gds.py
 
 route: $(ROUTE_DIR)/final.gds
 
-# One round of repair on extracted wires and a new detailed route, for the last violations.
+# One round of repair on extracted wires and a new detailed route, for the last violations, then fill and the
+# final outputs from the ECO database.
 route-eco: $(ROUTE_DIR)/route.odb
 	$(call route_stage,eco)
+	$(call route_stage,finish,FINISH_FROM=eco)
 
 # CHECKS
 # Both read the final layout with the sign-off run's parasitics where they are given (ROUTE_SPEF_DIR, holding
