@@ -34,7 +34,8 @@ foreach lane {0 1 2 3} {
     set_output_delay -clock tx_fclk$lane -clock_fall -max -100 $pins -add_delay
     set_output_delay -clock tx_fclk$lane -clock_fall -min 100 $pins -add_delay
     # The pins are edge-aligned with the forwarded clock, so data launched by a tx_clk edge is compared with the
-    # same edge of tx_fclk for setup and for hold, never with the next one.
+    # same edge of tx_fclk for setup and for hold, never with the next one. The testbench asserts this on every
+    # lane: the data pins move only at the tx_clk edges that the forwarded clock follows.
     set_multicycle_path 0 -setup -to $pins
     set_multicycle_path -1 -hold -to $pins
     # A nibble launched on the rising edge of tx_clk belongs to the rising edge of the forwarded clock and one
