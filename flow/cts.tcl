@@ -172,13 +172,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # The output flops, their XOR and the port buffer take the SLVT cells of the same footprints, in all lanes
 # alike. The forwarded clock and the data pass the same cells but may switch through opposite edges and the
 # other XOR input, and the faster cells narrow that spread. A scan input on a flop output gets a buffer of its
-# own, so that hold repair can pad the chain without touching the matched net.
+# own beside the flop, so that hold repair can pad the chain, and the wire to the next flop of the chain
+# leaves the matched net.
 proc slvt_master {master_name} {
     regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} name
     return [[ord::get_db] findMaster $name]
 }
 
-proc isolate_scan_input {iterm net name} {
+proc isolate_scan_input {iterm net flop name} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_isolate_buffer] ${name}_buf]
     set isolated [odb::dbNet_create $block $name]
@@ -192,7 +193,7 @@ proc isolate_scan_input {iterm net name} {
     [$buffer findITerm Y] connect $isolated
     $net setDoNotTouch 1
     $load setDoNotTouch $load_kept
-    $buffer setLocation {*}[$load getLocation]
+    $buffer setLocation {*}[$flop getLocation]
     $buffer setPlacementStatus PLACED
 }
 
@@ -219,7 +220,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         }
         foreach load [$flop_output getITerms] {
             if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
-                isolate_scan_input $load $flop_output scan_isolate$scan_isolate_index
+                isolate_scan_input $load $flop_output $flop scan_isolate$scan_isolate_index
                 incr scan_isolate_index
             }
         }
