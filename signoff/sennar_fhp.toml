@@ -2,10 +2,14 @@ include = "signoff/sennar_fhp.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/route"
+netlist = "build/syn"
+
 [files]
-synth = "build/syn/sennar_fhp.synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$netlist/sennar_fhp.synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 
