@@ -22,27 +22,27 @@ First review
      - An 8-byte section header shifted every uplink PRB by 2 bytes and made a standard 17-PRB downlink packet fail its size check.
      - high
      - 6-byte section header, 18 header bytes in all.
-     - ``test=uplink`` and ``test=dl_format`` check every byte against the reference model, which builds packets from the O-RAN field layout.
+     - ``test=workload``, ``test=fullsize``, ``test=uplink`` and ``test=dl_format`` check every byte against the reference model, which builds packets from the O-RAN field layout.
    * - R2
      - Uplink packets had no source for frameId, subframeId, slotId and symbolId.
      - high
      - Each stream latches the playing symbol at its first element, less ``RX_LATENCY``.
-     - ``test=workload`` and ``test=uplink`` check the time fields of every uplink packet.
+     - ``test=workload`` (``RX_LATENCY`` 2, wrapping through frame 255) and ``test=uplink`` (``RX_LATENCY`` 15) check the time fields of every uplink packet.
    * - R3
      - Idle slots were compressed as 92 extra PRBs a symbol, and the transmit lanes counted 1,108 underflows a symbol.
      - high
      - Receive lanes keep only the data elements. Transmit lanes send idle between symbols and count underflow only inside one.
-     - ``test=uplink`` (idle gaps on every lane, PRB count), ``test=workload`` (``TX_UNDERFLOW`` stays 0).
+     - ``test=workload`` (idle gaps on every lane, PRB count, ``TX_UNDERFLOW`` stays 0), ``test=uplink`` (data past the symbol is dropped).
    * - R4
      - A packet arriving between the end of symbol m-2's playout and its strobe was counted on time but refused, and symbol m played as zeros without a count.
      - high
      - One ownership lock per parity, set at the strobe and cleared after the last invalidate write. Classification and admission both use it.
-     - Protocol models (``make model``), ``test=window`` (each symbol at the earliest and latest edge of its window), ``test=lock``.
+     - Protocol models (``make model``), ``test=window`` (a sweep across the lead edge), ``test=lock``.
    * - R5
      - A transmit FIFO entry of one element missed the 7-cycle playout latency for the second element of each pair.
      - high
      - 66-bit entries hold an element pair.
-     - RTL assertion on the latency monitor, ``FIGURE playout_latency_cycles`` in ``test=workload``.
+     - RTL assertion on the latency monitor, ``FIGURE playout_latency_cycles`` in ``test=workload``, which also checks that both latency registers read exactly 6.
    * - R6
      - An output mux selected by tx_clk made the clock data, so 10% OCV over the tree and stage (43 ps) exceeded the 40 ps left of the pin window.
      - high
@@ -62,7 +62,7 @@ First review
      - Tags repeat every 2.56 s and are random after power-up, so stale or random PRBs played, with exponents up to 15.
      - high
      - Playout invalidates each tag after reading it, an initialisation pass invalidates all tags after reset, and an exponent above 7 plays as zeros.
-     - ``test=lock`` (a PRB skipped for one symbol plays as zeros), ``test=dl_format`` (exponent above 7), protocol models, gate-level runs from random starts in sign-off.
+     - ``test=dl_format`` (a missing PRB plays as zeros, exponent above 7), ``test=window`` (the same symbol time played twice), protocol models, gate-level runs from random starts in sign-off.
    * - R10
      - A MAC holding ``ul_axis_tready`` low for 10 us filled every slot, back-pressure reached the lanes, and the RB grid slipped for good.
      - high
@@ -95,17 +95,17 @@ Second review
      - With N playing, a packet for N+3 found its parity unlocked and more than the lead away, so it was taken on time and overwrote N+1's data.
      - high
      - On time only for d = 1 or 2 ahead of the playing symbol, with the lock rules of the interface specification. The same window is checked again at each PRB.
-     - ``test=window`` (N+3 counted early, N+1 plays intact), protocol model counterexample B.
+     - ``test=window`` (N+3 counted early, N+1 plays intact), message-level protocol model.
    * - 2
      - A PRB write in progress at the strobe met the playout on the single-port macro, and the lock cleared before the last invalidate write.
      - high
      - Playout starts only after the admitted PRB write ends (at most 7 cycles). The lock clears after the last invalidate write.
-     - ``test=lock``, cycle-level protocol model (counterexample D).
+     - ``test=lock`` (a sweep of 45 offsets around the lock release and 17 packets straddling the strobe), cycle-level protocol model.
    * - 3
      - The plan had no symbol length, and symbol 0 of each slot is 553 core cycles longer than the others, so a single length misjudged packets in every slot.
      - medium
      - ``SYMBOL_LEN0`` and ``SYMBOL_LEN`` registers (38,460 and 37,907 core cycles).
-     - ``test=fullsize`` (the lead check after a symbol 0 at full lengths), ``test=window``.
+     - ``test=fullsize`` (at full lengths, a packet 2,160 cycles before its playout is on time and one 1,860 cycles before is late), ``test=window``.
    * - 4
      - A one-sided reset of a crossing FIFO left the two pointers different, so stale entries were read as new, and lost credits stalled playout with its parity locked.
      - high
