@@ -20,6 +20,7 @@ module fhp_rx_lane (
 
   logic        start_early;
   logic        start_late;
+  logic        element_cut;
   logic        element_done;
   logic [3:0]  aligned_high;
   logic [3:0]  aligned_low;
@@ -66,7 +67,11 @@ module fhp_rx_lane (
   assign start_late = ~pair_early[4] & pair_late[4];
   assign aligned_high = phase ? carry[3:0] : pair_early[3:0];
   assign aligned_low = phase ? pair_early[3:0] : pair_late[3:0];
-  assign element_done = active & ~start_early & ~start_late & (pair_index == 2'd3);
+
+  // With phase 1 a frame bit on the falling-edge nibble belongs to the element after the one that completes
+  // in this cycle, so it starts the next symbol without cutting the current element.
+  assign element_cut = start_early | (start_late & ~phase);
+  assign element_done = active & ~element_cut & (pair_index == 2'd3);
 
   always_ff @(posedge rx_fclk) begin
     last_element <= 12'({prbs_per_symbol, 3'b000}) + 12'({prbs_per_symbol, 2'b00}) - 12'd1;
@@ -82,7 +87,15 @@ module fhp_rx_lane (
       first_pending <= 1'b0;
       element_valid <= 1'b0;
     end else begin
-      element_valid <= 1'b0;
+      element_valid <= element_done;
+      if (element_done) begin
+        first_pending <= 1'b0;
+        element_count <= element_count + 12'd1;
+        if (element_count >= last_element) begin
+          active <= 1'b0;
+        end
+      end
+
       if (start_early) begin
         active <= 1'b1;
         phase <= 1'b0;
@@ -97,14 +110,6 @@ module fhp_rx_lane (
         first_pending <= 1'b1;
       end else if (active) begin
         pair_index <= pair_index + 2'd1;
-        if (element_done) begin
-          element_valid <= 1'b1;
-          first_pending <= 1'b0;
-          element_count <= element_count + 12'd1;
-          if (element_count >= last_element) begin
-            active <= 1'b0;
-          end
-        end
       end
     end
   end
