@@ -46,5 +46,6 @@ marker. Sign-off passed slack and electrical on it. Placement, grid, macros, pow
 (1.07%) passed on an earlier build of the same inputs, whose stage figures were the same.
 
 The reserved M7 tracks stayed empty on the routed layout (scripts/check_reserved_tracks.py, 1,463 of
-4,388 tracks). The sign-off routing check was killed for lack of memory while three sign-off runs shared
-the machine. Not run on any of these layouts: drc, lvs and the equivalence check of the routed netlist.
+4,388 tracks). The sign-off routing check passed on route-03 (6 of 6 items, 598,970 um of signal wire)
+when run alone. An earlier try was killed for lack of memory while three sign-off runs shared the
+machine. The equivalence check of the routed netlist has not been run.
