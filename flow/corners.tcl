@@ -27,8 +27,8 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 
 # A database from after the tree is read with the tree marked as built, so that the SDC takes the port budgets
-# from the mean register arrival. Clock wires are estimated as M5, which the trees mostly use, instead of the
-# platform's 51 ohm/um, nearly three times M5's resistance.
+# from the mean register arrival. Clock wires are estimated as M5 (19 ohm/um), close to the clock layers M4 to
+# M7, instead of the platform's 51 ohm/um.
 proc open_route_stage {db_file {tree_built 1}} {
     set ::clock_tree_built $tree_built
     read_corner_libraries
