@@ -37,7 +37,7 @@ First review
      - A packet arriving between the end of symbol m-2's playout and its strobe was counted on time but refused, and symbol m played as zeros without a count.
      - high
      - One ownership lock per parity, set at the strobe and cleared after the last invalidate write. Classification and admission both use it.
-     - Protocol models (``make model``), ``test=window`` (a sweep across the lead edge), ``test=lock``.
+     - Protocol models (``make model``), ``test=window`` (a sweep across the lead edge), ``test=lock`` (a packet paused across its own playout, and a strobe sweep).
    * - R5
      - A transmit FIFO entry of one element missed the 7-cycle playout latency for the second element of each pair.
      - high

@@ -290,3 +290,21 @@ in the interface specification. The models leave out the other three streams, el
 exponents, the transmit credit, resets after power-up, register changes under traffic and the lead
 test for d = 2. The note beside the models lists what each checks, the eleven faults that
 ``make model-faults`` plants, and the run times (68 s and 109 s).
+
+Each counterexample became a check in the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Check
+   * - A packet paused across its own playout resumes and overwrites a later symbol (admission by the lock alone)
+     - ``test=lock``, paused-packet phase: the paused packet counts late and N+3 plays intact
+   * - A packet for N+3 overwrites N+1 (the first plan's window)
+     - ``test=window``: the N+3 packet counts early and N+1 plays intact
+   * - The lock released at the last read meets the final invalidate write
+     - ``test=lock``, release sweep, and the RTL assertion that the downlink and playout never share a macro in a cycle. A release eight cycles early is caught. A release one or two cycles early cannot be seen at the ports, because the first write of an admitted PRB comes at least five cycles after the classifier samples the lock, so only the model covers it.
+   * - Playout starts while an admitted PRB is still being written
+     - ``test=lock``, straddle sweep, and the same RTL assertion
+   * - The classifier sees a new symbol before its lock
+     - ``test=lock``, strobe sweep: 1-PRB packets for N+3 at half-cycle steps around the strobe all count early
