@@ -60,3 +60,92 @@ output_ns = [0.0, 3.0]
 name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 0.28]
 output_ns = [0.0, 0.28]
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits select nothing"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_req_sync.sync_meta"]
+reason = "request of the asynchronous four-phase register handshake, taken through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo*.rd_gray", "u_rx_fifo*.wr_gray", "u_tx_fifo*.rd_gray", "u_tx_fifo*.wr_gray",
+        "u_rx_fifo*.u_rd_link.step", "u_rx_fifo*.u_wr_link.step", "u_tx_fifo*.u_rd_link.step", "u_tx_fifo*.u_wr_link.step",
+        "u_rx_fifo*.u_rd_link.u_sync.sync_q", "u_rx_fifo*.u_wr_link.u_sync.sync_q",
+        "u_tx_fifo*.u_rd_link.u_sync.sync_q", "u_tx_fifo*.u_wr_link.u_sync.sync_q",
+        "u_symtime.u_strobe_sync.src_toggle", "u_symtime.u_strobe_sync.u_src_link.step",
+        "u_symtime.u_strobe_sync.u_dst_link.step", "u_symtime.u_strobe_sync.u_src_link.u_sync.sync_q",
+        "u_symtime.u_strobe_sync.u_dst_link.u_sync.sync_q",
+        "u_underflow_sync*.src_toggle", "u_underflow_sync*.u_src_link.step", "u_underflow_sync*.u_dst_link.step",
+        "u_underflow_sync*.u_src_link.u_sync.sync_q", "u_underflow_sync*.u_dst_link.u_sync.sync_q"]
+reason = "Gray FIFO pointers, toggles and the Gray-coded reset handshake steps with their echoes, each bit through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.sync_meta", "u_tx_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_rx_reset_sync*.sync_meta", "u_rx_reset_sync*.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_q", "u_rx_reset_sync*.sync_q", "u_tx_reset_sync.sync_q"]
+reason = "each side's reset level is sent to the other side of every crossing, where it passes two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo*.storage"]
+to = ["u_ul_compress.fetch_data"]
+reason = "FIFO words read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo*.storage"]
+to = ["u_tx_lane*.frame_cycles", "u_tx_lane*.in_symbol", "u_tx_lane*.nibbles", "u_tx_lane*.underflow_q"]
+reason = "FIFO words read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_symtime.held_time"]
+to = ["u_symtime.cur_sym"]
+reason = "symbol time held in the tx_clk domain and taken only on the synchronised strobe toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_wr", "reg_addr", "reg_wdata"]
+to = ["u_regs.write_q", "u_regs.word_q", "u_regs.wdata_q"]
+reason = "held by the requester while reg_req is high, and taken only after the synchronised request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.prbs_per_symbol"]
+to = ["u_rx_lane*.last_element"]
+reason = "PRBS_PER_SYMBOL may change only while the uplink is disabled and the lanes are idle, as the interface specification says"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "beyond its synchroniser a reset port reaches its domain's logic only through the asynchronous clear of the synchroniser's flops, which asserts the domain reset at once while its release is synchronous; in test mode the synchroniser is bypassed to the port"
