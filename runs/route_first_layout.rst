@@ -48,4 +48,6 @@ marker. Sign-off passed slack and electrical on it. Placement, grid, macros, pow
 The reserved M7 tracks stayed empty on the routed layout (scripts/check_reserved_tracks.py, 1,463 of
 4,388 tracks). The sign-off routing check passed on route-03 (6 of 6 items, 598,970 um of signal wire)
 when run alone. An earlier try was killed for lack of memory while three sign-off runs shared the
-machine. The equivalence check of the routed netlist has not been run.
+machine. The GDS from flow/def_to_gds.py passed sign-off drc (169 of 841 windows, 80,298 markers in
+the 16 rules that stock blocks also break, which are not judged) and lvs (metal and vias traced to the cell
+pins, the SRAMs as black boxes). The equivalence check of the routed netlist has not been run.

@@ -7,4 +7,4 @@ pnr-05,88091c4,detail_place,124.8,,,,,41264,76861,scan_en and test_mode buffered
 pnr-06,f4e472d,detail_place,113.6,,,,,41318,77140,EPC 2 netlist of 72345 cells; WNS is core_clk at SS with scan flops and OCV; transmit pins -204.8 before the tree; SLVT 2.8% of cells
 route-01,f0864b6,final,11.6,0.0,-0.5,0,0,41700,81506,"EPC 4; floorplan copy with flipped reorder macros raised 32 nm and 0.5 um between pairs; sign-off timing: hold FF -0.48 ps at an SRAM input and 5 scan_out ports without a buffer; GR 6 edges over adjusted capacity with free tracks"
 route-02,work tree before 199147c,final,7.8,0.0,1.5,0,0,41719,81460,"EPC 4; 20 ps SRAM hold margin and output port buffers; sign-off slack and electrical pass"
-route-03,cc4f12b,final,11.1,0.0,3.6,0,0,41802,82124,"EPC 2; same floorplan copy; one ECO round after detailed route; sign-off slack and electrical pass; routing pass; placement, grid, macros, power 80.8 mW and IR 1.07% pass on a build of the same inputs; GR 24 edges over adjusted capacity with free tracks"
+route-03,cc4f12b,final,11.1,0.0,3.6,0,0,41802,82124,"EPC 2; same floorplan copy; one ECO round after detailed route; sign-off slack, electrical, routing, drc and lvs pass; placement, grid, macros, power 80.8 mW and IR 1.07% pass on a build of the same inputs; GR 24 edges over adjusted capacity with free tracks"
