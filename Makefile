@@ -19,6 +19,7 @@ help:
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/route.mk
 include tools/sim.mk
 include mk/gls.mk
 include tools/gls.mk
@@ -46,7 +47,9 @@ ci: check-function pnr pnr-check pnr-check-cases check-early eqcheck-placed
 	@echo "CI PASS"
 
 # SIGN-OFF
-signoff: pnr
+# The whole run on the routed layout, then the own checks that the sign-off command does not make.
+signoff: route
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) pnr-check clock-check lane-table gls
 
 .PHONY: help check-function check-bench check-early ci signoff

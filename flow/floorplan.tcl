@@ -86,18 +86,23 @@ set reorder_master [[ord::get_db] findMaster $reorder_macro]
 set reorder_width [expr {[$reorder_master getWidth] / double($dbu)}]
 set reorder_height [expr {[$reorder_master getHeight] / double($dbu)}]
 
+# Flipped, the macros' M4 pins fall 16 nm off the 48 nm track grid, which the router cannot reach, so the row is
+# raised by 32 nm. Back-to-back pairs keep 0.5 um apart, because abutted pins broke M4 spacing.
+set reorder_y [expr {$core_y0 + 0.032}]
+set reorder_pair_gap 0.5
+
 set x $core_x0
 set channels {}
 foreach {west_inst east_inst} $reorder_insts {
-    place_macro -macro_name $west_inst -location [list $x $core_y0] -orientation R180 -exact
+    place_macro -macro_name $west_inst -location [list $x $reorder_y] -orientation R180 -exact
     set channel_x0 [expr {$x + $reorder_width}]
     set x [snap_up [expr {$channel_x0 + $reorder_channel}] $macro_grid_x $core_x0]
     lappend channels [list $channel_x0 $x]
-    place_macro -macro_name $east_inst -location [list $x $core_y0] -orientation MX -exact
-    set x [snap_up [expr {$x + $reorder_width}] $macro_grid_x $core_x0]
+    place_macro -macro_name $east_inst -location [list $x $reorder_y] -orientation MX -exact
+    set x [snap_up [expr {$x + $reorder_width + $reorder_pair_gap}] $macro_grid_x $core_x0]
 }
 set row_x1 [expr {[lindex $channels end 1] + $reorder_width}]
-set row_y1 [expr {$core_y0 + $reorder_height}]
+set row_y1 [expr {$reorder_y + $reorder_height}]
 puts [format "Floorplan: reorder row %.3f um wide, %.3f um high, channels %.3f um" \
     [expr {$row_x1 - $core_x0}] $reorder_height [expr {[lindex $channels 0 1] - [lindex $channels 0 0]}]]
 
