@@ -16,17 +16,33 @@ define route_stage
 	    $(ROUTE_RUN) flow/$(1).tcl > $(ROUTE_DIR)/$(1).log 2>&1 || { rm -f $@; tail -20 $(ROUTE_DIR)/$(1).log; exit 1; }
 endef
 
-$(ROUTE_DIR)/cts.odb: flow/cts.tcl $(ROUTE_COMMON) $(ROUTE_PLACED)
+route_inputs_cts := flow/cts.tcl $(ROUTE_PLACED)
+route_inputs_global_route := flow/global_route.tcl $(ROUTE_DIR)/cts.odb
+route_inputs_route := flow/route.tcl $(ROUTE_DIR)/global_route.odb
+route_inputs_finish := flow/finish.tcl $(ROUTE_DIR)/route.odb
+
+# A stage is run again when the checksum of its inputs changes, not their dates.
+$(ROUTE_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(ROUTE_RUN)'; sha256sum $(ROUTE_COMMON) $(route_inputs_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 	$(call route_stage,cts)
 
-$(ROUTE_DIR)/global_route.odb: flow/global_route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.odb
+$(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/global_route.sum
 	$(call route_stage,global_route)
 
-$(ROUTE_DIR)/route.odb: flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/global_route.odb
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(call route_stage,route)
 
-$(ROUTE_DIR)/final.odb: flow/finish.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/finish.sum
 	$(call route_stage,finish)
+
+$(ROUTE_DIR)/cts.sum: $(ROUTE_PLACED)
+$(ROUTE_DIR)/global_route.sum: $(ROUTE_DIR)/cts.odb
+$(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/global_route.odb
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/route.odb
 
 # The SRAMs have no layout in the kit and stay as their LEF abstracts.
 $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/def_to_gds.py
