@@ -10,7 +10,8 @@ and plays each symbol out at its strobe on four transmit lanes. It is one flat A
 ![Routed layout, signal metals M2 to M5: the reorder macro row at the south, frame buffers at the east](runs/routed_layout.png)
 
 **The block is not signed off.** The whole sign-off run of commit ad3e225 (run signoff-01) is recorded
-in `runs/signoff-01.rst` with its verdict, and every item that it failed stands in `signoff/pending`.
+in `runs/signoff-01.rst`. Twenty groups passed, slack in both modes at every corner among them. The clock,
+constraint, routing, DRC and mutant groups had not reported when it was recorded, so no verdict is claimed.
 
 ## Targets and results
 
@@ -28,7 +29,8 @@ in `runs/signoff-01.rst` with its verdict, and every item that it failed stands 
 | Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | `FIGURE ul_msps`, run signoff-01 |
 | Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | `FIGURE dl_msps`, run signoff-01 |
 | Playout latency | at most 7 core cycles | 6 | `FIGURE playout_latency_cycles`, run signoff-01 |
-| Coverage, mutants, gate-level runs, equivalence, crossings, LVS | sign-off checks | pass | run signoff-01 |
+| Coverage, gate-level runs, equivalence, crossings, LVS | sign-off checks | pass | run signoff-01 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30 and 16 of 20 | sign-off mutants in CI, commit 8c6a22b |
 
 Run names refer to `runs/runs.csv` and the records beside it. The SRAMs have typical, abstract views
 only, so every figure on a path through them, and the power and IR figures, are estimates.
@@ -49,7 +51,9 @@ Closed:
 
 Open:
 
-- The items that the whole sign-off run failed, listed in `signoff/pending`.
+- The groups of the whole sign-off run that had not reported (clocks, sdc, constrained, exceptions,
+  routing, drc, mutants). An earlier layout failed exceptions on two transmit-pin exceptions that matched
+  no path, and we expect that item again.
 - The hand-off views (LEF and Liberty of the block) are not written yet.
 - Four mutants in all and four in control logic survive. Five of them sit in the transmit underflow path,
   which no test can reach from the ports, and in synchroniser stages.
