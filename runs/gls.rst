@@ -1,7 +1,7 @@
 Gate-level reset and scan runs
 ==============================
 
-``make gls`` and ``make gls-faults`` on a clean checkout of commit 1d1af61, on the synthesized netlist
+``make gls`` and ``make gls-faults`` on a clean checkout of commit f6cd0b6, on the synthesized netlist
 and on the placed netlist of the same build as run signoff-01, in the four-state simulator (about 36 s
 of wall time). The reset bench starts every reset unknown, holds it for eight cycles of every clock,
 releases it and checks at every edge that ``dl_axis_tready``, ``ul_axis_tvalid``, ``ul_axis_tlast``,
