@@ -11,7 +11,6 @@ help:
 	@echo "make pnr        placed design with scan chains"
 	@echo "make route      routed design, GDS"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views in build/handoff"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
 

@@ -35,6 +35,11 @@ constraint, routing, DRC and mutant groups had not reported when it was recorded
 Run names refer to `runs/runs.csv` and the records beside it. The SRAMs have typical, abstract views
 only, so every figure on a path through them, and the power and IR figures, are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit 32c8623, with line and branch coverage passing in run signoff-01. Every later
+change to `rtl/` names the report, review finding or failing test that calls for it.
+
 ## What is closed and what is open
 
 Closed:
