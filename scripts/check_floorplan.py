@@ -156,8 +156,10 @@ def check_macros(report, layout, lef, settings):
         component = layout.components[name]
         boxes[name] = component_box(component, lef.macros[component['master']], units)
 
-    bottoms = {boxes[name][1] for name in reorder}
-    report.check(bottoms == {core[1]}, 'macros: reorder row flush with the south core edge')
+    # The row may stand up to 50 nm above the core edge, which puts the flipped macros' pins on the M4 tracks.
+    bottoms = {round(boxes[name][1], 4) for name in reorder}
+    report.check(len(bottoms) == 1 and 0 <= min(bottoms) - core[1] <= 0.05 * units,
+                 'macros: reorder row flush with the south core edge')
     top = max(boxes[name][3] for name in reorder)
     for stream in range(4):
         west, east = reorder[2 * stream], reorder[2 * stream + 1]
