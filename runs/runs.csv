@@ -8,4 +8,4 @@ pnr-06,f4e472d,detail_place,113.6,,,,,41318,77140,EPC 2 netlist of 72345 cells; 
 route-01,f0864b6,final,11.6,0.0,-0.5,0,0,41700,81506,"EPC 4; floorplan copy with flipped reorder macros raised 32 nm and 0.5 um between pairs; sign-off timing: hold FF -0.48 ps at an SRAM input and 5 scan_out ports without a buffer; GR 6 edges over adjusted capacity with free tracks"
 route-02,work tree before 199147c,final,7.8,0.0,1.5,0,0,41719,81460,"EPC 4; 20 ps SRAM hold margin and output port buffers; sign-off slack and electrical pass"
 route-03,cc4f12b,final,11.1,0.0,3.6,0,0,41802,82124,"EPC 2; same floorplan copy; one ECO round after detailed route; sign-off slack, electrical, routing, drc and lvs pass; placement, grid, macros, power 80.8 mW and IR 1.07% pass on a build of the same inputs; GR 24 edges over adjusted capacity with free tracks"
-signoff-01,ad3e225,final,see record,,4.9,0,,,,whole sign-off run from a clean checkout; slack electrical power ir lvs gatesim coverage crossings pass; clocks sdc exceptions routing drc mutants not reported when recorded
+signoff-01,ad3e225,final,10.9,0.0,2.4,0,0,41202,72452,"whole sign-off run from a clean checkout, both modes; 28 groups pass, record fails (no runs/signoff.csv yet); power 80.2 mW, IR 1.16% VSS; drc on 169 of 841 windows"

@@ -50,7 +50,33 @@ Static IR drop at the workload's power, fed over the 13 M9 pin shapes of each ra
 1.16% on VSS, against 3%. The clock check gives core_clk skew 26.7 ps and insertion 304.9 ps at SS,
 and the lane table passes on every lane at SS and FF (``runs/lane_table.rst``).
 
-When this record was written the run had not yet reported clocks, sdc, constrained, exceptions,
-routing, drc, mutants, goals, faults and record, so the run's verdict is not stated here. An earlier
-layout of the same flow failed exceptions on two transmit-pin exceptions that matched no path (runs
-record route_first_layout); that item is expected again.
+The run then reported the rest::
+
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       40 of 40 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          25 of 25 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for sennar_fhp: run once with --record, and commit it
+    figures: bench_ul_msps=469.4 bench_dl_msps=1866.2 bench_playout_latency_cycles=6 synth_cells=72452
+      die_area_um2=78849 core_area_um2=76441 cell_area_um2=12995 wire_length_um=5.8993e+05 power_mw=80.237
+      period_ns=0.9412 setup_slack_ns=0.010887 hold_slack_ns=0.00243
+    SIGNOFF FAIL sennar_fhp (not signed off): 28 passed; failed: record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst slack over both modes and all corners is +10.9 ps setup and +2.4 ps hold, so the first-path
+figures above are not the worst. DRC ran the kit's deck on 169 of the 841 windows, and 81,927 markers
+fell in the 17 rules that stock blocks also break, which the command does not judge.
+
+The only failure is the record check, because this run was made without ``--record`` and there is no
+``runs/signoff.csv`` yet. It stands in ``signoff/pending``, which makes the verdict SIGNOFF OPEN. The
+exceptions that an earlier layout failed matched paths on this one.
+
+Mutant survivors (26 of 30 and 16 of 20 caught) are in the transmit underflow path and its pulse
+crossing, which no test reaches from the ports, in the crossing handshake, in a reset synchroniser's first
+stage, and one in the playout's tag-valid reset (survivor 103), which is new in this draw and has no
+better test yet.
