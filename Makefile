@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sennar_fhp.toml
 
