@@ -56,7 +56,7 @@ $(SYN_DIR)/eq/synth.yaml: $(SYN_NETLIST) tools/tools.mk
 	  echo "log_file: eq/synth.log"; \
 	} > $@
 
-eqcheck: $(SYN_DIR)/eq/synth.yaml
+equiv-synth: $(SYN_DIR)/eq/synth.yaml
 	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/synth.yaml > eq/synth.out 2>&1; \
 	    status=$$?; tail -1 eq/synth.out; exit $$status
 
@@ -97,8 +97,8 @@ $(SYN_DIR)/eq/placed.yaml: $(PLACED_NETLIST) $(SYN_DIR)/ref_scan/sennar_fhp.ref.
 	  echo "log_file: eq/placed.log"; \
 	} > $@
 
-eqcheck-placed: $(SYN_DIR)/eq/placed.yaml
+equiv-placed: $(SYN_DIR)/eq/placed.yaml
 	cd $(realpath $(SYN_DIR)) && $(EQCHECK) --config eq/placed.yaml > eq/placed.out 2>&1; \
 	    status=$$?; tail -1 eq/placed.out; exit $$status
 
-.PHONY: synth eqcheck eqcheck-placed FORCE
+.PHONY: synth equiv-synth equiv-placed FORCE
