@@ -44,7 +44,7 @@ check-early: $(PNR_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/detail_place.def --out build/signoff/early
 
 # CI
-ci: check-function pnr pnr-check pnr-check-cases check-early eqcheck-placed
+ci: check-function pnr pnr-check pnr-check-cases check-early equiv-placed
 	@echo "CI PASS"
 
 # SIGN-OFF
