@@ -34,17 +34,20 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Taps depend on the side, so the side is found twice.
-set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-foreach pass {1 2} {
-    set tap_count [expr {ceil($core_side / $row_height) * (2 + ceil($core_side / $tap_distance))}]
-    set core_side [expr {sqrt(($cell_area + $macro_area + $tap_count * $tap_area) / $core_utilization)}]
-}
-set core_width [expr {ceil($core_side / $core_grid_x) * $core_grid_x}]
-set core_height [expr {ceil($core_side / $core_grid_y) * $core_grid_y}]
+# The outline is fixed: the core side is a setting, and the utilization that the netlist gives in it is a
+# figure, so that a netlist change shows as a utilization change and never as a new outline.
+set core_width $core_side
+set core_height $core_side
+set tap_count [expr {ceil($core_height / $row_height) * (2 + ceil($core_width / $tap_distance))}]
+set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, about %d taps of %.4f um2" \
     $cell_area $macro_area [expr {int($tap_count)}] $tap_area]
-puts [format "Floorplan: %.0f%% gives a core of %.3f x %.3f um" [expr {$core_utilization * 100}] $core_width $core_height]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f um a side, starting utilization %.1f%%" \
+    $core_width $core_height [expr {$core_side + 2 * $core_margin}] [expr {$utilization * 100}]]
+if {abs($core_side / $core_grid_x - round($core_side / $core_grid_x)) > 1e-6
+    || abs($core_side / $core_grid_y - round($core_side / $core_grid_y)) > 1e-6} {
+    error "core side $core_side um is off the core grid"
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -8,8 +8,10 @@ import sys
 import defread
 
 # TARGETS
-UTILIZATION = 0.52                  # cells, taps and macros over the core, at the floorplan
-UTILIZATION_TOLERANCE = 0.01
+CORE_SIDE = 276.48                  # um, the fixed outline: 52% starting utilization of the netlist at RTL freeze
+CORE_MARGIN = 2.16                  # um, die edge to core edge
+DIE_AREA_MAX = 78850.0              # um2
+UTILIZATION_MAX = 0.56              # cells, taps and macros over the core, at the floorplan: a figure, bounded
 PLACED_UTILIZATION_MAX = 0.65
 ASPECT_MAX = 1.05                   # longer side over shorter side of the core
 REORDER_MACRO = 'fakeram7_2048x39'
@@ -113,8 +115,9 @@ def utilization(layout, lef):
 
 
 def check_settings(report, settings):
-    report.check(abs(float(settings.get('core_utilization', 0)) - UTILIZATION) < 1e-6,
-                 'settings: starting utilization %s' % settings.get('core_utilization'))
+    report.check(abs(float(settings.get('core_side', 0)) - CORE_SIDE) < 1e-6 and
+                 abs(float(settings.get('core_margin', 0)) - CORE_MARGIN) < 1e-6,
+                 'settings: core side %s um, margin %s um' % (settings.get('core_side'), settings.get('core_margin')))
     report.check(settings.get('signal_layers') == SIGNAL_LAYERS,
                  'settings: signal layers %s' % settings.get('signal_layers'))
     report.check(settings.get('reserved_layer') == RESERVED_LAYER and
@@ -131,9 +134,15 @@ def check_settings(report, settings):
 
 def check_floorplan_stage(report, layout, lef):
     value = utilization(layout, lef)
-    report.check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 'floorplan: utilization %.1f%% of cells, taps and macros' % (100 * value))
+    report.check(value <= UTILIZATION_MAX,
+                 'floorplan: starting utilization %.1f%% of cells, taps and macros' % (100 * value))
     x1, y1, x2, y2 = core_box(layout)
+    report.check(abs((x2 - x1) / layout.units - CORE_SIDE) < 1e-3 and abs((y2 - y1) / layout.units - CORE_SIDE) < 1e-3,
+                 'floorplan: core side %.3f um' % ((x2 - x1) / layout.units))
+    die = layout.die
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / layout.units / layout.units
+    report.check(die_area <= DIE_AREA_MAX, 'floorplan: die %.3f x %.3f um, %.1f um2' %
+                 ((die[2] - die[0]) / layout.units, (die[3] - die[1]) / layout.units, die_area))
     aspect = max(x2 - x1, y2 - y1) / min(x2 - x1, y2 - y1)
     report.check(aspect <= ASPECT_MAX, 'floorplan: core %.1f x %.1f um, aspect %.3f' %
                  ((x2 - x1) / layout.units, (y2 - y1) / layout.units, aspect))
