@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include flow/route.mk
+include mk/picture.mk
 include tools/sim.mk
 include mk/gls.mk
 include tools/gls.mk
