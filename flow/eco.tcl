@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
 open_route_stage [file join $route_dir route.odb]
-add_sram_hold_margin
 
 # PARASITICS
 # The round starts from extracted wires, so that repair sees what sign-off sees.
@@ -11,6 +10,11 @@ read_spef $spef_file
 report_stage eco_before
 
 # REPAIR
+# Hold is repaired to 10 ps over the SDC on the extracted wires, at the SRAM inputs too. The chip times this
+# block flat, where hold inside a block reads a few ps worse than alone, and 5 ps of that must be left after
+# sign-off.
+set eco_hold_margin 10.0
+
 # Only new and resized cells may move: the others are locked around the legalizer.
 set block [ord::get_db_block]
 set movable {}
@@ -21,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $movable {
     $inst setPlacementStatus LOCKED
 }

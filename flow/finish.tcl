@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-open_route_stage [file join $route_dir [setting_from_env FINISH_FROM route].odb]
+open_route_stage [file join $route_dir eco.odb]
 
 # FILL
 # Plain fillers of all three threshold flavours close every gap in the rows, each next to cells of its own

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-open_route_stage [file join $route_dir cts.odb]
+open_route_stage [file join $route_dir spares.odb]
 add_sram_hold_margin
 
 # GLOBAL ROUTE

@@ -17,9 +17,11 @@ define route_stage
 endef
 
 route_inputs_cts := flow/cts.tcl $(ROUTE_PLACED)
-route_inputs_global_route := flow/global_route.tcl $(ROUTE_DIR)/cts.odb
+route_inputs_spares := flow/spares.tcl $(ROUTE_DIR)/cts.odb
+route_inputs_global_route := flow/global_route.tcl $(ROUTE_DIR)/spares.odb
 route_inputs_route := flow/route.tcl $(ROUTE_DIR)/global_route.odb
-route_inputs_finish := flow/finish.tcl $(ROUTE_DIR)/route.odb
+route_inputs_eco := flow/eco.tcl $(ROUTE_DIR)/route.odb
+route_inputs_finish := flow/finish.tcl $(ROUTE_DIR)/eco.odb
 
 # A stage is run again when the checksum of its inputs changes, not their dates.
 $(ROUTE_DIR)/%.sum: FORCE
@@ -30,19 +32,27 @@ $(ROUTE_DIR)/%.sum: FORCE
 $(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.sum
 	$(call route_stage,cts)
 
+$(ROUTE_DIR)/spares.odb: $(ROUTE_DIR)/spares.sum
+	$(call route_stage,spares)
+
 $(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/global_route.sum
 	$(call route_stage,global_route)
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sum
 	$(call route_stage,route)
 
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sum
+	$(call route_stage,eco)
+
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/finish.sum
 	$(call route_stage,finish)
 
 $(ROUTE_DIR)/cts.sum: $(ROUTE_PLACED)
-$(ROUTE_DIR)/global_route.sum: $(ROUTE_DIR)/cts.odb
+$(ROUTE_DIR)/spares.sum: $(ROUTE_DIR)/cts.odb
+$(ROUTE_DIR)/global_route.sum: $(ROUTE_DIR)/spares.odb
 $(ROUTE_DIR)/route.sum: $(ROUTE_DIR)/global_route.odb
-$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb
 
 # The SRAMs have no layout in the kit and stay as their LEF abstracts.
 $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/def_to_gds.py
@@ -52,12 +62,6 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/def_to_gds.py
 	tail -1 $(ROUTE_DIR)/gds.log
 
 route: $(ROUTE_DIR)/final.gds
-
-# One round of repair on extracted wires and a new detailed route, for the last violations, then fill and the
-# final outputs from the ECO database.
-route-eco: $(ROUTE_DIR)/route.odb
-	$(call route_stage,eco)
-	$(call route_stage,finish,FINISH_FROM=eco)
 
 # CHECKS
 # Both read the final layout with the sign-off run's parasitics where they are given (ROUTE_SPEF_DIR, holding
@@ -86,4 +90,13 @@ route-check-cases: $(ROUTE_DIR)/final.odb
 	    echo "clock check with a 1 ps skew limit: expected a failure"; failed=1; fi; \
 	[ $$failed -eq 0 ] && echo "route checks: both bad cases fail"
 
-.PHONY: route route-eco clock-check lane-table route-check-cases
+# The reserved M7 tracks and the SLVT share on the routed layout; the share check must fail at a limit of 0.1%.
+route-check: $(ROUTE_DIR)/final.odb
+	$(PNR_CHECK_TRACKS) $(ROUTE_DIR)/final.def
+
+slvt-check: $(ROUTE_DIR)/final.odb
+	tclsh scripts/slvt_share.tcl $(ROUTE_DIR)/final.def
+	@if tclsh scripts/slvt_share.tcl $(ROUTE_DIR)/final.def 0.1 > /dev/null; then \
+	    echo "SLVT share at a 0.1% limit: expected a failure"; exit 1; fi
+
+.PHONY: route route-check slvt-check clock-check lane-table route-check-cases
