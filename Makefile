@@ -13,6 +13,8 @@ help:
 	@echo "make pnr        placed design with scan chains"
 	@echo "make route      routed design, GDS"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks"
+	@echo "make handoff    the views for the chip (after make route)"
+	@echo "make picture    the routed layout picture"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
 
@@ -49,9 +51,18 @@ ci: check-function pnr pnr-check pnr-check-cases check-early equiv-placed
 	@echo "CI PASS"
 
 # SIGN-OFF
-# The whole run on the routed layout, then the own checks that the sign-off command does not make.
-signoff: route
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) pnr-check clock-check lane-table gls
+# The whole run on the routed layout, then the own checks that the sign-off command does not make, with the
+# run's parasitics for the clock and lane checks. Only a SIGNOFF PASS verdict passes.
+SIGNOFF_OUT := build/signoff/sennar_fhp
+SIGNOFF_JOBS ?= 8
 
-.PHONY: help check-function check-bench check-early ci signoff
+signoff: route
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
+	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table gls
+
+.PHONY: help check-function check-bench check-early ci signoff signoff-checks
