@@ -2,11 +2,12 @@ Sennar-FHP plan
 ===============
 
 Sennar-FHP is the O-RAN 7.2x fronthaul U-plane packetizer and reorder engine of a 4T4R radio-unit
-SoC. It is one flat ASAP7 block, ``sennar_fhp``, clocked at 1.0625 GHz, with about 50,000 cells and
-ten SRAM macros. The uplink takes IQ from four receive lanes, compresses each resource block to
-9-bit block floating point and sends eCPRI packets to the Ethernet MAC. The downlink takes eCPRI
-packets from the MAC, checks and classifies them against the symbol time, keeps their PRBs in a
-reorder buffer, and plays each symbol out at its strobe on four transmit lanes.
+SoC. It is one flat ASAP7 block, ``sennar_fhp``, clocked at 1.0625 GHz, with 72,452 standard cells
+(19,757 of them flops) and ten SRAM macros at ``EPC`` = 2. The uplink takes IQ from four receive
+lanes, compresses each resource block to 9-bit block floating point and sends eCPRI packets to the
+Ethernet MAC. The downlink takes eCPRI packets from the MAC, checks and classifies them against the
+symbol time, keeps their PRBs in a reorder buffer, and plays each symbol out at its strobe on four
+transmit lanes.
 
 What is seen at the ports and registers is in the interface specification. This plan gives the
 units, pipelines, clocks, floorplan and the sizes and margins behind them.
@@ -105,6 +106,183 @@ Symbol lengths at 30 kHz with the normal cyclic prefix are 17,792 tx_clk cycles 
 slot and 17,536 for the others. In core cycles that is 38,460 and 37,907, the reset values of
 ``SYMBOL_LEN0`` and ``SYMBOL_LEN``. The classification uses both, because a single length would
 misjudge packets in the first symbol of every slot by 553 cycles.
+
+Size
+----
+
+The first estimate put the block at about 50,000 cells. The synthesized netlist has 72,452 standard
+cells and the ten macros, at ``EPC`` = 2. ``EPC`` changes the size by about 2% (runs record the first
+synthesis at every legal value), so it is no lever on it.
+
+The table below is made by ``scripts/cell_breakdown.py`` from the netlist of ``make synth`` at commit
+55260aa (sha256 a76f39885469). Flops, macros and clock gates keep their RTL instance names in the flat
+netlist and are counted by them. The other cells have no names, and each goes to the unit that drives
+most of its inputs, taken in signal order, with a tie going to the unit that the cell drives. The 103
+cells in the last row could not be given to one unit this way. A QN inverter is an inverter on the QN
+output of a flop.
+
+=======================  ======  ======  ============  ===========  ===========  ======  ======
+Unit                      Cells   Flops  QN inverters  Clock gates  Other logic   Share  Macros
+=======================  ======  ======  ============  ===========  ===========  ======  ======
+Receive lanes (4)         1,430     448           344            0          638    2.0%       0
+Receive FIFOs (4)        16,199   4,552         4,412            0        7,235   22.4%       0
+Compressor                8,807   2,351         2,234            1        4,221   12.2%       0
+Packetizer                3,240     926           571            1        1,742    4.5%       0
+Frame buffer              6,790   1,891         1,779            0        3,120    9.4%       2
+Symbol time                 530     125           118            0          287    0.7%       0
+Classifier                  758     279            95            0          384    1.0%       0
+Parser                    5,537   1,550           729            1        3,257    7.6%       0
+Reorder buffer            1,967     500           424            0        1,043    2.7%       8
+Playout                   3,476     796           733            1        1,946    4.8%       0
+Transmit FIFOs (4)       15,464   4,516         3,995            0        6,953   21.3%       0
+Transmit lanes (4)        1,100     404            79            0          617    1.5%       0
+Underflow crossings (4)     349     132            92            0          125    0.5%       0
+Registers                 1,244     253           221            0          770    1.7%       0
+Counters                  5,405   1,022           982            1        3,400    7.5%       0
+Reset synchronisers (6)      53      12             8            0           33    0.1%       0
+Logic of no single unit     103       0             0            0          103    0.1%       0
+Total                    72,452  19,757        16,816            5       35,874  100.0%      10
+=======================  ======  ======  ============  ===========  ===========  ======  ======
+
+The eight crossing FIFOs hold 43.7% of the cells and 45.9% of the flops:
+
+============================  ===========  ============  =========
+Crossing FIFOs                Receive (4)  Transmit (4)  All eight
+============================  ===========  ============  =========
+Storage flops                       4,224         4,224      8,448
+Pointer flops                         120           100        220
+Pointer synchroniser flops             96            80        176
+Handshake synchroniser flops           80            80        160
+Handshake state flops                  32            32         64
+QN inverters                        4,412         3,995      8,407
+Other logic                         7,235         6,953     14,188
+Cells                              16,199        15,464     31,663
+============================  ===========  ============  =========
+
+The first estimate was a single figure with no breakdown behind it, so we can only read the 22,452
+cells above it against this table.
+
+* Inverters behind flops, 16,816 cells or three quarters of the difference. The kit's flops that have
+  a scan twin give QN only, and synthesis keeps every register in its RTL polarity so that the
+  equivalence check and the sign-off RTL check can pair the registers. An inverter therefore follows
+  16,816 of the 19,757 flops, and the other 2,941 feed logic that takes the inversion in. Without
+  them the block would have 55,636 cells, 11% over the estimate.
+* Storage in flops, chiefly the crossing FIFOs with 31,663 cells. The eight FIFOs hold 8,448 storage
+  bits. The kit has no flop with an enable, so every bit is a flop, its inverter and a hold
+  multiplexer, and it takes a share of the read multiplexer, about 3.7 cells a bit in all. Each FIFO
+  also has its own reset handshake and a synchroniser for each pointer bit. The parser's write queue
+  and the counter bank are also kept in flops.
+
+Neither can go without losing a function or a check. The transmit FIFOs are twice as deep as the
+rates need (section Crossing FIFO depths), which is area to recover after the release.
+
+Crossing FIFO depths
+--------------------
+
+Every crossing FIFO passes a Gray-coded pointer through a two-flop synchroniser each way. The reader
+sees a new entry once the write pointer has passed its synchroniser. The writer sees a freed entry
+once the read pointer has passed the other synchroniser and the registered conversion to binary. A
+FIFO must hold what its writer delivers while the reader stalls, plus this round trip, and the
+pointer scheme needs a power of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Receive FIFO
+     - Transmit FIFO
+   * - Word
+     - 33 bits, one element and its first flag
+     - 66 bits, an element pair with its first and last flags
+   * - Writer
+     - receive lane, one word every 4 rx_fclk cycles (8.14 ns) in a symbol, never waits
+     - playout, six words in six consecutive core cycles of each eight-cycle PRB, when credit allows
+   * - Reader
+     - compressor, up to one word a core cycle, with stalls
+     - transmit lane, one word every 8 tx_clk cycles (16.28 ns) in a symbol
+   * - New entry seen by the reader
+     - after 2 core edges, 3 if the first stage resolves late
+     - after 2 tx_clk edges, 3 if late
+   * - Freed entry seen by the writer
+     - after 3 rx_fclk edges, 4 if late (at most one element time)
+     - after 3 core edges, 4 if late
+   * - Derived depth
+     - 28 for a stall on one frame-buffer macro, see below
+     - 7
+   * - Next power of two
+     - 32
+     - 8
+   * - Depth in the RTL
+     - 32
+     - 16
+
+Receive. A lane writes one element every four rx_fclk cycles, 8.65 core cycles, through the 3,276
+data slots of a symbol, and it cannot wait. An element that finds the FIFO full is lost, so the FIFO
+must never fill while the link is up. The compressor reads a stream 8.65 times faster than the lane
+writes it, so a FIFO fills only while its stream's reads stop. At ``EPC`` = 2 they stop for these
+reasons:
+
+* Round robin. A finished RB waits while up to three other streams' RBs pass the select stage, six
+  cycles each, and then takes its own six: 24 cycles.
+* Packetizer. It loads a RB and writes it out in three or four word cycles, and in three more when
+  the RB closes a packet. The compressor holds while it is busy, at most 8 cycles a RB, so the four
+  RBs above take at most 32 cycles rather than 24.
+* Frame buffer. Packet words wait in a four-word write FIFO while their macro is read for
+  ``ul_axis``, and then hold the packetizer. A stream waits like this only while it owns a slot under
+  assembly, so at most one of its own finished packets and two of its partner's on that macro are
+  read in a row: three packets of 62 words and two restart cycles, 188 cycles.
+
+The frame-buffer stall, the four RBs at 8 cycles each and 4 cycles of crossing latency on the read
+side add up to 224 core cycles (211 ns), in which 26 elements arrive. The writer sees a freed entry
+up to one element time late, which costs one more entry. After a reset the write side can come up
+a few rx_fclk cycles before the read side, which holds at most one more. That gives 28 entries
+against the 32 of the RTL.
+
+This bound holds for a stall on one frame-buffer macro. When ``ul_axis_tready`` has been low long
+enough to fill the slots of both macros, the frame buffer reads the stored packets back to back once
+it returns, in order of completion, so the reads move between the two macros. The packetizer gets
+through one or two RBs a stream between them before a stream of the other macro fills its write
+FIFO, and the compressor stops again. The 224-cycle bound does not cover such a chain, and the
+receive depth is open until the chain is bounded or the frame buffer keeps it from forming.
+
+Transmit. The lane takes one pair every 8 tx_clk cycles inside a symbol. The playout writes pairs at
+13 times that rate, but starts a PRB only when every linked lane has room for six pairs plus those
+still in its pipeline. The FIFO therefore runs near full, and its depth must keep the lane supplied
+while the playout waits for credit. The playout waits with nothing in flight until six entries are
+free, so it restarts with depth - 6 entries left. From the lane's pop that frees the sixth entry to
+the first pair of the next PRB at the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time, worst
+   * - Read pointer to the playout: two synchroniser stages and the registered conversion
+     - 3 core edges, 4 if late
+     - 3.8 ns
+   * - Restart: the wait register clears, the tag read, then the pair request and five pipeline stages to the FIFO write
+     - 8 core cycles
+     - 7.5 ns
+   * - Write pointer to the lane, which takes the pair at its next slot edge
+     - 3 tx_clk edges, 4 if late
+     - 8.1 ns
+   * - Round trip
+     -
+     - 19.4 ns
+
+The round trip is longer than one slot (16.28 ns), so at least one entry must be left when the
+playout restarts. The lane then has two slots (32.6 ns) before it needs the new pair. The depth must
+therefore be at least 7, and 8 as a power of two, which leaves one entry (one slot) to spare. At
+the start of a pass the FIFO is empty and the lane idle until the first pair arrives, and a lane
+whose link is down takes no part in the credit, so neither needs more depth. The derivation does not
+depend on ``EPC``.
+
+The RTL has 16 entries, so the transmit FIFOs are deeper than needed. Eight entries would save 528
+storage flops a FIFO and one bit of each pointer with its synchronisers (9 flops), 2,148 flops over
+the four FIFOs. At the 3.66 cells a storage bit of the present transmit FIFOs that is about 7,700
+cells, an estimate rather than a synthesized figure. The RTL is frozen, so we keep 16 for the release
+and list 66 bits x 8, with the playout's free count one bit narrower, as area to recover after it.
 
 Pipelines
 ---------
