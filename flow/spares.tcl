@@ -122,7 +122,7 @@ foreach place $chosen {
         set master [[ord::get_db] findMaster $master_name]
         set inst [odb::dbInst_create $block $master ${prefix}_$role]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
                 [$inst findITerm [$mterm getName]] connect $tie_net
             }
         }
