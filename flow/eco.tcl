@@ -26,6 +26,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# SHIFT MODE HOLD
+# Scan shift times every functional input against a tester edge with no minimum delay, which the functional
+# constraints never ask of the receive pins. The shift constraints are read over the functional ones, so hold
+# is repaired under both. The transmit pin nets are kept out, because their lanes are matched by construction.
+set kept_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^tx_(d|frm|fclk)} [$bterm getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+read_sdc [file join $project_dir constraints sennar_fhp_shift.sdc]
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
 foreach inst $movable {
     $inst setPlacementStatus LOCKED
 }
@@ -49,5 +67,8 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef_file [file join $route_dir eco_after.spef]
 write_spef $spef_file
 read_spef $spef_file
-report_stage eco
+puts [format "Stage eco: hold WNS %.1f ps under the functional and shift constraints together" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > [file join $route_reports eco_hold.rpt]
 save_route_stage eco
