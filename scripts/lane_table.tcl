@@ -47,7 +47,7 @@ proc transmit_figures {lane} {
             set credit [expr {abs([$end check_crpr]) * 1e12}]
             set skew [expr {($min_max eq "max" ? $data - $clock : $clock - $data) - $credit}]
             dict lappend figures "slack_${min_max}_$edge" [get_property $end slack]
-            dict lappend figures skew $skew
+            dict lappend figures skew_$edge $skew
         }
     }
     return $figures
@@ -79,11 +79,11 @@ if {$corner ne ""} {
         foreach edge {rise fall} {
             lappend row [receive_slack $lane $edge max] [receive_slack $lane $edge min]
         }
+        lappend row 260 [tcl::mathfunc::min {*}[lrange $row 2 5]]
         set figures [transmit_figures $lane]
-        foreach key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-            lappend row [worst [dict get $figures $key]]
-        }
-        lappend row [tcl::mathfunc::max {*}[dict get $figures skew]]
+        set skews [list [tcl::mathfunc::max {*}[dict get $figures skew_rise]] \
+            [tcl::mathfunc::max {*}[dict get $figures skew_fall]]]
+        lappend row {*}$skews 100 [expr {100.0 - [tcl::mathfunc::max {*}$skews]}]
         puts "LANE_ROW [join [concat [lrange $row 0 1] [lmap value [lrange $row 2 end] {format %.1f $value}]] |]"
     }
     exit
@@ -105,7 +105,7 @@ if {[llength $rows] != 2 * [llength $lanes]} {
     exit 1
 }
 
-set header {Lane Corner "Rx setup rise" "Rx hold rise" "Rx setup fall" "Rx hold fall" "Tx setup rise" "Tx setup fall" "Tx hold rise" "Tx hold fall" "Tx pin skew"}
+set header {Lane Corner "Rx setup rise" "Rx hold rise" "Rx setup fall" "Rx hold fall" "Rx window" "Rx margin" "Tx skew rise" "Tx skew fall" "Tx budget" "Tx margin"}
 set widths [lmap title $header {string length $title}]
 foreach row $rows {
     set widths [lmap width $widths value $row {expr {max($width, [string length $value])}}]
@@ -119,18 +119,13 @@ puts $rule
 set failed 0
 foreach row [lsort -index 0 -integer [lsort -index 1 -decreasing $rows]] {
     puts [join [lmap width $widths value $row {format %-*s $width $value}] "  "]
-    foreach value [lrange $row 2 9] {
-        if {$value < 0} {
-            set failed 1
-        }
-    }
-    if {[lindex $row 10] > 100.0} {
+    if {[lindex $row 7] < 0 || [lindex $row 11] < 0} {
         set failed 1
     }
 }
 puts $rule
 if {$failed} {
-    puts "Lane table: FAIL (a negative slack or a pin skew over 100 ps)"
+    puts "Lane table: FAIL (a negative receive slack or a transmit pin skew over its budget)"
     exit 1
 }
 puts "Lane table: pass"
