@@ -27,8 +27,8 @@ module fhp_ul_framebuf
   output logic [3:0]   ul_packets
 );
 
-  // A stream that waits on its macro waits for at most three packets read in a row (186 cycles), which its
-  // receive FIFO covers, so four words a stream are enough.
+  // A stream whose write FIFO is full takes its macro from the reader for a cycle, so a run of packets read
+  // back to back over both macros holds it off for at most every other cycle, and four words are enough.
   localparam int WRITE_BITS = 2;
   localparam int WRITE_DEPTH = 1 << WRITE_BITS;
   localparam int OUTPUT_BITS = 2;
@@ -105,6 +105,7 @@ module fhp_ul_framebuf
   logic [8:0]        start_last_byte;
   logic              reader_start;
   logic              reader_issue;
+  logic [1:0]        write_urgent;
   logic              reader_final;
 
   logic              issue_valid;
@@ -207,13 +208,16 @@ module fhp_ul_framebuf
   end
 
   // MACRO ARBITRATION
-  // Reads for ul_axis win the macro. Otherwise the two streams of the macro take turns.
+  // Reads for ul_axis win the macro unless a stream of it has a full write FIFO. Otherwise the two streams of
+  // the macro take turns.
   for (genvar m = 0; m < 2; m++) begin : g_arbiter
     logic have_low;
     logic have_high;
 
     assign have_low = (write_count[2*m] != '0);
     assign have_high = (write_count[2*m+1] != '0);
+    assign write_urgent[m] = (write_count[2*m] == (WRITE_BITS+1)'(WRITE_DEPTH))
+                           | (write_count[2*m+1] == (WRITE_BITS+1)'(WRITE_DEPTH));
     assign read_now[m] = reader_issue & (reader_slot[2] == 1'(m));
     assign write_pick[m] = have_high & (~have_low | write_prefer[m]);
     assign write_now[m] = ~read_now[m] & (have_low | have_high);
@@ -286,7 +290,7 @@ module fhp_ul_framebuf
 
   // READER
   assign reader_start = ~reader_active & ~done_empty;
-  assign reader_issue = reader_active
+  assign reader_issue = reader_active & ~write_urgent[reader_slot[2]]
                       & ((output_count + (OUTPUT_BITS+1)'(issue_valid) + (OUTPUT_BITS+1)'(access_valid))
                          < (OUTPUT_BITS+1)'(OUTPUT_DEPTH));
   assign reader_final = (reader_word == reader_last_word);
