@@ -117,7 +117,8 @@
       "+test=lock",
       "+test=reset_core",
       "+test=reset_tx",
-      "+test=reset_rx"
+      "+test=reset_rx",
+      "+test=tx_underflow"
     ]
   },
   "spec": "doc/interface.rst",
