@@ -3,7 +3,7 @@ GATESYN ?= gatesyn
 SYNTH_VT ?= RVT LVT SLVT
 SYN_DIR := build/syn
 SYN_NETLIST := $(SYN_DIR)/sennar_fhp.synth.v
-SYN_INPUTS := tools/synth.tcl rtl/files.f $(shell cat rtl/files.f) $(wildcard constraints/*.sdc)
+SYN_INPUTS := tools/synth.tcl rtl/files.f $(shell cat rtl/files.f) $(filter-out %_views.sdc,$(wildcard constraints/*.sdc))
 
 synth: $(SYN_NETLIST)
 
