@@ -24,6 +24,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/route.mk
 include mk/picture.mk
+include mk/handoff.mk
 include tools/sim.mk
 include mk/gls.mk
 include tools/gls.mk

@@ -21,7 +21,7 @@ $(foreach stage,$(PNR_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $(pnr_start_$(stag
 
 $(PNR_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(PNR_STAGE)'; sha256sum flow/settings.tcl flow/$*.tcl $(wildcard constraints/*.sdc) \
+	@{ echo '$(PNR_STAGE)'; sha256sum flow/settings.tcl flow/$*.tcl $(filter-out %_views.sdc,$(wildcard constraints/*.sdc)) \
 	    $(PNR_HOOK_FILES) $(pnr_start_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

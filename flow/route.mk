@@ -4,7 +4,7 @@
 ROUTE_DIR := build/route
 ROUTE_PLACED ?= $(PNR_DIR)/detail_place.odb
 ROUTE_RUN = $(PNR) -threads $(PNR_THREADS) -exit
-ROUTE_COMMON := flow/settings.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl $(filter-out %_views.sdc,$(wildcard constraints/*.sdc))
 ROUTE_GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds \
     asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 KLAYOUT ?= klayout
