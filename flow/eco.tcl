@@ -23,7 +23,13 @@ foreach inst [$block getInsts] {
         lappend movable $inst
     }
 }
+# The scan enable and test mode nets switch in test, but the functional constraints hold them constant, so
+# the timer leaves their slews out. Sign-off found an INVx1 on the scan enable tree 5 ps over the 320 ps slew
+# limit at SS, so both ports are released while the design rules are repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 
