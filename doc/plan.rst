@@ -63,9 +63,10 @@ own with the same ports, in which a write replaces the word.
 Rates and sizes
 ---------------
 
-We size the datapath in elements per core cycle (``EPC``). A resource block of 12 elements must
-take a whole number of cycles, so the legal values are 2, 3, 4 and 6. At the planned 4, each
-direction moves one RB every three cycles, or 4.25 G elements/s.
+The compressor takes ``EPC`` elements per core cycle. A resource block of 12 elements must take a
+whole number of cycles, so the legal values are 2, 3, 4 and 6. The RTL default is 2, and that is what
+we synthesize. The compressor then takes one RB every six cycles, or 2.125 G elements/s, almost six
+times the uplink need. The downlink does not depend on ``EPC``.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +174,8 @@ cells above it against this table.
   also has its own reset handshake and a synchroniser for each pointer bit. The parser's write queue
   and the counter bank are also kept in flops.
 
-Neither can go without losing a function or a check. The transmit FIFOs are twice as deep as the
-rates need (section Crossing FIFO depths), which is area to recover after the release.
+Neither can go without losing a function or a check. The transmit and receive FIFOs are both twice
+as deep as the rates need (section Crossing FIFO depths), which is area to recover after the release.
 
 Crossing FIFO depths
 --------------------
@@ -207,10 +208,10 @@ pointer scheme needs a power of two.
      - after 3 rx_fclk edges, 4 if late (at most one element time)
      - after 3 core edges, 4 if late
    * - Derived depth
-     - 28 for a stall on one frame-buffer macro, see below
+     - 12
      - 7
    * - Next power of two
-     - 32
+     - 16
      - 8
    * - Depth in the RTL
      - 32
@@ -219,31 +220,72 @@ pointer scheme needs a power of two.
 Receive. A lane writes one element every four rx_fclk cycles, 8.65 core cycles, through the 3,276
 data slots of a symbol, and it cannot wait. An element that finds the FIFO full is lost, so the FIFO
 must never fill while the link is up. The compressor reads a stream 8.65 times faster than the lane
-writes it, so a FIFO fills only while its stream's reads stop. At ``EPC`` = 2 they stop for these
-reasons:
+writes it, so a FIFO fills only while its stream's reads stop. They stop from the cycle in which the
+stream's RB is complete until the select stage has taken the RB's last chunk. At ``EPC`` = 2 that
+time is set by:
 
-* Round robin. A finished RB waits while up to three other streams' RBs pass the select stage, six
-  cycles each, and then takes its own six: 24 cycles.
-* Packetizer. It loads a RB and writes it out in three or four word cycles, and in three more when
-  the RB closes a packet. The compressor holds while it is busy, at most 8 cycles a RB, so the four
-  RBs above take at most 32 cycles rather than 24.
-* Frame buffer. Packet words wait in a four-word write FIFO while their macro is read for
-  ``ul_axis``, and then hold the packetizer. A stream waits like this only while it owns a slot under
-  assembly, so at most one of its own finished packets and two of its partner's on that macro are
-  read in a row: three packets of 62 words and two restart cycles, 188 cycles.
+* Packetizer. It loads a RB and writes three or four data words, and the pad word and the two header
+  words as well when the RB closes a packet. That is at most seven words and 8 cycles while the frame
+  buffer takes a word every cycle. The compressor holds while the packetizer is busy and a finished
+  RB waits in its output register.
+* Frame buffer. Packet words wait in a four-word write FIFO per stream while their macro is read for
+  ``ul_axis``. Since commit c6e387f a stream whose write FIFO is full takes the macro from the reader
+  for a cycle. A word therefore waits at most two cycles, one in which a write FIFO of its macro gives
+  a word to the macro, and one more when the other stream of the macro is served first. That stream
+  has at most four words left and gets no new ones while the packetizer writes this one. A RB then
+  takes at most 8 + 7 + 4 = 19 cycles, however long the reader stays on the macro.
+* Round robin. When a RB completes, up to five RBs can be ahead of it: one in the packetizer, one in
+  its output register, one in the select stage and two of other streams that the round robin grants
+  first. The packetizer must finish four of them and load the fifth before the select stage can
+  finish the stream's own RB, 4 cycles later, and reads start again one cycle after that.
 
-The frame-buffer stall, the four RBs at 8 cycles each and 4 cycles of crossing latency on the read
-side add up to 224 core cycles (211 ns), in which 26 elements arrive. The writer sees a freed entry
-up to one element time late, which costs one more entry. After a reset the write side can come up
-a few rx_fclk cycles before the read side, which holds at most one more. That gives 28 entries
-against the 32 of the RTL.
+The reads of a stream therefore stop for at most 4 x 19 + 5 = 81 core cycles. With 4 cycles of
+crossing latency on the read side that is 85 cycles (80.0 ns), in which 10 elements arrive. The
+writer sees a freed entry up to one element time late, which costs one more entry. After a reset the
+write side can come up a few rx_fclk cycles before the read side, which holds at most one more. That
+gives 12 entries, 16 as a power of two, against the 32 of the RTL. A larger ``EPC`` only shortens the
+select stage, so the bound holds for every legal value.
 
-This bound holds for a stall on one frame-buffer macro. When ``ul_axis_tready`` has been low long
-enough to fill the slots of both macros, the frame buffer reads the stored packets back to back once
-it returns, in order of completion, so the reads move between the two macros. The packetizer gets
-through one or two RBs a stream between them before a stream of the other macro fills its write
-FIFO, and the compressor stops again. The 224-cycle bound does not cover such a chain, and the
-receive depth is open until the chain is bounded or the frame buffer keeps it from forming.
+Stops do not add up. The 10 elements of a stop are fewer than the 12 of a RB, and the stream reads
+them at one a cycle, so its FIFO runs empty before its next RB completes and every stop starts from
+an empty FIFO.
+
+Before commit c6e387f, reads for ``ul_axis`` won the macro outright, and a packet word could wait
+while three packets were read in a row (188 cycles). After a ``ul_axis_tready`` stall long enough to
+fill the slots of both macros, the frame buffer reads the stored packets back to back over both
+macros, and the packetizer met one such wait after another with only one or two RBs a stream in
+between. A stall of 2.492 us overran receive FIFO 2 this way. The change bounds the wait of every
+word and so breaks the chain, and the same case now keeps every receive FIFO at one entry. Note that
+the case now drops three packets at the frame buffer (counted in ``UL_DROP``), where the old frame
+buffer held them back into the receive FIFOs.
+
+``make stress`` runs the stress testbench in ``tests/stress`` on 17 cases: the stall of 2.492 us,
+stalls from 1 to 10 us, other lane phases and clock offsets, lanes in step, and packets of 1, 2 and
+17 PRBs with a random MAC ready. A case fails when an element is lost or a FIFO holds more than the 12
+derived entries. The largest figures over the cases, from ``make stress`` at commit b981b78 on the
+RTL of c6e387f, and with the frame buffer of 03a0108 in its place:
+
+===============================================  =====  =======  =================================
+Figure                                           Bound  c6e387f  Frame buffer of 03a0108
+===============================================  =====  =======  =================================
+Receive FIFO entries, as the lane sees them         12        4  32, an element lost (stall_2492)
+Longest read stop of a stream, core cycles          81       35  283
+Longest RB in the packetizer, core cycles           19       13  126
+Longest wait of a packet word, core cycles           2        2  116
+===============================================  =====  =======  =================================
+
+With the old frame buffer 7 of the 17 cases fail, stall_2492 by the lost element and six more above
+12 entries. The cases were picked from random sweeps of the same testbench, which are not kept in the
+repository. The last of them ran 1,500 cases on each frame buffer, and a search of 1,000 cases from
+the failing one for the fullest FIFO on the RTL of c6e387f. None of them went above the figures in
+the table on that RTL. On the old frame buffer the random cases reached 31 entries without a loss,
+and the overrun was found only by the search that gave stall_2492.
+
+The receive FIFOs are therefore twice as deep as needed. Sixteen entries would save 528 storage flops
+a FIFO and one bit of each pointer with its synchronisers (9 flops), 2,148 flops over the four FIFOs.
+At the 3.83 cells a storage bit of the present receive FIFOs that is about 8,100 cells, an estimate
+rather than a synthesized figure. The RTL is frozen, so we keep 32 for the release and list 33 bits x
+16 as area to recover after it.
 
 Transmit. The lane takes one pair every 8 tx_clk cycles inside a symbol. The playout writes pairs at
 13 times that rate, but starts a PRB only when every linked lane has room for six pairs plus those
