@@ -17,6 +17,7 @@ help:
 	@echo "make picture    the routed layout picture"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
+	@echo "make stress     receive FIFO stress runs in the simulator"
 
 # TOOLS AND STAGES
 include tools/tools.mk
@@ -26,6 +27,8 @@ include flow/route.mk
 include mk/picture.mk
 include mk/handoff.mk
 include tools/sim.mk
+include mk/stress.mk
+include tools/stress.mk
 include mk/gls.mk
 include tools/gls.mk
 include mk/model.mk
