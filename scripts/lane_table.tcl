@@ -75,7 +75,7 @@ if {$corner ne ""} {
         read_spef $spef
     }
     foreach lane $lanes {
-        set row [list $lane $corner]
+        set row [list $lane [dict get {slow SS fast FF} $corner]]
         foreach edge {rise fall} {
             lappend row [receive_slack $lane $edge max] [receive_slack $lane $edge min]
         }
