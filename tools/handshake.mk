@@ -1,0 +1,9 @@
+# HANDSHAKE MODEL BENCH
+POPPY ?= poppy
+HANDSHAKE_SIM_THREADS ?= 1
+
+# Arguments: log file, seed, sources and plusargs. The pair starts from a random state drawn from the seed,
+# and its own assertions stay on.
+handshake_sim = $(POPPY) sim --top fhp_handshake_tb --seed $(2) --threads $(HANDSHAKE_SIM_THREADS) \
+    --build-threads 4 --two-state=random:$(2) --two-state-module fhp_handshake_pair \
+    --cache $(HANDSHAKE_DIR)/bench/cache --timescale 1ns/1ps $(3) > $(1) 2>&1
