@@ -1,6 +1,11 @@
 Hand-off views of the routed block
 ==================================
 
+The views were made again on the signed-off layout of commit f80082c, from a clean checkout, with
+``make handoff handoff-check PNR_THREADS=4``: the LEF check passed, and the Liberty views agreed with the
+block's own timing within 0.59 ps at SS, 0.47 ps at TT and 0.35 ps at FF (88 arcs a corner). The tables
+below are from the first layout.
+
 We made the chip's views of Sennar-FHP from the routed layout of commit 0909df0 (build/route as
 ``make route`` left it, with its GDS newer than its database). The rules are in ``mk/handoff.mk``. Because
 the Makefile did not include that file yet, the runs were ``make -f Makefile -f mk/handoff.mk TARGET

@@ -1,49 +1,69 @@
 Lane hand-off table
 ===================
 
-Made by ``make lane-table`` (scripts/lane_table.tcl) on the routed layout of run signoff-01 (commit ad3e225),
-with parasitics extracted by the layout tool at each corner in a session of its own. Slack and skew are in
-ps. The receive budget is 260 ps of stable data either side of each forwarded-clock edge, and the transmit
-budget is a switch within 100 ps of the forwarded clock pin, with 60 ps of uncertainty in both.
+Made by ``scripts/lane_table.tcl`` (``make lane-table``) on the routed layout of commit f80082c, with the
+parasitics that sign-off run signoff-02 extracted and judged (``SS.spef`` and ``FF.spef`` of its
+``parasitics`` folder), each corner timed in a session of its own. Slack and skew are in ps.
 
-====  ======  =============  ============  =============  ============  =============  =============  ============  ============  ===========
-Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Tx setup rise  Tx setup fall  Tx hold rise  Tx hold fall  Tx pin skew
-====  ======  =============  ============  =============  ============  =============  =============  ============  ============  ===========
-0     slow    216.8          175.5         208.7          165.8         13.6           11.0           65.6          70.1          29.0
-0     fast    225.2          192.6         224.2          191.7         26.2           24.4           77.8          82.0          15.6
-1     slow    234.8          161.0         259.7          138.2         13.7           11.1           65.8          69.5          28.9
-1     fast    231.7          189.9         244.4          179.2         26.3           24.4           77.9          81.5          15.6
-2     slow    243.7          151.4         242.8          147.9         14.0           10.3           64.4          70.2          29.7
-2     fast    240.3          180.5         241.4          179.0         26.4           24.1           77.0          82.0          15.9
-3     slow    254.2          140.0         241.6          144.6         14.5           10.9           65.2          70.6          29.1
-3     fast    242.6          178.6         237.2          183.5         26.7           24.3           77.5          82.2          15.7
-====  ======  =============  ============  =============  ============  =============  =============  ============  ============  ===========
-Lane table: pass
+The receive budget is data stable 260 ps either side of each ``rx_fclk<i>`` edge at the pins. The four
+receive columns are the setup and hold slack of the capture flops against that window, on the rising and
+the falling edge, and the margin is the least of them. The transmit budget is that every data and frame
+pin switches within 100 ps of its ``tx_fclk<i>`` pin. The skew columns are the worst pin of the lane
+against its forwarded clock on each edge, derates included, and the margin is what is left of the
+100 ps. Both tables carry the constraints' 60 ps of setup uncertainty on top.
 
-Clock trees (``make clock-check``, same layout)
-----------------------------------------------
+::
 
+    Lane hand-off, slack and pin skew in ps (final.def, parasitics of run signoff-02)
+    
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    0     SS      200.9          194.3         220.2          163.0         260.0      163.0      26.2          28.7          100.0      71.3     
+    0     FF      219.0          199.8         232.7          185.7         260.0      185.7      13.9          15.4          100.0      84.6     
+    1     SS      209.9          186.8         232.5          159.4         260.0      159.4      26.1          26.4          100.0      73.6     
+    1     FF      220.3          200.5         232.6          189.2         260.0      189.2      14.0          14.1          100.0      85.9     
+    2     SS      210.4          186.1         232.7          159.2         260.0      159.2      26.5          28.8          100.0      71.2     
+    2     FF      221.2          199.6         233.8          187.7         260.0      187.7      14.1          15.5          100.0      84.5     
+    3     SS      207.5          186.3         226.7          155.1         260.0      155.1      26.7          27.9          100.0      72.1     
+    3     FF      223.4          194.4         237.5          179.6         260.0      179.6      14.2          15.0          100.0      85.0     
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    Lane table: pass
 
-======  ========  ============  =======  =====  ======
-Corner  Clock     Figure        Value    Limit  Result
-======  ========  ============  =======  =====  ======
-slow    core_clk  skew          26.7     80     pass
-slow    core_clk  insertion     304.9    350    pass
-slow    tx_clk    skew          29.3     80     pass
-slow    tx_clk    insertion     164.0    350    pass
-slow    core_clk  direct sinks  0        0      pass
-slow    tx_clk    direct sinks  0        0      pass
-slow    rx_fclk0  direct sinks  0        0      pass
-slow    rx_fclk1  direct sinks  0        0      pass
-slow    rx_fclk2  direct sinks  0        0      pass
-slow    rx_fclk3  direct sinks  0        0      pass
-slow    tx_fclk0  output stage  257.4    300    pass
-slow    tx_fclk1  output stage  256.7    300    pass
-slow    tx_fclk2  output stage  254.3    300    pass
-slow    tx_fclk3  output stage  255.5    300    pass
-fast    core_clk  skew          16.9     80     pass
-fast    core_clk  insertion     203.8    350    pass
-fast    tx_clk    skew          21.2     80     pass
-fast    tx_clk    insertion     102.9    350    pass
-======  ========  ============  =======  =====  ======
-Clock tree check: pass
+Every lane meets its budget at SS and FF. The least receive margin is 155.1 ps (lane 3, falling-edge
+hold at SS) and the largest transmit pin skew 28.8 ps (lane 2, falling edge at SS).
+
+Clock trees (``make clock-check``, same layout and parasitics)
+-------------------------------------------------------------
+
+::
+
+    Clock trees in ps (final.def, parasitics of run signoff-02)
+    
+    ======  ========  ============  =======  =====  ======
+    Corner  Clock     Figure        Value    Limit  Result
+    ======  ========  ============  =======  =====  ======
+    slow    core_clk  skew          23.1     80     pass
+    slow    core_clk  insertion     325.8    350    pass
+    slow    tx_clk    skew          35.0     80     pass
+    slow    tx_clk    insertion     182.0    350    pass
+    slow    core_clk  direct sinks  0        0      pass
+    slow    tx_clk    direct sinks  0        0      pass
+    slow    rx_fclk0  direct sinks  0        0      pass
+    slow    rx_fclk1  direct sinks  0        0      pass
+    slow    rx_fclk2  direct sinks  0        0      pass
+    slow    rx_fclk3  direct sinks  0        0      pass
+    slow    tx_fclk0  output stage  271.5    300    pass
+    slow    tx_fclk1  output stage  268.2    300    pass
+    slow    tx_fclk2  output stage  267.1    300    pass
+    slow    tx_fclk3  output stage  267.0    300    pass
+    fast    core_clk  skew          25.4     80     pass
+    fast    core_clk  insertion     220.7    350    pass
+    fast    tx_clk    skew          26.3     80     pass
+    fast    tx_clk    insertion     120.3    350    pass
+    ======  ========  ============  =======  =====  ======
+    Clock tree check: pass
+
+The output stage figure is the path from the ``tx_clk`` port through the tree and the output flops to
+each ``tx_fclk<i>`` pin, against the 300 ps of the plan. The clock check names its corners slow and fast
+(SS and FF).
