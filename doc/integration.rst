@@ -1,12 +1,44 @@
 Sennar-FHP integration notes
 ============================
 
-Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, of 280.8 um a side. These notes give what the SoC
-top must provide and what it can rely on. Ports and registers are in the interface specification,
-and the floorplan and clocking in the plan.
+Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, 280.8 um a side, with ten SRAM macros and about
+72,000 cells. These notes give what the SoC top must provide and what it can rely on. Ports and
+registers are in the interface specification, and the floorplan and clocking in the plan. Figures name
+the run that made them (``runs/runs.csv``).
 
-Clocks and resets
------------------
+Views
+-----
+
+``make handoff`` writes the chip's views of the routed layout in ``build/route`` to ``build/handoff``,
+after ``make route``, in about five minutes on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sennar_fhp.gds``
+     - the filled, routed block, with the SRAMs as the kit's abstracts
+   * - ``sennar_fhp.lef``
+     - abstract: die, 346 pins with their layers and shapes, one obstruction a layer on M1 to M8 with a channel cut at every reserved M7 track, and only the supply pins on M9
+   * - ``sennar_fhp.v``
+     - the final netlist with scan and the spare cells, fillers left out
+   * - ``sennar_fhp_SS.spef``, ``sennar_fhp_FF.spef``
+     - parasitics extracted with the platform's rules (one model, so both files hold the same extraction)
+   * - ``sennar_fhp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, each written in a session with only its corner loaded, from constraints without a driving cell on the clock ports
+   * - ``constraints/``
+     - the ``func`` and ``shift`` constraints as the chip reads them, with the clock arrival written in
+
+``make handoff-check`` holds the abstract to the routed DEF (outline, pin shapes, supply pins on M9, no
+obstruction on a reserved M7 track) and each Liberty view to the block's own timing of the same corner
+within 1 ps (``runs/handoff_views.rst``). The setup and hold arcs of the views carry the block's 5%
+derates and no clock uncertainty. Their delays carry no derate, so the chip applies its own derates and
+uncertainty to them. The views define no generated clocks, so the chip creates ``tx_fclk0`` to
+``tx_fclk3`` on the block's output pins from ``tx_clk``, as the block's constraints do.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -19,54 +51,139 @@ Clocks and resets
      - 491.52 MHz from the radio PLL, on the west edge between the lane groups
    * - ``rx_fclk0`` .. ``rx_fclk3``
      - each lane's forwarded clock from the chiplet, routed with its data pins
-   * - ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n0`` .. ``rx_rst_n3``
-     - asynchronous, active low, any order. Each domain can be reset alone, and a clock may start after its reset is released.
 
 The clocks are asynchronous to each other, and every crossing inside the block is bounded by
 ``set_max_delay`` of at most the faster clock's period. The top must not put clock groups between them.
-The block's own trees meet 80 ps of skew and 350 ps of insertion on core_clk and tx_clk at every
-corner, and the top balances its own registers on those clocks to the block's insertion (304.9 ps for
-core_clk at SS in the clock check of run signoff-01).
+The block's trees meet 80 ps of skew and 350 ps of insertion on core_clk and tx_clk at every corner.
+The insertion that the chip sees at the registers behind the ports is their mean clock arrival, which
+sign-off run signoff-02 gives per corner (figures ``clock_arrival_*``). The constraints that ``make handoff``
+copies for the chip count the port budgets from one register near that mean, found in the hand-off
+session's own timing at SS (``build/handoff/clock_arrival_SS.txt``, last column):
 
-Constraints
------------
+========  ==============  ==============  ==============  ======================
+Clock     SS (ps)         TT (ps)         FF (ps)         Copied constraints, SS
+========  ==============  ==============  ==============  ======================
+core_clk  289.1           224.5           190.6           271.0                 
+tx_clk    160.0           124.3           105.8           146.2                 
+rx_fclk0  144.5           113.9           98.3            126.3                 
+rx_fclk1  124.4           97.3            83.5            111.0                 
+rx_fclk2  121.1           94.4            80.9            107.9                 
+rx_fclk3  142.3           110.8           94.9            120.9                 
+========  ==============  ==============  ==============  ======================
+
+The copied constraints' reference registers arrive up to 18 ps (core_clk) earlier than sign-off's mean
+at SS, so a chip that reads them times the MAC and symbol-time ports up to that much differently from
+the block's sign-off. This is listed as open in the README.
+
+The top balances its own registers on ``core_clk`` and ``tx_clk`` to these figures. ``tx_fclk0`` to
+``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR,
+like the lane's data pins, and the path from the ``tx_clk`` port through the tree and the output stage
+is at most 300 ps at SS (271.5 ps on the worst lane, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
+and creates each forwarded clock as a generated clock of ``tx_clk`` on its pin.
+
+Resets
+------
+
+``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asynchronous and active low. Each is
+taken at once by its domain's two-flop reset synchroniser, whose output the domain's registers see at
+their next clock edge, and is released on the second clock edge after the port rises. In test mode the
+port reaches the registers directly. They may come in any order, a clock may
+start after its reset is released, and a domain may be reset alone while the others run. At the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the ports show
+   * - ``core_rst_n``
+     - ``dl_axis_tready``, ``ul_axis_tvalid`` and ``reg_ack`` low. Counters read 0 and registers their reset values afterwards. Receive lanes keep running but their elements are dropped, and transmit lanes send idle, until the core side is up and the initialisation pass has run.
+   * - ``tx_rst_n``
+     - Transmit lanes send idle. Time is not valid until the first strobe after release, so the uplink discards data until a first element with valid time, and downlink packets classify early.
+   * - ``rx_rst_n<i>``
+     - Lane i ignores its pins. Its stream's partial RB is discarded, the packet under assembly closes with its whole PRBs, and the stream waits for a first element with valid time.
+
+A crossing FIFO passes no data after a reset of either side until both sides have been cleared and each
+has seen the other out of reset (interface specification, section Resets).
+
+Port budgets
+------------
 
 The block is timed with ``constraints/sennar_fhp_func.sdc`` in functional mode and
-``constraints/sennar_fhp_shift.sdc`` in scan shift. Both read the port budgets against the mean clock
-arrival at the block's registers, so after the block is placed at the top they stay valid as long as the
-top delivers the port delays below:
+``constraints/sennar_fhp_shift.sdc`` in scan shift. Both count the port budgets from the mean clock
+arrival at the block's registers, so they stay valid at the top as long as the top delivers:
 
-* MAC streams: 380 ps input delay and 420 ps output delay on core_clk.
-* Symbol time: 900 ps input delay on tx_clk.
-* Receive lanes: data stable 260 ps either side of each forwarded-clock edge at the pins.
-* Transmit lanes: every pin switches within 100 ps of its forwarded clock pin. The block meets this at
-  its pins, so the top must route each lane's six wires as a matched group.
-* Register port and resets: asynchronous.
+.. list-table::
+   :header-rows: 1
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF in the block's own timing.
+   * - Ports
+     - func
+     - shift (every clock at 10 ns)
+   * - ``dl_axis_*``, ``ul_axis_tready`` in, ``ul_axis_*``, ``dl_axis_tready`` out
+     - 380 ps input delay, 420 ps output delay, on core_clk
+     - 0 to 3 ns on core_clk
+   * - ``sym_strobe``, ``sym_time``
+     - 900 ps input delay on tx_clk
+     - 0 to 3 ns on tx_clk
+   * - ``rx_d<i>``, ``rx_frm<i>``
+     - stable 260 ps either side of each ``rx_fclk<i>`` edge at the pins
+     - 0 to 3 ns on rx_fclk<i>
+   * - ``tx_d<i>``, ``tx_frm<i>``
+     - switch within 100 ps of ``tx_fclk<i>`` at the pins, both edges
+     - 0 to 3 ns on tx_clk
+   * - ``scan_in``, ``scan_out``
+     - 0 to 0.28 ns
+     - 0 to 3 ns on the chain's clock
+   * - register port, resets
+     - asynchronous, bounded by one period of the clock behind them
+     - as func
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF in the block's own timing. The
+lane hand-off table (``runs/lane_table.rst``) gives each lane's margin against these budgets at SS and
+FF on the sign-off parasitics.
+
+Hold margin for flat timing
+---------------------------
+
+The chip times this block flat, where hold inside a block reads a few picoseconds worse than alone. The
+block's routing ends with a repair of hold to 10 ps over its constraints in both modes, on extracted
+wires, and sign-off run signoff-02 gives at least +11.3 ps of hold slack at every corner in both modes
+(``runs/route_hold_margin.rst``). That is the margin that flat timing at the top may use up inside the block.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional mode. In scan shift both are 1, every
+clock runs at 10 ns, and ``scan_in[k]`` and ``scan_out[k]`` carry 16 chains: 0 to 9 on core_clk, 10 and
+11 on tx_clk, and 12 to 15 on rx_fclk0 to rx_fclk3. The chain lengths and their polarity come from the
+layout run (``build/pnr/scan_chains.txt``), because ASAP7's scan flops have an inverting output. The
+flush of every chain is simulated on the placed netlist (``make gls``).
 
 Physical
 --------
 
 * Signals use M1 to M7. Every third M7 track, from x = 0.016 um in steps of 0.192 um, is kept free over
   the whole block for the SoC feedthrough between the Ethernet subsystem and the timing unit, with no
-  signal, supply or pin on it.
-* M8 and M9 carry the supply straps, and the supply pins are on M9. The top feeds VDD and VSS there.
+  signal, supply, pin or abstract obstruction on it.
+* M8 and M9 carry the supply straps. The supply pins are the 13 VDD and 13 VSS straps of 1 um on M9,
+  where the top feeds them.
 * Pins are on M4 on the west and east edges and on M5 on the north edge.
-* The block's static IR drop is 1.16% (estimate) of the 3% allowed to a rail. The top's own drop adds to
-  it, so the top has about 1.8% left. The SRAM power in that figure is 3 mW for each 2048x39 macro and
-  1.5 mW for each 256x64 macro, and the SRAM views are abstract.
+* The block's static IR drop is 1.21% on VSS and 0.97% on VDD of the 3% allowed to a rail, fed over its
+  M9 pins (run signoff-02). The top's grid may take the rest, 1.79% on VSS and 2.03% on VDD. The SRAM power in that figure is 3 mW for each
+  2048x39 macro and 1.5 mW for each 256x64 macro, and the SRAM views are abstract, so it is an estimate.
 
-Test
-----
+Spare cells
+-----------
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional mode. In scan shift both are 1, every
-clock runs at 10 ns, and ``scan_in[k]`` and ``scan_out[k]`` carry 16 chains: 0 to 9 on core_clk, 10 and 11
-on tx_clk, and 12 to 15 on rx_fclk0 to rx_fclk3. The chain lengths and their polarity come from the
-layout run (``build/pnr/scan_chains.txt``), because ASAP7's scan flops have an inverting output.
+85 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
+area. Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
+flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_nand2``, ``_nor2``,
+``_inv0``, ``_inv1``, ``_buf``, ``_flop`` and ``_tie``, and the tie net ``spare_g<N>_low``, so a change
+finds them with ``get_cells spare_g*``. The gates are marked dont_touch; the flop is not, because a
+dont_touch flop stops the clock tree builder. Sign-off's structure and equivalence checks accepted them
+with no allowance listed (run signoff-02).
 
-Hand-off views
---------------
+SRAM views
+----------
 
-The GDS, the netlist and the SPEF of each corner come from ``make route`` and the sign-off run. The
-block's LEF and its Liberty views per corner are not built yet.
+The kit's SRAM macros have typical timing views only and no layout. Every path through them is an
+estimate at SS and FF, and the GDS holds their abstracts.
