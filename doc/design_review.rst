@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who took no part in it, from the requirements and the plan
-alone, by working concrete cases through it. Every finding below was fixed in the plan or the
+The plan was reviewed twice from the requirements and the plan alone, by working concrete cases
+through it. Every finding below was fixed in the plan or the
 specification before the RTL, and each has a test or a run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench. A run that still fails stays in and is marked.
 
@@ -32,7 +32,7 @@ First review
      - Idle slots were compressed as 92 extra PRBs a symbol, and the transmit lanes counted 1,108 underflows a symbol.
      - high
      - Receive lanes keep only the data elements. Transmit lanes send idle between symbols and count underflow only inside one.
-     - ``test=workload`` (idle gaps on every lane, PRB count, ``TX_UNDERFLOW`` stays 0), ``test=uplink`` (data past the symbol is dropped).
+     - ``test=workload`` (idle gaps on every lane, PRB count, ``TX_UNDERFLOW`` stays 0), ``test=uplink`` (data past the symbol is dropped), ``test=tx_underflow`` (core_clk slowed in mid-symbol: zero pairs while a FIFO is empty, ``TX_UNDERFLOW`` equal to them on every lane, the next symbols whole).
    * - R4
      - A packet arriving between the end of symbol m-2's playout and its strobe was counted on time but refused, and symbol m played as zeros without a count.
      - high
@@ -47,12 +47,12 @@ First review
      - An output mux selected by tx_clk made the clock data, so 10% OCV over the tree and stage (43 ps) exceeded the 40 ps left of the pin window.
      - high
      - XOR DDR output stage with a matched forwarded clock on a short tx_clk sub-tree, at most 300 ps with the stage.
-     - Per-lane transmit skew table at SS and FF from extracted parasitics, sign-off port budgets. Open until the routed layout.
+     - Covered: the lane hand-off table on the parasitics of sign-off run signoff-02 at SS and FF (transmit pin skew per edge against 100 ps, ``runs/lane_table.rst``), and the port budgets of that run.
    * - R7
      - The plan allowed 5% static IR drop where the requirement is 3% a rail.
      - medium
      - 3% in the plan and the locked limits. M8 and M9 mesh.
-     - Sign-off ir check. Open until the routed layout.
+     - Covered: the ir check of sign-off run signoff-02 (``runs/signoff-02.rst``).
    * - R8
      - Clock gates closed during reset kept gated flops from their synchronous reset, so ``dl_axis_tready`` and counters were unknown.
      - high
@@ -121,3 +121,43 @@ Second review
      - medium
      - Whole PRBs before the early tlast stay written and play, the partial PRB is discarded, and the packet counts ``DL_MALFORMED``.
      - ``test=dl_format``.
+
+Findings after the review
+-------------------------
+
+Work after the RTL freeze found these. Each has a fix or a written reason, and a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A ``ul_axis_tready`` stall of 2.492 us filled the slots of both frame-buffer macros, and the packets then read back to back across both macros chained the packetizer's stalls until receive FIFO 2 overran and lost an element.
+     - high
+     - A stream with a full write FIFO takes its macro from the reader for a cycle (commit c6e387f). The plan derives 12 receive FIFO entries under this rule.
+     - ``make stress`` (17 cases, the failing one among them, at most 12 entries), which fails on the frame buffer before the fix.
+   * - F2
+     - In scan shift the tester may move ``rx_d`` at the clock edge, and the receive capture flops had 2.4 ps of hold at TT. The scan input ports and the SRAM inputs had under 5 ps at FF.
+     - medium
+     - A hold round on the extracted wires of the routed layout, under both the functional and the shift constraints, to 10 ps.
+     - Sign-off run signoff-02 and the hold table by path class (``runs/route_hold_margin.rst``).
+   * - F3
+     - A mutant of the playout's tag-valid reset survived.
+     - low
+     - None needed: a proof of the playout against the mutated copy shows that no output changes.
+     - ``runs/mutants.rst``.
+   * - F4
+     - Two mutants survive: the clear value of lane 2's underflow toggle, which acts only while the destination link is down, and the first stage of receive lane 2's reset synchroniser, which moves the release by one rx_fclk2 cycle that the specification does not fix.
+     - low
+     - None: no port can show either. Listed with their reasons.
+     - ``runs/mutants.rst``.
+   * - F5
+     - ``TX_UNDERFLOW`` loses counts while core_clk is stopped or runs slower than one lane slot (16.28 ns), because the underflow pulses cross to core_clk as a toggle and two toggles between samples cancel.
+     - low
+     - Open: the interface specification does not say what the counter does with core_clk stopped.
+     - ``test=tx_underflow`` covers a core_clk slowed to 15 ns, where the count is exact (``runs/mutants.rst``).
