@@ -9,3 +9,6 @@ route-01,f0864b6,final,11.6,0.0,-0.5,0,0,41700,81506,"EPC 4; floorplan copy with
 route-02,work tree before 199147c,final,7.8,0.0,1.5,0,0,41719,81460,"EPC 4; 20 ps SRAM hold margin and output port buffers; sign-off slack and electrical pass"
 route-03,cc4f12b,final,11.1,0.0,3.6,0,0,41802,82124,"EPC 2; same floorplan copy; one ECO round after detailed route; sign-off slack, electrical, routing, drc and lvs pass; placement, grid, macros, power 80.8 mW and IR 1.07% pass on a build of the same inputs; GR 24 edges over adjusted capacity with free tracks"
 signoff-01,ad3e225,final,10.9,0.0,2.4,0,0,41202,72452,"whole sign-off run from a clean checkout, both modes; 28 groups pass, record fails (no runs/signoff.csv yet); power 80.2 mW, IR 1.16% VSS; drc on 169 of 841 windows"
+route-04,1b55663,final,10.9,0.0,2.4,0,0,,,"fixed 276.48 um core, same layout as signoff-01; sign-off --only slack for the hold table by class: scan_in port 2.7 ps and SRAM input 4.9 ps at FF, receive pins in shift 2.4 ps at TT"
+route-05,1751b20,final,10.9,0.0,2.7,0,0,,,"85 spare groups and a functional-only hold round at 10 ps on extracted wires; sign-off slack: shift-mode receive pins still short; electrical failed on an INVx1 of the scan enable tree (325 ps slew at SS, limit 320); structure failed on the spare flops' floating clock pins"
+signoff-02,f80082c,final,11.2,0.0,11.3,0,0,41525,72541,"whole run from a clean checkout with --record; 28 groups pass, record failed only on its stale pending row; hold round in both modes, spares, frame-buffer fix c6e387f; power 80.0 mW, IR 1.21% VSS; drc on 169 of 841 windows"
