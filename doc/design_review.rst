@@ -77,7 +77,7 @@ First review
      - A clock starting after its reset, or one domain reset alone, left random FIFO pointers and strobe toggles that the other side read as data.
      - high
      - Each crossing carries each side's reset state to the other, and a crossing FIFO clears both sides and completes a handshake before data flows.
-     - ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx`` (mid-traffic, late clocks, an access in the first cycle after each reset), late-clock gate-level runs (``make gls``).
+     - ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx`` (mid-traffic, late clocks, an access in the first cycle after each reset), late-clock gate-level runs (``make gls``), crossing handshake model from every start state (``make model-handshake``, ``runs/handshake_model.rst``).
 
 Second review
 -------------
@@ -110,7 +110,7 @@ Second review
      - A one-sided reset of a crossing FIFO left the two pointers different, so stale entries were read as new, and lost credits stalled playout with its parity locked.
      - high
      - A reset of either side clears both sides, with a handshake before data flows. Playout runs on without credit while the transmit side is down.
-     - ``test=reset_rx``, ``test=reset_tx``, late-clock gate-level runs.
+     - ``test=reset_rx``, ``test=reset_tx``, late-clock gate-level runs, crossing handshake model from every start state (``make model-handshake``, ``runs/handshake_model.rst``).
    * - 5
      - During a tx reset, or after a core reset, uplink packets carried a stale or missing symbol time, and a lane resuming mid-symbol could be sent as PRB 0.
      - high
