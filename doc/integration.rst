@@ -141,6 +141,30 @@ Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF in the b
 lane hand-off table (``runs/lane_table.rst``) gives each lane's margin against these budgets at SS and
 FF on the sign-off parasitics.
 
+Lane hand-off table
+-------------------
+
+Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-02 extracted and
+judged, each corner in a session of its own (``make lane-table``, ``runs/lane_table.rst``). Slack, skew and
+margin are in ps. The receive columns are the capture flops' setup and hold slack against the 260 ps
+window on each ``rx_fclk`` edge, and the transmit columns the worst pin's skew against its ``tx_fclk`` pin
+on each edge, against 100 ps.
+
+Lane hand-off, slack and pin skew in ps (final.def, parasitics: /var/cache/sennar/keep/signoff-02/parasitics)
+====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
+====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+0     SS      200.9          194.3         220.2          163.0         260.0      163.0      26.2          28.7          100.0      71.3     
+0     FF      219.0          199.8         232.7          185.7         260.0      185.7      13.9          15.4          100.0      84.6     
+1     SS      209.9          186.8         232.5          159.4         260.0      159.4      26.1          26.4          100.0      73.6     
+1     FF      220.3          200.5         232.6          189.2         260.0      189.2      14.0          14.1          100.0      85.9     
+2     SS      210.4          186.1         232.7          159.2         260.0      159.2      26.5          28.8          100.0      71.2     
+2     FF      221.2          199.6         233.8          187.7         260.0      187.7      14.1          15.5          100.0      84.5     
+3     SS      207.5          186.3         226.7          155.1         260.0      155.1      26.7          27.9          100.0      72.1     
+3     FF      223.4          194.4         237.5          179.6         260.0      179.6      14.2          15.0          100.0      85.0     
+====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+Lane table: pass
+
 Hold margin for flat timing
 ---------------------------
 
