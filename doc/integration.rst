@@ -150,7 +150,6 @@ margin are in ps. The receive columns are the capture flops' setup and hold slac
 window on each ``rx_fclk`` edge, and the transmit columns the worst pin's skew against its ``tx_fclk`` pin
 on each edge, against 100 ps.
 
-Lane hand-off, slack and pin skew in ps (final.def, parasitics: /var/cache/sennar/keep/signoff-02/parasitics)
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
 Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
@@ -163,7 +162,6 @@ Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx windo
 3     SS      207.5          186.3         226.7          155.1         260.0      155.1      26.7          27.9          100.0      72.1     
 3     FF      223.4          194.4         237.5          179.6         260.0      179.6      14.2          15.0          100.0      85.0     
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
-Lane table: pass
 
 Hold margin for flat timing
 ---------------------------
