@@ -12,3 +12,5 @@ signoff-01,ad3e225,final,10.9,0.0,2.4,0,0,41202,72452,"whole sign-off run from a
 route-04,1b55663,final,10.9,0.0,2.4,0,0,,,"fixed 276.48 um core, same layout as signoff-01; sign-off --only slack for the hold table by class: scan_in port 2.7 ps and SRAM input 4.9 ps at FF, receive pins in shift 2.4 ps at TT"
 route-05,1751b20,final,10.9,0.0,2.7,0,0,,,"85 spare groups and a functional-only hold round at 10 ps on extracted wires; sign-off slack: shift-mode receive pins still short; electrical failed on an INVx1 of the scan enable tree (325 ps slew at SS, limit 320); structure failed on the spare flops' floating clock pins"
 signoff-02,f80082c,final,11.2,0.0,11.3,0,0,41525,72541,"whole run from a clean checkout with --record; 28 groups pass, record failed only on its stale pending row; hold round in both modes, spares, frame-buffer fix c6e387f; power 80.0 mW, IR 1.21% VSS; drc on 169 of 841 windows"
+signoff-03,48b6a58,final,11.2,0.0,11.3,0,0,41525,72541,"make signoff from a clean checkout, layout of f80082c: SIGNOFF PASS, 29 groups, record within 2%; own checks pass (floorplan and scan, reserved tracks, SLVT 3.7%, clock trees, lane table on the run's parasitics, four-state reset and scan flush)"
+release-01,f75237c,final,11.2,0.0,11.3,0,0,41525,72541,"signoff run --release from a clean checkout after make route and make handoff: SIGNOFF PASS, 29 groups; release 1.0"
