@@ -1,12 +1,16 @@
-// Asynchronous FIFO in flops with Gray-coded pointers and a reset handshake.
+// Asynchronous FIFO in flops with Gray-coded pointers and a reset handshake. With GATED set, each entry of
+// the storage is written through a clock gate of its own on the write clock, opened by the push to that
+// entry; without it, every bit holds its value through a multiplexer and is clocked every cycle.
 module fhp_cdc_fifo #(
   parameter int WIDTH = 33,
-  parameter int DEPTH = 32,
+  parameter int DEPTH = 16,
+  parameter bit GATED = 1'b1,
   localparam int ADDR_BITS = $clog2(DEPTH),
   localparam int POINTER_BITS = ADDR_BITS + 1
 ) (
   input  logic                    wr_clk,
   input  logic                    wr_rst_n,
+  input  logic                    test_en,
   input  logic                    wr_en,
   input  logic [WIDTH-1:0]        wr_data,
   output logic                    wr_full,
@@ -107,9 +111,28 @@ module fhp_cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // The storage has no reset. A gate's enable is the push decoded from the registered write pointer, so it
+  // is a short path from registers of the write clock; the test enable opens every gate for scan shift.
+  if (GATED) begin : g_gated
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_clk;
+
+      fhp_clock_gate u_gate (
+        .clk     (wr_clk),
+        .enable  (wr_push && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(e))),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[e] <= wr_data;
+      end
+    end
+  end else begin : g_held
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) begin
+        storage[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+      end
     end
   end
 

@@ -1,7 +1,9 @@
 // Downlink core: parser, reorder buffer and playout.
 module fhp_downlink
   import fhp_pkg::*;
-(
+#(
+  parameter int FREE_BITS = 5         // width of a transmit FIFO's free count: its depth is 2**(FREE_BITS-1)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -44,7 +46,7 @@ module fhp_downlink
   // TRANSMIT FIFOS
   output logic [3:0]       tx_wr_en,
   output logic [3:0][65:0] tx_wr_data,
-  input  logic [3:0][4:0]  tx_wr_free,
+  input  logic [3:0][FREE_BITS-1:0] tx_wr_free,
   input  logic [3:0]       tx_link_up
 );
 
@@ -158,7 +160,9 @@ module fhp_downlink
   );
 
   // PLAYOUT
-  fhp_playout u_playout (
+  fhp_playout #(
+    .FREE_BITS (FREE_BITS)
+  ) u_playout (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -1,7 +1,9 @@
 // Playout of the reorder buffer into the four transmit FIFOs at symbol time.
 module fhp_playout
   import fhp_pkg::*;
-(
+#(
+  parameter int FREE_BITS = 5         // width of a transmit FIFO's free count: its depth is 2**(FREE_BITS-1)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -27,7 +29,7 @@ module fhp_playout
   // TRANSMIT FIFOS
   output logic [3:0]       tx_wr_en,
   output logic [3:0][65:0] tx_wr_data,
-  input  logic [3:0][4:0]  tx_wr_free,
+  input  logic [3:0][FREE_BITS-1:0] tx_wr_free,
   input  logic [3:0]       tx_link_up,
 
   // LATENCY MONITOR
@@ -107,7 +109,7 @@ module fhp_playout
   always_comb begin
     credit_ok = 1'b1;
     for (int l = 0; l < LANES; l++) begin
-      if (tx_link_up[l] && (tx_wr_free[l] < 5'(in_flight) + 5'd6)) begin
+      if (tx_link_up[l] && (tx_wr_free[l] < FREE_BITS'(in_flight) + FREE_BITS'(6))) begin
         credit_ok = 1'b0;
       end
     end

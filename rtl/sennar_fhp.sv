@@ -1,7 +1,13 @@
 // O-RAN 7.2x fronthaul U-plane packetizer and reorder engine.
 module sennar_fhp #(
   parameter int EPC = 2,
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 16,
+  // Crossing FIFO depths from the plan's derivation (receive 12 entries needed, transmit 7), and whether the
+  // transmit storage is written through clock gates as the receive storage is.
+  parameter int RX_FIFO_DEPTH = 16,
+  parameter int TX_FIFO_DEPTH = 16,
+  parameter bit TX_FIFO_GATED = 1'b1,
+  localparam int TX_FREE_BITS = $clog2(TX_FIFO_DEPTH) + 1
 ) (
   // CLOCKS AND RESETS
   input  logic                   core_clk,
@@ -121,7 +127,7 @@ module sennar_fhp #(
   // Transmit FIFOs and lanes
   logic [3:0]        tx_wr_en;
   logic [3:0][65:0]  tx_wr_data;
-  logic [3:0][4:0]   tx_wr_free;
+  logic [3:0][TX_FREE_BITS-1:0] tx_wr_free;
   logic [3:0]        tx_wr_link_up;
   logic [3:0]        tx_rd_en;
   logic [3:0][65:0]  tx_rd_data;
@@ -255,10 +261,12 @@ module sennar_fhp #(
   // RECEIVE FIFOS
   fhp_cdc_fifo #(
     .WIDTH (33),
-    .DEPTH (32)
+    .DEPTH (RX_FIFO_DEPTH),
+    .GATED (1'b1)
   ) u_rx_fifo0 (
     .wr_clk     (rx_fclk0),
     .wr_rst_n   (rx_rst_n_sync[0]),
+    .test_en    (scan_en),
     .wr_en      (rx_wr_en[0]),
     .wr_data    (rx_wr_data[0]),
     .wr_full    (rx_wr_full[0]),
@@ -275,10 +283,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (33),
-    .DEPTH (32)
+    .DEPTH (RX_FIFO_DEPTH),
+    .GATED (1'b1)
   ) u_rx_fifo1 (
     .wr_clk     (rx_fclk1),
     .wr_rst_n   (rx_rst_n_sync[1]),
+    .test_en    (scan_en),
     .wr_en      (rx_wr_en[1]),
     .wr_data    (rx_wr_data[1]),
     .wr_full    (rx_wr_full[1]),
@@ -295,10 +305,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (33),
-    .DEPTH (32)
+    .DEPTH (RX_FIFO_DEPTH),
+    .GATED (1'b1)
   ) u_rx_fifo2 (
     .wr_clk     (rx_fclk2),
     .wr_rst_n   (rx_rst_n_sync[2]),
+    .test_en    (scan_en),
     .wr_en      (rx_wr_en[2]),
     .wr_data    (rx_wr_data[2]),
     .wr_full    (rx_wr_full[2]),
@@ -315,10 +327,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (33),
-    .DEPTH (32)
+    .DEPTH (RX_FIFO_DEPTH),
+    .GATED (1'b1)
   ) u_rx_fifo3 (
     .wr_clk     (rx_fclk3),
     .wr_rst_n   (rx_rst_n_sync[3]),
+    .test_en    (scan_en),
     .wr_en      (rx_wr_en[3]),
     .wr_data    (rx_wr_data[3]),
     .wr_full    (rx_wr_full[3]),
@@ -424,7 +438,9 @@ module sennar_fhp #(
   );
 
   // DOWNLINK
-  fhp_downlink u_downlink (
+  fhp_downlink #(
+    .FREE_BITS (TX_FREE_BITS)
+  ) u_downlink (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
     .scan_en          (scan_en),
@@ -462,10 +478,12 @@ module sennar_fhp #(
   // TRANSMIT FIFOS
   fhp_cdc_fifo #(
     .WIDTH (66),
-    .DEPTH (16)
+    .DEPTH (TX_FIFO_DEPTH),
+    .GATED (TX_FIFO_GATED)
   ) u_tx_fifo0 (
     .wr_clk     (core_clk),
     .wr_rst_n   (core_rst_n_sync),
+    .test_en    (scan_en),
     .wr_en      (tx_wr_en[0]),
     .wr_data    (tx_wr_data[0]),
     .wr_full    (),
@@ -482,10 +500,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (66),
-    .DEPTH (16)
+    .DEPTH (TX_FIFO_DEPTH),
+    .GATED (TX_FIFO_GATED)
   ) u_tx_fifo1 (
     .wr_clk     (core_clk),
     .wr_rst_n   (core_rst_n_sync),
+    .test_en    (scan_en),
     .wr_en      (tx_wr_en[1]),
     .wr_data    (tx_wr_data[1]),
     .wr_full    (),
@@ -502,10 +522,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (66),
-    .DEPTH (16)
+    .DEPTH (TX_FIFO_DEPTH),
+    .GATED (TX_FIFO_GATED)
   ) u_tx_fifo2 (
     .wr_clk     (core_clk),
     .wr_rst_n   (core_rst_n_sync),
+    .test_en    (scan_en),
     .wr_en      (tx_wr_en[2]),
     .wr_data    (tx_wr_data[2]),
     .wr_full    (),
@@ -522,10 +544,12 @@ module sennar_fhp #(
 
   fhp_cdc_fifo #(
     .WIDTH (66),
-    .DEPTH (16)
+    .DEPTH (TX_FIFO_DEPTH),
+    .GATED (TX_FIFO_GATED)
   ) u_tx_fifo3 (
     .wr_clk     (core_clk),
     .wr_rst_n   (core_rst_n_sync),
+    .test_en    (scan_en),
     .wr_en      (tx_wr_en[3]),
     .wr_data    (tx_wr_data[3]),
     .wr_full    (),
