@@ -39,11 +39,12 @@ if {$epc ne ""} {
 read_rtl {*}$options $sources
 
 # REGISTERS
-# Every register of the RTL keeps its name and polarity, so that sign-off can pair them with the RTL and the
-# scan swap finds every flop.
+# Every register of the RTL keeps its name, so that sign-off can pair them with the RTL and the scan swap finds
+# every flop. Polarity is left free so that an inversion behind a QN-only flop may move into the logic it
+# feeds; under the keep policy synthesis stores no complement, and the netlist equals the one built with
+# -same_polarity.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/sennar_fhp_func.sdc
@@ -55,6 +56,10 @@ set_false_path -to [get_ports {tx_d* tx_frm*}]
 # The output stage of each transmit lane keeps its form, so the forwarded clock and the data leave through
 # the same cells.
 set_dont_touch [get_cells -quiet {u_tx_lane*.u_out}]
+
+# The receive capture flops keep their cells and polarity, so every pin of a lane reaches the same flop with
+# no gate before it.
+set_dont_touch [get_cells -quiet {u_rx_lane*.capture_rise* u_rx_lane*.capture_fall*}]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
