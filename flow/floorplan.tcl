@@ -34,18 +34,28 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The outline is fixed: the core side is a setting, and the utilization that the netlist gives in it is a
-# figure, so that a netlist change shows as a utilization change and never as a new outline.
+# The outline is derived from the netlist: the smallest square core on the core grid whose starting
+# utilization stays at or below the target. Taps are estimated from the rows and the tap distance.
+proc start_utilization {side} {
+    global cell_area macro_area tap_area row_height tap_distance
+    set taps [expr {ceil($side / $row_height) * (2 + ceil($side / $tap_distance))}]
+    return [expr {($cell_area + $macro_area + $taps * $tap_area) / ($side * $side)}]
+}
+
+set core_step $core_grid_y
+set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $target_utilization) / $core_step) * $core_step}]
+while {[start_utilization $core_side] > $target_utilization} {
+    set core_side [expr {$core_side + $core_step}]
+}
+set core_side [expr {round($core_side / $core_step) * $core_step}]
 set core_width $core_side
 set core_height $core_side
-set tap_count [expr {ceil($core_height / $row_height) * (2 + ceil($core_width / $tap_distance))}]
-set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, about %d taps of %.4f um2" \
-    $cell_area $macro_area [expr {int($tap_count)}] $tap_area]
-puts [format "Floorplan: core %.3f x %.3f um, die %.3f um a side, starting utilization %.1f%%" \
-    $core_width $core_height [expr {$core_side + 2 * $core_margin}] [expr {$utilization * 100}]]
-if {abs($core_side / $core_grid_x - round($core_side / $core_grid_x)) > 1e-6
-    || abs($core_side / $core_grid_y - round($core_side / $core_grid_y)) > 1e-6} {
+set utilization [start_utilization $core_side]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, tap cell %.4f um2" $cell_area $macro_area $tap_area]
+puts [format "Floorplan: derived core %.3f x %.3f um, die %.3f um a side, starting utilization %.1f%%, %.1f%% one step smaller" \
+    $core_width $core_height [expr {$core_side + 2 * $core_margin}] [expr {$utilization * 100}] \
+    [expr {[start_utilization [expr {$core_side - $core_step}]] * 100}]]
+if {abs($core_side / $core_grid_x - round($core_side / $core_grid_x)) > 1e-6} {
     error "core side $core_side um is off the core grid"
 }
 

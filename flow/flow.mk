@@ -51,7 +51,7 @@ pnr-check-cases: $(PNR_DIR)/detail_place.odb
 	@mkdir -p $(PNR_DIR)/cases
 	@sed -e '/g_macro\\\[1\\\]\.u_sram\.u_macro fakeram7_2048x39/ s/) FS ;/) N ;/' \
 	    $(PNR_DIR)/detail_place.def > $(PNR_DIR)/cases/turned_macro.def
-	@sed -e 's/^set core_side .*/set core_side 280.8/' flow/settings.tcl > $(PNR_DIR)/cases/settings.tcl
+	@sed -e 's/^set target_utilization .*/set target_utilization 0.50/' flow/settings.tcl > $(PNR_DIR)/cases/settings.tcl
 	@failed=0; \
 	$(PNR_CHECK_TRACKS) tests/cases/reserved_tracks_clean.def > /dev/null \
 	    || { echo "reserved_tracks_clean.def: expected a pass"; failed=1; }; \
@@ -64,7 +64,7 @@ pnr-check-cases: $(PNR_DIR)/detail_place.odb
 	    echo "turned macro: expected a failure"; failed=1; \
 	fi; \
 	if $(PNR_CHECK_FLOORPLAN) --settings $(PNR_DIR)/cases/settings.tcl $(PNR_DIR)/detail_place.def > /dev/null; then \
-	    echo "core side setting: expected a failure"; failed=1; \
+	    echo "utilization setting: expected a failure"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ] && echo "layout checks: the clean case passes and 7 bad cases fail"
 

@@ -45,7 +45,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # FLOORPLAN
-set core_side 276.48                   ;# um, fixed outline: 52% starting utilization of the netlist at RTL freeze
+set target_utilization 0.52            ;# starting utilization of cells, taps and macros that sizes the square core
 set core_margin 2.16                   ;# die to core, a common step of rows (0.27) and M4 and M5 tracks (0.048)
 set core_grid_x 0.432                  ;# core width step, a common step of sites (0.054) and M5 tracks
 set core_grid_y 2.16                   ;# core height step, as the margin

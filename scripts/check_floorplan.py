@@ -2,16 +2,20 @@
 """Hold the placed layout and the flow's settings to the floorplan and scan targets of the block."""
 
 import argparse
+import math
 import re
 import sys
 
 import defread
 
 # TARGETS
-CORE_SIDE = 276.48                  # um, the fixed outline: 52% starting utilization of the netlist at RTL freeze
+TARGET_UTILIZATION = 0.52           # cells, taps and macros over the square core that the floorplan derives
 CORE_MARGIN = 2.16                  # um, die edge to core edge
+CORE_STEP = 2.16                    # um, the core grid
 DIE_AREA_MAX = 78850.0              # um2
-UTILIZATION_MAX = 0.56              # cells, taps and macros over the core, at the floorplan: a figure, bounded
+TAP_MASTER = 'TAPCELL_ASAP7_75t_R'
+ROW_HEIGHT = 0.27
+TAP_DISTANCE = 25.0
 PLACED_UTILIZATION_MAX = 0.65
 ASPECT_MAX = 1.05                   # longer side over shorter side of the core
 REORDER_MACRO = 'fakeram7_2048x39'
@@ -114,10 +118,29 @@ def utilization(layout, lef):
     return area / ((x2 - x1) * (y2 - y1) / units / units)
 
 
+def start_utilization(layout, lef, side):
+    """Cells and macros of the layout, with taps estimated as the floorplan does, over a square core."""
+    area = 0.0
+    tap_area = None
+    for component in layout.components.values():
+        macro = lef.macros.get(component['master'])
+        if not macro:
+            continue
+        if component['master'] == TAP_MASTER:
+            tap_area = macro['size'][0] * macro['size'][1]
+            continue
+        area += macro['size'][0] * macro['size'][1]
+    if tap_area is None:
+        sys.exit('no %s in the layout' % TAP_MASTER)
+    taps = math.ceil(side / ROW_HEIGHT - 1e-9) * (2 + math.ceil(side / TAP_DISTANCE - 1e-9))
+    return (area + taps * tap_area) / (side * side)
+
+
 def check_settings(report, settings):
-    report.check(abs(float(settings.get('core_side', 0)) - CORE_SIDE) < 1e-6 and
+    report.check(abs(float(settings.get('target_utilization', 0)) - TARGET_UTILIZATION) < 1e-6 and
                  abs(float(settings.get('core_margin', 0)) - CORE_MARGIN) < 1e-6,
-                 'settings: core side %s um, margin %s um' % (settings.get('core_side'), settings.get('core_margin')))
+                 'settings: starting utilization %s, margin %s um' %
+                 (settings.get('target_utilization'), settings.get('core_margin')))
     report.check(settings.get('signal_layers') == SIGNAL_LAYERS,
                  'settings: signal layers %s' % settings.get('signal_layers'))
     report.check(settings.get('reserved_layer') == RESERVED_LAYER and
@@ -133,12 +156,14 @@ def check_settings(report, settings):
 
 
 def check_floorplan_stage(report, layout, lef):
-    value = utilization(layout, lef)
-    report.check(value <= UTILIZATION_MAX,
-                 'floorplan: starting utilization %.1f%% of cells, taps and macros' % (100 * value))
     x1, y1, x2, y2 = core_box(layout)
-    report.check(abs((x2 - x1) / layout.units - CORE_SIDE) < 1e-3 and abs((y2 - y1) / layout.units - CORE_SIDE) < 1e-3,
-                 'floorplan: core side %.3f um' % ((x2 - x1) / layout.units))
+    side = (x2 - x1) / layout.units
+    value = start_utilization(layout, lef, side)
+    smaller = start_utilization(layout, lef, side - CORE_STEP)
+    on_grid = abs(side / CORE_STEP - round(side / CORE_STEP)) < 1e-6
+    report.check(on_grid and value <= TARGET_UTILIZATION < smaller,
+                 'floorplan: core side %.3f um, starting utilization %.1f%% (%.1f%% one step smaller)' %
+                 (side, 100 * value, 100 * smaller))
     die = layout.die
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / layout.units / layout.units
     report.check(die_area <= DIE_AREA_MAX, 'floorplan: die %.3f x %.3f um, %.1f um2' %

@@ -149,3 +149,11 @@ reason = "PRBS_PER_SYMBOL may change only while the uplink is disabled and the l
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
 reason = "beyond its synchroniser a reset port reaches its domain's logic only through the asynchronous clear of the synchroniser's flops, which asserts the domain reset at once while its release is synchronous; in test mode the synchroniser is bypassed to the port"
+
+# OUTLINE
+# The floorplan derives a square core at 52% starting utilization of the netlist: 270.0 um of core and a die
+# 274.32 um a side for release 1.1, under the ceiling of the limits.
+
+[[goal]]
+figure = "die_area_um2"
+max = 75252
