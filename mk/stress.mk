@@ -3,32 +3,150 @@ STRESS_DIR ?= build/stress
 STRESS_RTL ?= rtl/files.f
 STRESS_CASES ?= tests/stress/cases.txt
 STRESS_LIMIT ?= 12
-STRESS_SOURCES := -f $(STRESS_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv \
-    tb/models/fakeram_256x64.sv tests/stress/stress_watch.sv tests/stress/stress_tb.sv
+STRESS_PARAMS ?=
+STRESS_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x64.sv
+STRESS_SOURCES := -f $(STRESS_RTL) $(STRESS_MODELS) tests/stress/stress_watch.sv tests/stress/stress_tb.sv
 
-# A case passes when the simulator exits 0 and the bench closes with STRESS PASS. A case that stops before
-# that line fails, and so does a case list with no cases in it.
+# A case passes when the simulator exits 0, the bench closes with STRESS PASS and its figures line can be read.
+# A case that stops before that fails, and so does a case list with no cases in it.
 stress:
 	@mkdir -p $(STRESS_DIR)
-	@pass=0; fail=0; worst=0; \
+	@pass=0; fail=0; worst=0; full_total=0; \
 	while read -r name args <&3; do \
 	    case "$$name" in ''|'#'*) continue ;; esac; \
 	    log=$(STRESS_DIR)/$$name.log; \
-	    $(call stress_sim,$$log,$(STRESS_SOURCES) $$args +occupancy_limit=$(STRESS_LIMIT)); \
+	    $(call stress_sim,$$log,stress_tb,$(STRESS_DIR)/cache,$(STRESS_PARAMS),$(STRESS_SOURCES) $$args \
+	        +occupancy_limit=$(STRESS_LIMIT)); \
 	    status=$$?; \
 	    last=$$(grep -E '^STRESS (PASS|FAIL)$$' $$log | tail -1); \
-	    if [ $$status -eq 0 ] && [ "$$last" = "STRESS PASS" ]; then \
+	    occupancy=$$(sed -n 's/^STRESS receive FIFO occupancy \([0-9]*\),.*/\1/p' $$log); \
+	    full=$$(sed -n 's/^STRESS receive FIFO occupancy .*, full \([0-9]*\) cycles$$/\1/p' $$log); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "STRESS PASS" ] && [ -n "$$occupancy" ] && [ -n "$$full" ]; then \
 	        pass=$$((pass + 1)); verdict=pass; \
 	    else \
 	        fail=$$((fail + 1)); verdict=fail; \
 	    fi; \
-	    occupancy=$$(sed -n 's/^STRESS receive FIFO occupancy \([0-9]*\),.*/\1/p' $$log); \
 	    if [ -n "$$occupancy" ] && [ $$occupancy -gt $$worst ]; then worst=$$occupancy; fi; \
-	    echo "stress $$name: $$verdict, exit $$status, occupancy $${occupancy:-none}"; \
-	    grep -m 3 -E 'element lost|overran|above the limit|delivered' $$log; \
+	    if [ -n "$$full" ]; then full_total=$$((full_total + full)); fi; \
+	    echo "stress $$name: $$verdict, exit $$status, occupancy $${occupancy:-none}, full $${full:-none} cycles"; \
+	    grep -m 3 -E 'element lost|overran|above the limit|full for|delivered' $$log; \
 	done 3< $(STRESS_CASES); \
-	echo "worst receive FIFO occupancy $$worst of limit $(STRESS_LIMIT)"; \
+	echo "worst receive FIFO occupancy $$worst of limit $(STRESS_LIMIT), full flag raised in $$full_total lane cycles"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
 
-.PHONY: stress
+# The full flag check on receive FIFOs of four entries. Every case must fail, and each by a full flag, since
+# phase_b and step_2 lose no element and stay below the occupancy limit there.
+STRESS_CHECK_DIR = $(STRESS_DIR)/check_rx4
+
+stress-check-cases:
+	@if $(MAKE) --no-print-directory stress STRESS_DIR=$(STRESS_CHECK_DIR) STRESS_PARAMS=RX_FIFO_DEPTH=4 \
+	        STRESS_CASES=tests/stress/check_cases.txt; then \
+	    echo "receive FIFOs of 4 entries passed, expected to fail"; exit 1; \
+	fi; \
+	bad=0; \
+	while read -r name args <&3; do \
+	    case "$$name" in ''|'#'*) continue ;; esac; \
+	    if grep -q -E 'receive FIFO [0-9] full for [1-9]' $(STRESS_CHECK_DIR)/$$name.log; then \
+	        echo "case $$name fails on the full flag as expected"; \
+	    else \
+	        echo "case $$name: no full flag failure"; bad=1; \
+	    fi; \
+	done 3< tests/stress/check_cases.txt; \
+	[ $$bad -eq 0 ]
+
+.PHONY: stress stress-check-cases
+
+# TRANSMIT CREDIT LOOP STRESS
+STRESS_TX_CASES ?= tests/tx_stress/cases.txt
+STRESS_TX_DEPTHS ?= 16 8
+STRESS_TX_SOURCES := -f rtl/files.f $(STRESS_MODELS) tests/stress/stress_watch.sv tests/tx_stress/tx_watch.sv \
+    tests/tx_stress/tx_stress_tb.sv
+
+# Arguments: depths, case list, folder. Prints the worst minimum fill of each depth.
+define stress_tx_cases
+	pass=0; fail=0; \
+	for depth in $(1); do \
+	    mkdir -p $(3)/tx$$depth; \
+	    worst=none; \
+	    while read -r name args <&3; do \
+	        case "$$name" in ''|'#'*) continue ;; esac; \
+	        log=$(3)/tx$$depth/$$name.log; \
+	        $(call stress_sim,$$log,tx_stress_tb,$(3)/tx$$depth/cache,TX_FIFO_DEPTH=$$depth,$(STRESS_TX_SOURCES) $$args); \
+	        status=$$?; \
+	        last=$$(grep -E '^STRESS (PASS|FAIL)$$' $$log | tail -1); \
+	        fill=$$(sed -n 's/^STRESS transmit FIFO minimum fill \([0-9]*\), depth [0-9]*$$/\1/p' $$log); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "STRESS PASS" ] && [ -n "$$fill" ]; then \
+	            pass=$$((pass + 1)); verdict=pass; \
+	        else \
+	            fail=$$((fail + 1)); verdict=fail; \
+	        fi; \
+	        if [ -n "$$fill" ] && { [ "$$worst" = none ] || [ $$fill -lt $$worst ]; }; then worst=$$fill; fi; \
+	        echo "stress-tx depth $$depth $$name: $$verdict, exit $$status, minimum fill $${fill:-none}"; \
+	        grep -m 3 -E 'underflow slot in|lane [0-9] played|symbols short|FIFO [0-9] refused|no slot decision' $$log; \
+	    done 3< $(2); \
+	    echo "depth $$depth: worst minimum fill at a lane's slot decision $$worst"; \
+	done; \
+	echo "$$pass passed, $$fail failed"
+endef
+
+stress-tx:
+	@$(call stress_tx_cases,$(STRESS_TX_DEPTHS),$(STRESS_TX_CASES),$(STRESS_DIR)); \
+	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+# Two ways to take the margin away, each case of which must fail: transmit FIFOs of four entries, where the
+# credit for six pairs can never be met and no symbol plays, and a read pointer that reaches the playout 37
+# or 40 core cycles late at eight entries, which must give underflow slots.
+STRESS_TX_CHECK_DIR = $(STRESS_DIR)/check_tx
+
+stress-tx-check-cases:
+	@rm -rf $(STRESS_TX_CHECK_DIR)/tx4/*.log $(STRESS_TX_CHECK_DIR)/tx8/*.log
+	@$(call stress_tx_cases,4,$(STRESS_TX_CASES),$(STRESS_TX_CHECK_DIR)); \
+	[ $$pass -eq 0 ] && [ $$fail -gt 0 ] || { echo "transmit FIFOs of 4 entries: a case passed"; exit 1; }; \
+	for log in $(STRESS_TX_CHECK_DIR)/tx4/*.log; do \
+	    grep -q -E 'played 0 of [0-9]+ symbols' $$log || { echo "$$log: symbols played at 4 entries"; exit 1; }; \
+	done
+	@$(call stress_tx_cases,8,tests/tx_stress/check_cases.txt,$(STRESS_TX_CHECK_DIR)); \
+	[ $$pass -eq 0 ] && [ $$fail -gt 0 ] || { echo "late read pointer: a case passed"; exit 1; }; \
+	while read -r name args <&3; do \
+	    case "$$name" in ''|'#'*) continue ;; esac; \
+	    grep -q -E 'sent [1-9][0-9]* underflow slots' $(STRESS_TX_CHECK_DIR)/tx8/$$name.log \
+	        || { echo "$$name: no underflow slot"; exit 1; }; \
+	done 3< tests/tx_stress/check_cases.txt; \
+	echo "every check case fails as expected"
+
+# MARGIN
+# The largest value of one plusarg at which a case still passes, found by halving between 0 and a value that
+# fails, at each depth. It assumes that a case that passes at some value passes at every smaller one.
+STRESS_TX_SWEEP ?= pointer_delay
+STRESS_TX_SWEEP_MAX ?= 255
+STRESS_TX_MARGIN_CASES ?= $(STRESS_TX_CASES)
+
+stress-tx-margin:
+	@bad=0; cases=0; \
+	passes() { \
+	    log=$(STRESS_DIR)/margin$$1/$$2.$$3.log; \
+	    $(call stress_sim,$$log,tx_stress_tb,$(STRESS_DIR)/margin$$1/cache,TX_FIFO_DEPTH=$$1,$(STRESS_TX_SOURCES) \
+	        $$4 +$(STRESS_TX_SWEEP)=$$3) && grep -q '^STRESS PASS$$' $$log; \
+	}; \
+	for depth in $(STRESS_TX_DEPTHS); do \
+	    mkdir -p $(STRESS_DIR)/margin$$depth; \
+	    while read -r name args <&3; do \
+	        case "$$name" in ''|'#'*) continue ;; esac; \
+	        cases=$$((cases + 1)); \
+	        low=0; high=$(STRESS_TX_SWEEP_MAX); \
+	        if ! passes $$depth $$name $$low "$$args" || passes $$depth $$name $$high "$$args"; then \
+	            echo "margin depth $$depth $$name: not bounded between $$low and $$high"; bad=1; continue; \
+	        fi; \
+	        while [ $$((high - low)) -gt 1 ]; do \
+	            value=$$(((low + high) / 2)); \
+	            if passes $$depth $$name $$value "$$args"; then low=$$value; else high=$$value; fi; \
+	        done; \
+	        echo "margin depth $$depth $$name: passes at $(STRESS_TX_SWEEP)=$$low, fails at $$high"; \
+	    done 3< $(STRESS_TX_MARGIN_CASES); \
+	done; \
+	[ $$bad -eq 0 ] && [ $$cases -gt 0 ]
+
+.PHONY: stress-tx stress-tx-check-cases stress-tx-margin
+
+include mk/tx_depth.mk tools/tx_depth.mk

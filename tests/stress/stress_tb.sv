@@ -1,6 +1,9 @@
 `timescale 1ns/1ps
 
-module stress_tb;
+module stress_tb #(
+  parameter int RX_FIFO_DEPTH = 16,
+  parameter int TX_FIFO_DEPTH = 16
+);
 
   localparam int LANES = 4;
   localparam real CORE_PERIOD = 0.9412;
@@ -38,7 +41,10 @@ module stress_tb;
   wire [31:0] reg_rdata;
   wire [15:0] scan_out;
 
-  sennar_fhp dut (
+  sennar_fhp #(
+    .RX_FIFO_DEPTH (RX_FIFO_DEPTH),
+    .TX_FIFO_DEPTH (TX_FIFO_DEPTH)
+  ) dut (
     .core_clk, .core_rst_n, .tx_clk, .tx_rst_n,
     .rx_fclk0 (rx_fclk[0]), .rx_fclk1 (rx_fclk[1]), .rx_fclk2 (rx_fclk[2]), .rx_fclk3 (rx_fclk[3]),
     .rx_rst_n0 (rx_rst_n[0]), .rx_rst_n1 (rx_rst_n[1]), .rx_rst_n2 (rx_rst_n[2]), .rx_rst_n3 (rx_rst_n[3]),
@@ -168,6 +174,8 @@ module stress_tb;
   int rx_seen [LANES];
   int rx_elements [LANES];
   int rx_overruns [LANES];
+  int rx_full [LANES];
+  int full_total;
 
   initial begin
     real run_ns;
@@ -205,14 +213,18 @@ module stress_tb;
                     dut.u_rx_lane2.u_watch.elements, dut.u_rx_lane3.u_watch.elements};
     rx_overruns = '{dut.u_rx_lane0.u_watch.overruns, dut.u_rx_lane1.u_watch.overruns,
                     dut.u_rx_lane2.u_watch.overruns, dut.u_rx_lane3.u_watch.overruns};
+    rx_full = '{dut.u_rx_fifo0.u_watch.full_cycles, dut.u_rx_fifo1.u_watch.full_cycles,
+                dut.u_rx_fifo2.u_watch.full_cycles, dut.u_rx_fifo3.u_watch.full_cycles};
 
     expected_elements = symbols * PRBS * 12;
     largest = 0;
+    full_total = 0;
     failures = 0;
     for (int l = 0; l < LANES; l++) begin
-      $display("RECEIVE FIFO %0d occupancy %0d, seen by the lane %0d, elements %0d of %0d, overruns %0d",
-               l, rx_real[l], rx_seen[l], rx_elements[l], expected_elements, rx_overruns[l]);
+      $display("RECEIVE FIFO %0d occupancy %0d, seen by the lane %0d, elements %0d of %0d, overruns %0d, full %0d cycles",
+               l, rx_real[l], rx_seen[l], rx_elements[l], expected_elements, rx_overruns[l], rx_full[l]);
       if (rx_seen[l] > largest) largest = rx_seen[l];
+      full_total += rx_full[l];
       if (rx_overruns[l] != 0) begin
         $error("receive FIFO %0d overran %0d times", l, rx_overruns[l]);
         failures++;
@@ -227,6 +239,10 @@ module stress_tb;
         $error("receive FIFO %0d reached %0d entries, above the limit of %0d", l, rx_seen[l], occupancy_limit);
         failures++;
       end
+      if (rx_full[l] != 0) begin
+        $error("receive FIFO %0d full for %0d lane cycles", l, rx_full[l]);
+        failures++;
+      end
     end
 
     for (int s = 0; s < LANES; s++) begin
@@ -235,7 +251,8 @@ module stress_tb;
     $display("PACKETIZER longest RB %0d cycles", dut.u_ul_packetizer.u_watch.longest);
     $display("FRAME BUFFER longest hold of a word %0d cycles, packets dropped %0d",
              dut.u_ul_framebuf.u_watch.longest, dut.u_ul_framebuf.u_watch.drops);
-    $display("STRESS receive FIFO occupancy %0d, limit %0d", largest, occupancy_limit);
+    $display("STRESS receive FIFO occupancy %0d, limit %0d, depth %0d, full %0d cycles", largest, occupancy_limit,
+             RX_FIFO_DEPTH, full_total);
     if (failures == 0) $display("STRESS PASS");
     else $display("STRESS FAIL");
     $finish;

@@ -8,15 +8,21 @@ module fifo_watch #(
 ) (
   input logic                    wr_clk,
   input logic                    wr_link_up,
+  input logic                    wr_en,
+  input logic                    wr_full,
   input logic [POINTER_BITS-1:0] wr_binary,
   input logic [POINTER_BITS-1:0] rd_binary,
   input logic [POINTER_BITS-1:0] rd_binary_sync
 );
   int max_real = 0;
   int max_seen = 0;
+  int full_cycles = 0;
+  int refused = 0;
 
   always @(posedge wr_clk) begin
     if (wr_link_up) begin
+      if (wr_full) full_cycles++;
+      if (wr_full && wr_en) refused++;
       if (int'(POINTER_BITS'(wr_binary - rd_binary)) > max_real) begin
         max_real = int'(POINTER_BITS'(wr_binary - rd_binary));
       end
