@@ -1,10 +1,10 @@
 Sennar-FHP integration notes
 ============================
 
-Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, 280.8 um a side, with ten SRAM macros and about
-72,000 cells. These notes give what the SoC top must provide and what it can rely on. Ports and
-registers are in the interface specification, and the floorplan and clocking in the plan. Figures name
-the run that made them (``runs/runs.csv``).
+Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, with ten SRAM macros and about 72,000 cells in
+release 1.0 (51,000 in release 1.1), and its outline is given under Physical. These notes give what the
+SoC top must provide and what it can rely on. Ports and registers are in the interface specification,
+and the floorplan and clocking in the plan. Figures name the run that made them (``runs/runs.csv``).
 
 Views
 -----
@@ -183,6 +183,10 @@ flush of every chain is simulated on the placed netlist (``make gls``).
 Physical
 --------
 
+* The outline of release 1.0 is a die of 280.8 um a side. Release 1.1 derives its outline from its
+  netlist, a core of 270.0 um in a die of 274.32 um a side (plan, section Floorplan), so its abstract
+  and every pin coordinate move. Pins stay on the same edges in the same order. The coordinates of 1.1
+  will come from its routed layout.
 * Signals use M1 to M7. Every third M7 track, from x = 0.016 um in steps of 0.192 um, is kept free over
   the whole block for the SoC feedthrough between the Ethernet subsystem and the timing unit, with no
   signal, supply, pin or abstract obstruction on it.

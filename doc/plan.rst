@@ -1,12 +1,12 @@
 Sennar-FHP plan
 ===============
 
-Sennar-FHP is the O-RAN 7.2x fronthaul U-plane packetizer and reorder engine of a 4T4R radio-unit
-SoC. It is one flat ASAP7 block, ``sennar_fhp``, clocked at 1.0625 GHz, with 72,452 standard cells
-(19,757 of them flops) and ten SRAM macros at ``EPC`` = 2. The uplink takes IQ from four receive
-lanes, compresses each resource block to 9-bit block floating point and sends eCPRI packets to the
-Ethernet MAC. The downlink takes eCPRI packets from the MAC, checks and classifies them against the
-symbol time, keeps their PRBs in a reorder buffer, and plays each symbol out at its strobe on four
+Sennar-FHP is the O-RAN 7.2x fronthaul U-plane packetizer and reorder engine of a 4T4R radio-unit SoC.
+It is one flat ASAP7 block, ``sennar_fhp``, clocked at 1.0625 GHz, with 51,186 standard cells (17,609
+of them flops) and ten SRAM macros at ``EPC`` = 2 in release 1.1. The uplink takes IQ from four
+receive lanes, compresses each resource block to 9-bit block floating point and sends eCPRI packets to
+the Ethernet MAC. The downlink takes eCPRI packets from the MAC, checks and classifies them against
+the symbol time, keeps their PRBs in a reorder buffer, and plays each symbol out at its strobe on four
 transmit lanes.
 
 What is seen at the ports and registers is in the interface specification. This plan gives the
@@ -26,7 +26,7 @@ Units
      - DDR capture at the pins, frame alignment, element assembly, data elements only
    * - ``fhp_cdc_fifo`` (8)
      - both sides
-     - Gray-pointer FIFO in flops with a reset handshake. Receive 33 bits x 32, transmit 66 bits x 16
+     - Gray-pointer FIFO in flops with a reset handshake, storage written through a clock gate per entry. Receive 33 bits x 16, transmit 66 bits x 16
    * - ``fhp_ul_compress``
      - core_clk
      - round robin over the receive FIFOs, one RB at a time, BFP at ``EPC`` elements a cycle
@@ -111,71 +111,123 @@ misjudge packets in the first symbol of every slot by 553 cycles.
 Size
 ----
 
-The first estimate put the block at about 50,000 cells. The synthesized netlist has 72,452 standard
-cells and the ten macros, at ``EPC`` = 2. ``EPC`` changes the size by about 2% (runs record the first
-synthesis at every legal value), so it is no lever on it.
+The first estimate put the block at about 50,000 cells. Release 1.0 (commit f75237c) came out at
+72,541 cells with the ten macros (run signoff-02). Release 1.1 keeps the function, ports, clocks and
+modes and takes the area back from the crossing FIFOs. The receive FIFOs are cut to the depth derived
+below, and the storage of all eight FIFOs is written through a clock gate per entry instead of a hold
+multiplexer on every bit. ``make synth`` at commit a7144b8 gives 51,196 cells with the macros, or
+51,186 standard cells with 8,586.2 um2 of cell area. That is 2.4% over the estimate. ``EPC`` changes
+the size by about 2% (runs record the first synthesis at every legal value), so it is no lever on it.
 
-The table below is made by ``scripts/cell_breakdown.py`` from the netlist of ``make synth`` at commit
-55260aa (sha256 a76f39885469). Flops, macros and clock gates keep their RTL instance names in the flat
-netlist and are counted by them. The other cells have no names, and each goes to the unit that drives
-most of its inputs, taken in signal order, with a tie going to the unit that the cell drives. The 103
-cells in the last row could not be given to one unit this way. A QN inverter is an inverter on the QN
-output of a flop.
+The tables below are made by ``scripts/cell_breakdown.py``. The 1.1 columns come from the netlist of
+``make synth`` at commit a7144b8 (sha256 8c0330976d4a), the 1.0 columns from the netlist at commit
+55260aa (sha256 a76f39885469). That is 1.0 before the frame buffer change of c6e387f, since the
+release's own netlist was not broken down. Flops, macros and clock gates keep their RTL instance names
+in the flat netlist and are counted by them. The other cells have no names, and each goes to the unit
+that drives most of its inputs, taken in signal order, with a tie going to the unit that the cell
+drives. The cells in the last row (96, and 103 in 1.0) could not be given to one unit this way.
+Inverters are the inverters on the QN output of a flop, and gates are clock gates. The ten macros
+(eight in the reorder buffer, two in the frame buffer) are left out.
 
-=======================  ======  ======  ============  ===========  ===========  ======  ======
-Unit                      Cells   Flops  QN inverters  Clock gates  Other logic   Share  Macros
-=======================  ======  ======  ============  ===========  ===========  ======  ======
-Receive lanes (4)         1,430     448           344            0          638    2.0%       0
-Receive FIFOs (4)        16,199   4,552         4,412            0        7,235   22.4%       0
-Compressor                8,807   2,351         2,234            1        4,221   12.2%       0
-Packetizer                3,240     926           571            1        1,742    4.5%       0
-Frame buffer              6,790   1,891         1,779            0        3,120    9.4%       2
-Symbol time                 530     125           118            0          287    0.7%       0
-Classifier                  758     279            95            0          384    1.0%       0
-Parser                    5,537   1,550           729            1        3,257    7.6%       0
-Reorder buffer            1,967     500           424            0        1,043    2.7%       8
-Playout                   3,476     796           733            1        1,946    4.8%       0
-Transmit FIFOs (4)       15,464   4,516         3,995            0        6,953   21.3%       0
-Transmit lanes (4)        1,100     404            79            0          617    1.5%       0
-Underflow crossings (4)     349     132            92            0          125    0.5%       0
-Registers                 1,244     253           221            0          770    1.7%       0
-Counters                  5,405   1,022           982            1        3,400    7.5%       0
-Reset synchronisers (6)      53      12             8            0           33    0.1%       0
-Logic of no single unit     103       0             0            0          103    0.1%       0
-Total                    72,452  19,757        16,816            5       35,874  100.0%      10
-=======================  ======  ======  ============  ===========  ===========  ======  ======
+=======================  =========  =========  =========  =========  =============  =============  =========  =========  ==========  ==========
+Unit                     Cells 1.0  Cells 1.1  Flops 1.0  Flops 1.1  Inverters 1.0  Inverters 1.1  Gates 1.0  Gates 1.1  Other 1.0   Other 1.1
+=======================  =========  =========  =========  =========  =============  =============  =========  =========  ==========  ==========
+Receive lanes (4)            1,430      1,418        448        448            344            350          0          0         638         620
+Receive FIFOs (4)           16,199      4,293      4,552      2,404          4,412            213          0         64       7,235       1,612
+Compressor                   8,807      8,718      2,351      2,351          2,234          2,220          1          1       4,221       4,146
+Packetizer                   3,240      3,180        926        926            571            544          1          1       1,742       1,709
+Frame buffer                 6,790      5,904      1,891      1,891          1,779            895          0          0       3,120       3,118
+Symbol time                    530        511        125        125            118            113          0          0         287         273
+Classifier                     758        726        279        279             95             97          0          0         384         350
+Parser                       5,537      5,504      1,550      1,550            729            888          1          1       3,257       3,065
+Reorder buffer               1,967      1,923        500        500            424            423          0          0       1,043       1,000
+Playout                      3,476      3,478        796        796            733            705          1          1       1,946       1,976
+Transmit FIFOs (4)          15,464      7,218      4,516      4,516          3,995            214          0         64       6,953       2,424
+Transmit lanes (4)           1,100      1,253        404        404             79             80          0          0         617         769
+Underflow crossings (4)        349        350        132        132             92             92          0          0         125         126
+Registers                    1,244      1,242        253        253            221            222          0          0         770         767
+Counters                     5,405      5,320      1,022      1,022            982            888          1          1       3,400       3,409
+Reset synchronisers (6)         53         52         12         12              8              8          0          0          33          32
+Logic of no single unit        103         96          0          0              0              0          0          0         103          96
+Total                       72,452     51,186     19,757     17,609         16,816          7,952          5        133      35,874      25,492
+=======================  =========  =========  =========  =========  =============  =============  =========  =========  ==========  ==========
 
-The eight crossing FIFOs hold 43.7% of the cells and 45.9% of the flops:
+The eight crossing FIFOs now hold 22.5% of the cells and 39.3% of the flops, against 43.7% and 45.9%
+in 1.0:
 
-============================  ===========  ============  =========
-Crossing FIFOs                Receive (4)  Transmit (4)  All eight
-============================  ===========  ============  =========
-Storage flops                       4,224         4,224      8,448
-Pointer flops                         120           100        220
-Pointer synchroniser flops             96            80        176
-Handshake synchroniser flops           80            80        160
-Handshake state flops                  32            32         64
-QN inverters                        4,412         3,995      8,407
-Other logic                         7,235         6,953     14,188
-Cells                              16,199        15,464     31,663
-============================  ===========  ============  =========
+============================  ===========  ===========  ============  ============
+Crossing FIFOs                Receive 1.0  Receive 1.1  Transmit 1.0  Transmit 1.1
+============================  ===========  ===========  ============  ============
+Entries                                32           16            16            16
+Storage flops                       4,224        2,112         4,224         4,224
+Pointer flops                         120          100           100           100
+Pointer synchroniser flops             96           80            80            80
+Handshake synchroniser flops           80           80            80            80
+Handshake state flops                  32           32            32            32
+Inverters behind flops              4,412          213         3,995           214
+Clock gates                             0           64             0            64
+Other logic                         7,235        1,612         6,953         2,424
+Cells                              16,199        4,293        15,464         7,218
+Cells a storage bit                  3.83         2.03          3.66          1.71
+============================  ===========  ===========  ============  ============
 
-The first estimate was a single figure with no breakdown behind it, so we can only read the 22,452
-cells above it against this table.
+Against 1.0 the receive FIFOs lost 11,906 cells and the transmit FIFOs 8,246, which is 20,152 of the
+21,266 cells between the two columns. The receive side lost 2,148 flops with the depth (section
+Crossing FIFO depths). On both sides the gated storage drops the hold multiplexer of every bit and the
+inverter on its feedback, and adds 16 clock gates a FIFO. Cells a storage bit counts every cell of the
+FIFO, its read multiplexer, pointers and handshake included.
 
-* Inverters behind flops, 16,816 cells or three quarters of the difference. The kit's flops that have
-  a scan twin give QN only, and synthesis keeps every register in its RTL polarity so that the
-  equivalence check and the sign-off RTL check can pair the registers. An inverter therefore follows
-  16,816 of the 19,757 flops, and the other 2,941 feed logic that takes the inversion in. Without
-  them the block would have 55,636 cells, 11% over the estimate.
-* Storage in flops, chiefly the crossing FIFOs with 31,663 cells. The eight FIFOs hold 8,448 storage
-  bits. The kit has no flop with an enable, so every bit is a flop, its inverter and a hold
-  multiplexer, and it takes a share of the read multiplexer, about 3.7 cells a bit in all. Each FIFO
-  also has its own reset handshake and a synchroniser for each pointer bit. The parser's write queue
-  and the counter bank are also kept in flops.
+The other units lost 1,114 cells net, 886 of them in the frame buffer (884 inverters behind flops).
+The frame buffer's 1.0 column predates c6e387f and release 1.0 was not synthesized again for this
+table, so that difference is not broken down.
 
-Neither can go without losing a function or a check. The transmit and receive FIFOs are both twice
-as deep as the rates need (section Crossing FIFO depths), which is area to recover after the release.
+The estimate was a single figure with no breakdown behind it. Without the 7,952 inverters behind
+flops the block would have 43,234 cells, under it. Storage in flops (the parser's write queue, the
+counter bank, the frame buffer's write and output FIFOs) is the other large item it did not foresee.
+
+Inverters behind flops
+~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 half of the 16,816 inverters behind flops (8,407) sat in the crossing FIFOs, chiefly on the
+feedback of each storage bit into its hold multiplexer. The gated storage has no such multiplexer, and
+the FIFO rows fell to 213 and 214, all of them behind pointer, synchroniser and handshake flops. The
+7,952 that remain stay for three reasons:
+
+* The kit's scan-capable flops have a QN output only, so a register kept in its RTL polarity needs
+  an inverter wherever its true value is used.
+* The kit has no flop with an enable. Every enable register holds its value through a multiplexer
+  fed from its own inverted output. 6,722 of the inverters feed a cell that drives their own flop's
+  D pin, 6,050 of them an AO32.
+* Registers keep their RTL polarity so that the equivalence check and the sign-off RTL check can
+  pair them.
+
+=======================  =========  ======================================================================
+Unit                     Inverters  Registers behind most of them
+=======================  =========  ======================================================================
+Compressor                   2,220  the 12-element gather register (1,534), mantissas and fetch stage
+Frame buffer                   895  write FIFOs (270), output FIFO (256), macro write data (128)
+Parser                         888  write queue (494), PRB bytes (220)
+Counters                       888  the counter bank (844)
+Playout                        705  output samples (256), the transmit FIFO write data, and read word (144)
+Packetizer                     544  headers of pending packets (192), packet time (84)
+Reorder buffer                 423  macro write data (312) and address (88) of the request registers
+Receive lanes (4)              350  element data, which is the receive FIFO write data (132)
+Other units                  1,039  FIFO pointers and synchronisers, register block, symbol time, classifier
+=======================  =========  ======================================================================
+
+The loads of these inverters include 6,900 flop D pins. 6,336 of them are the storage entries of the
+crossing FIFOs, because each bit of a FIFO's write data leaves its writer through one inverter and
+fans out to all 16 entries (132 inverters in the receive lanes, 258 in the playout for the samples
+and two flags). The other D pins are flop-to-flop pipelines. 5,924 of the flops behind an inverter
+also drive other logic from QN directly. These counts are taken from the load lists of the same 1.1
+netlist.
+
+Synthesis keeps every register of the RTL. Letting it change a register's polarity (commit a7144b8)
+gave a netlist equal cell for cell to the one with the polarity rule, because with every register
+kept it stores no complement. A trial that let synthesis restructure the registers freely also stored
+none, gave more inverters (8,891) and would break the register pairing of the sign-off checks, so it
+was not taken. The receive capture flops and the transmit output stage keep their 1.0 cells, since
+synthesis leaves them untouched.
 
 Crossing FIFO depths
 --------------------
@@ -213,8 +265,11 @@ pointer scheme needs a power of two.
    * - Next power of two
      - 16
      - 8
-   * - Depth in the RTL
+   * - Depth in 1.0
      - 32
+     - 16
+   * - Depth in 1.1
+     - 16
      - 16
 
 Receive. A lane writes one element every four rx_fclk cycles, 8.65 core cycles, through the 3,276
@@ -243,8 +298,8 @@ The reads of a stream therefore stop for at most 4 x 19 + 5 = 81 core cycles. Wi
 crossing latency on the read side that is 85 cycles (80.0 ns), in which 10 elements arrive. The
 writer sees a freed entry up to one element time late, which costs one more entry. After a reset the
 write side can come up a few rx_fclk cycles before the read side, which holds at most one more. That
-gives 12 entries, 16 as a power of two, against the 32 of the RTL. A larger ``EPC`` only shortens the
-select stage, so the bound holds for every legal value.
+gives 12 entries, 16 as a power of two, against the 32 of release 1.0. A larger ``EPC`` only
+shortens the select stage, so the bound holds for every legal value.
 
 Stops do not add up. The 10 elements of a stop are fewer than the 12 of a RB, and the stream reads
 them at one a cycle, so its FIFO runs empty before its next RB completes and every stop starts from
@@ -281,11 +336,9 @@ the failing one for the fullest FIFO on the RTL of c6e387f. None of them went ab
 the table on that RTL. On the old frame buffer the random cases reached 31 entries without a loss,
 and the overrun was found only by the search that gave stall_2492.
 
-The receive FIFOs are therefore twice as deep as needed. Sixteen entries would save 528 storage flops
-a FIFO and one bit of each pointer with its synchronisers (9 flops), 2,148 flops over the four FIFOs.
-At the 3.83 cells a storage bit of the present receive FIFOs that is about 8,100 cells, an estimate
-rather than a synthesized figure. The RTL is frozen, so we keep 32 for the release and list 33 bits x
-16 as area to recover after it.
+Release 1.1 has 16 receive entries. Against 1.0 that takes 528 storage flops a FIFO and one bit of
+each pointer with its synchronisers (9 flops), 2,148 flops over the four FIFOs, which the netlist of
+a7144b8 shows exactly (section Size).
 
 Transmit. The lane takes one pair every 8 tx_clk cycles inside a symbol. The playout writes pairs at
 13 times that rate, but starts a PRB only when every linked lane has room for six pairs plus those
@@ -320,11 +373,44 @@ the start of a pass the FIFO is empty and the lane idle until the first pair arr
 whose link is down takes no part in the credit, so neither needs more depth. The derivation does not
 depend on ``EPC``.
 
-The RTL has 16 entries, so the transmit FIFOs are deeper than needed. Eight entries would save 528
-storage flops a FIFO and one bit of each pointer with its synchronisers (9 flops), 2,148 flops over
-the four FIFOs. At the 3.66 cells a storage bit of the present transmit FIFOs that is about 7,700
-cells, an estimate rather than a synthesized figure. The RTL is frozen, so we keep 16 for the release
-and list 66 bits x 8, with the playout's free count one bit narrower, as area to recover after it.
+The derivation gives 8 entries on a steady core_clk, and release 1.0 had 16. For 1.1 the transmit
+depth was to be cut only if the twelve locked testbench runs pass unchanged at 8. They do not. Run
+``test=tx_underflow`` slows core_clk during one symbol, and at 8 entries the playout pass of that
+symbol ends about 1 us later than at 16 (14,527 ns against 13,480 ns, from a probe on the pass start
+and done). That is after the next strobe, at about 14,090 ns. The packets of the symbol after next,
+sent 150 ns after that strobe, then find their parity still locked, so they are counted early (7
+packets) and never played, and lanes 1 to 3 play 4 of 5 symbols. At 16 entries all twelve runs pass.
+The transmit FIFOs therefore stay 66 bits x 16, and the playout's free count stays 5 bits.
+``make tx-depth-trial`` runs the twelve runs at both depths.
+
+Gated storage
+~~~~~~~~~~~~~
+
+Every crossing FIFO writes its storage through one clock gate per entry (``fhp_clock_gate``, the kit's
+ICG) on its write clock. The receive FIFOs are always gated, and ``TX_FIFO_GATED`` = 1 gates the
+transmit FIFOs too. The storage has no reset and no hold multiplexer. An entry is read only after the
+write pointer has passed it, so its value before the first write is never seen. Clock gates in the 1.1
+netlist (``make synth`` at a7144b8):
+
+================  ===========  ===========================================================
+Clock             Clock gates  Gated logic
+================  ===========  ===========================================================
+rx_fclk0 .. 3     16 each, 64  receive FIFO storage
+core_clk          64           transmit FIFO storage, 16 a FIFO
+core_clk          5            counter bank, parser, playout, compressor, packetizer (1.0)
+Total             133
+================  ===========  ===========================================================
+
+A gate's enable is the push decoded from the registered write pointer, with the writer's write enable
+and the full flag. All of them come from registers of the write clock through a few gates, because the
+enable is timed to the gate's clock pin, which the edge reaches before the flops that launch it. The
+test enable is ``scan_en``, as on the other gates, so shift clocks every entry.
+
+We chose to gate the transmit storage from a trial clock tree of the 1.1 netlist, built by the flow's
+clock-tree stage and estimated with the kit's extraction rules at SS. It gave a core_clk insertion of
+277.6 ps gated, against 287.4 ps with the transmit storage held by multiplexers, so gating does not
+lengthen the tree. Both are estimates at the clock-tree stage. The extracted figures of the routed 1.1
+layout belong to its run record.
 
 Pipelines
 ---------
@@ -434,8 +520,10 @@ again. What a reset of each domain alone does is given in the interface specific
 Resets.
 
 Clock gates (ICG cells behind ``fhp_clock_gate``) cover the compressor, packetizer, parser, playout
-and counter bank. The domain's reset is ORed into every gate enable, so gated flops with a
-synchronous reset see clock edges during reset.
+and counter bank, and every entry of the crossing FIFO storage (section Crossing FIFO depths). The
+domain's reset is ORed into the enables of the five unit gates, so gated flops with a synchronous
+reset see clock edges during reset. The storage gates need no reset term, because the storage has no
+reset.
 
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1, bypasses each
 reset synchroniser to its port, and runs every clock at 10 ns. The flow replaces every rising-edge
@@ -446,17 +534,42 @@ DDR capture and output flops on falling edges have no scan twin in ASAP7 and sta
 Floorplan
 ---------
 
-The ten macros take about 28,500 um2 (eight of 20.3 x 166.6 um and two of 16.7 x 42 um). With the
-cells and taps, 52% starting utilization gives a near-square core. The floorplan script derives the
-side from the netlist's area and prints it. For the netlist of about 76,000 cells that is a core of
-276.48 um a side at (2.16, 2.16) in a die of 280.8 um, a little over the 270 um first estimate because
-the cell count came out above 50,000.
+The ten macros take 28,500.3 um2 (eight of 20.33 x 166.6 um and two of 16.72 x 42 um). The
+floorplan script derives the outline from the netlist and prints the derivation. It takes the
+smallest square core on the 2.16 um grid whose cells, estimated taps and macros fill at most 52% of
+it. Release 1.0 had a fixed core of 276.48 um, set at the RTL freeze. For the 1.1 netlist (8,586.2 um2
+of cells) the core is 270.0 um a side at (2.16, 2.16), 51.4% full and 52.2% one step smaller, which
+is the 270 um of the first estimate.
+
+==============================================  ===============  ===============
+Figure (um)                                     1.0              1.1
+==============================================  ===============  ===============
+Core side                                       276.48           270.0
+Starting utilization                            51.9%            51.4%
+Die side                                        280.8            274.32
+Die area (um2)                                  78,848.6         75,251.5
+Reorder row, width x height                     244.214 x 166.6  244.214 x 166.6
+East strip beside the row                       32.266           25.786
+Strip under the frame buffers                   23.688           17.208
+Frame-buffer column west of the row's east end  -0.514           5.966
+==============================================  ===============  ===============
+
+The 1.1 figures are printed by the floorplan stage of ``make pnr`` at commit 5339fd5. The 1.0 core,
+die and utilization are those of run signoff-02, and its strips are computed with the same placement
+rules at the 1.0 core. The outline is 6.48 um smaller a side and the topology is the same, with the
+macros in the same places against the core edges and the pins on the same edges in the same order
+(floorplan check at 5339fd5).
+
+Both strips beside the macros got narrower. Above the row the frame-buffer column holds the two
+macros and their 2.16 um gap, 86.16 um in all, and has 17.208 um to spare under them. That strip and
+the east strip stay wider than the 14 um below which the floorplan closes a strip beside macros, so
+both keep their rows and taps. The lower frame buffer now stands 5.966 um west of the row's east end,
+so the strip under it runs over the last reorder macro.
 
 * The eight reorder macros stand in one row flush with the south and west core edges, as four
   mirrored pairs (the west macro of a pair turned R180, the east one MX). The two macros of a stream
   face each other across a 20 um channel that holds their pins, hold buffers, parity select and write
-  multiplexers. The flip puts the read-data pins at the top of the channel, next to the playout. The
-  row is 242.8 um wide.
+  multiplexers. The flip puts the read-data pins at the top of the channel, next to the playout.
 * The lower 40 um of each channel is closed to cells, and the upper part is open at 50% density, so
   the address and write-data registers sit near the pins without crowding pin access.
 * The two frame-buffer macros sit at the east edge above the row, pins facing west, 15 um in from the
@@ -480,8 +593,8 @@ the cell count came out above 50,000.
 
 Losing a third of M7 pushes the 64-bit MAC and SRAM buses onto lower layers over a floor dominated
 by macros, which is the main congestion risk. We judge the floorplan at placement and global
-route from the congestion map and the layout picture. The placed design routes globally with no
-overflow (runs record pnr-04).
+route from the congestion map and the layout picture. The placed design of release 1.0 routes
+globally with no overflow (runs record pnr-04).
 
 Power and IR
 ------------
