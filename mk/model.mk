@@ -35,16 +35,18 @@ model-faults: | model-checker-tool
 
 # HANDSHAKE
 # One crossing pair is synthesized to gates, and its state graph is searched from every start state.
-HANDSHAKE_DIR := build/handshake
+HANDSHAKE_DIR ?= build/handshake
 HANDSHAKE_MODEL := model/handshake
-HANDSHAKE_DEPTHS ?= 16 32
+HANDSHAKE_DEPTHS ?= 16 8
 HANDSHAKE_THREADS := 4
 HANDSHAKE_SEEDS ?= 1 2 3
 HANDSHAKE_EVENTS ?= 20000
 HANDSHAKE_PYTHON := $(HANDSHAKE_DIR)/venv/bin/python
-HANDSHAKE_RTL := rtl/fhp_sync2.sv rtl/fhp_reset_sync.sv rtl/fhp_cdc_link.sv rtl/fhp_cdc_fifo.sv
-HANDSHAKE_BENCH := $(HANDSHAKE_RTL) $(HANDSHAKE_MODEL)/fhp_handshake_pair.sv $(HANDSHAKE_MODEL)/fhp_handshake_tb.sv
-HANDSHAKE_RUNS := $(foreach seed,$(HANDSHAKE_SEEDS),$(HANDSHAKE_DIR)/bench/run$(seed).log)
+HANDSHAKE_RTL := rtl/fhp_sync2.sv rtl/fhp_reset_sync.sv rtl/fhp_cdc_link.sv rtl/fhp_clock_gate.sv rtl/fhp_cdc_fifo.sv
+HANDSHAKE_CELLS := tb/models
+HANDSHAKE_BENCH := $(HANDSHAKE_RTL) $(HANDSHAKE_CELLS)/ICGx1_ASAP7_75t_R.sv $(HANDSHAKE_MODEL)/fhp_handshake_pair.sv \
+    $(HANDSHAKE_MODEL)/fhp_handshake_tb.sv
+HANDSHAKE_RUNS := $(foreach depth,$(HANDSHAKE_DEPTHS),$(foreach seed,$(HANDSHAKE_SEEDS),$(HANDSHAKE_DIR)/bench/run$(depth)-$(seed).log))
 
 include tools/handshake.mk
 
@@ -54,21 +56,26 @@ $(HANDSHAKE_PYTHON):
 	python3 -m venv $(HANDSHAKE_DIR)/venv
 	$(HANDSHAKE_DIR)/venv/bin/pip install --quiet oxidd==0.13.0
 
-$(HANDSHAKE_DIR)/pair%.json: $(HANDSHAKE_RTL) $(HANDSHAKE_MODEL)/fhp_handshake_pair.sv $(HANDSHAKE_MODEL)/synth.tcl
+# The storage is written through clock gates that read the pointers but feed nothing back, so with the
+# read data left open it drops out of the netlist together with the gates.
+$(HANDSHAKE_DIR)/pair%.json: $(HANDSHAKE_RTL) $(HANDSHAKE_CELLS)/ICGx1_ASAP7_75t_R.sv \
+    $(HANDSHAKE_MODEL)/fhp_handshake_pair.sv $(HANDSHAKE_MODEL)/synth.tcl
 	mkdir -p $(@D)
-	HANDSHAKE_RTL=$(CURDIR)/rtl HANDSHAKE_DEPTH=$* HANDSHAKE_NETLIST=$@ \
+	HANDSHAKE_RTL=$(CURDIR)/rtl HANDSHAKE_CELLS=$(CURDIR)/$(HANDSHAKE_CELLS) HANDSHAKE_DEPTH=$* HANDSHAKE_NETLIST=$@ \
 	    yosys -q -l $(HANDSHAKE_DIR)/pair$*.log -c $(HANDSHAKE_MODEL)/synth.tcl > /dev/null
 
-# The bench prints every register after every event. A run that stops before its last line leaves no log.
+# Runs are named by depth and seed (run16-1). The bench prints every register after every event. A run
+# that stops before its last line leaves no log.
 $(HANDSHAKE_DIR)/bench/run%.log: $(HANDSHAKE_BENCH)
 	mkdir -p $(@D)
-	$(call handshake_sim,$@.new,$*,$(HANDSHAKE_BENCH) +events=$(HANDSHAKE_EVENTS))
+	$(call handshake_sim,$@.new,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),\
+	    $(HANDSHAKE_BENCH) +events=$(HANDSHAKE_EVENTS))
 	grep -q '^BENCH DONE$$' $@.new
 	mv $@.new $@
 
 # The link scope does not depend on the depth, and only its set reached forward from power-up is small
 # enough to count. Each check must close with RESULT PASS, and every bench run must replay on the model
-# without a mismatch.
+# of its own depth without a mismatch.
 model-handshake: $(foreach depth,16 $(HANDSHAKE_DEPTHS),$(HANDSHAKE_DIR)/pair$(depth).json) $(HANDSHAKE_RUNS) \
     | $(HANDSHAKE_PYTHON)
 	@passed=0; failed=0; \
@@ -87,18 +94,20 @@ model-handshake: $(foreach depth,16 $(HANDSHAKE_DEPTHS),$(HANDSHAKE_DIR)/pair$(d
 	  fi; \
 	done; \
 	for run in $(HANDSHAKE_RUNS); do \
+	  name=$$(basename $$run .log); depth=$${name#run}; depth=$${depth%-*}; \
 	  log=$${run%.log}.replay.log; \
-	  $(HANDSHAKE_PYTHON) $(HANDSHAKE_MODEL)/handshake.py $(HANDSHAKE_DIR)/pair16.json --scope fifo --depth 16 \
-	    --threads $(HANDSHAKE_THREADS) --replay $$run > $$log 2>&1; \
+	  $(HANDSHAKE_PYTHON) $(HANDSHAKE_MODEL)/handshake.py $(HANDSHAKE_DIR)/pair$$depth.json --scope fifo \
+	    --depth $$depth --threads $(HANDSHAKE_THREADS) --replay $$run > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then \
-	    echo "model-handshake replay $$(basename $$run .log): pass, $$(grep '^replay:' $$log)"; passed=$$((passed + 1)); \
+	    echo "model-handshake replay $$name: pass, $$(grep '^replay:' $$log)"; passed=$$((passed + 1)); \
 	  else \
-	    echo "model-handshake replay $$(basename $$run .log): FAIL (exit $$status, see $$log)"; failed=$$((failed + 1)); \
+	    echo "model-handshake replay $$name: FAIL (exit $$status, see $$log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-model-handshake-faults: $(firstword $(HANDSHAKE_RUNS)) | $(HANDSHAKE_PYTHON)
+# The replay fault needs a run at depth 16.
+model-handshake-faults: $(HANDSHAKE_DIR)/bench/run16-$(firstword $(HANDSHAKE_SEEDS)).log | $(HANDSHAKE_PYTHON)
 	$(HANDSHAKE_MODEL)/faults.sh $(HANDSHAKE_DIR)/faults $(HANDSHAKE_PYTHON) $(HANDSHAKE_THREADS) $<

@@ -8,12 +8,13 @@ threads=$3
 bench_log=$4
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../rtl
+cells=$here/../../tb/models
 passed=0
 failed=0
 
 mkdir -p "$build"
 
-# Copies the four RTL files, applies the edit to one and synthesizes the pair.
+# Copies the five RTL files, applies the edit to one and synthesizes the pair.
 make_copy() {
   name=$1
   file=$2
@@ -23,13 +24,14 @@ make_copy() {
 
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp "$rtl/fhp_sync2.sv" "$rtl/fhp_reset_sync.sv" "$rtl/fhp_cdc_link.sv" "$rtl/fhp_cdc_fifo.sv" "$copy"
+  cp "$rtl/fhp_sync2.sv" "$rtl/fhp_reset_sync.sv" "$rtl/fhp_cdc_link.sv" "$rtl/fhp_clock_gate.sv" \
+    "$rtl/fhp_cdc_fifo.sv" "$copy"
   sed -e "$edit" "$rtl/$file" > "$copy/$file"
   if cmp -s "$rtl/$file" "$copy/$file"; then
     echo "fault $name: edit matched nothing"
     return 1
   fi
-  if ! HANDSHAKE_RTL=$copy HANDSHAKE_DEPTH=$depth HANDSHAKE_NETLIST=$copy/pair.json \
+  if ! HANDSHAKE_RTL=$copy HANDSHAKE_CELLS=$cells HANDSHAKE_DEPTH=$depth HANDSHAKE_NETLIST=$copy/pair.json \
        yosys -q -l "$copy/synth.log" -c "$here/synth.tcl" > /dev/null 2>&1; then
     echo "fault $name: netlist did not build"
     return 1
@@ -118,6 +120,9 @@ check_fault granted-kept-in-reset fhp_cdc_link.sv \
 check_fault flush-waits-for-up fhp_cdc_link.sv \
   's/^          if (partner_echo == STEP_FLUSH) begin$/          if (partner_echo == STEP_UP) begin/' \
   link 16 recovery 'no recovery'
+check_fault storage-feeds-push fhp_cdc_fifo.sv \
+  's/^  assign wr_push = wr_en \& ~wr_full;$/  assign wr_push = wr_en \& ~wr_full \& ~storage[0][0];/' \
+  fifo 2 safety 'netlist: .*(not handled|outside the register list)'
 check_replay_fault replay-no-reset-echo fhp_cdc_link.sv \
   "s/^          if (partner_echo == STEP_RESET) begin$/          if (1'b1) begin/"
 

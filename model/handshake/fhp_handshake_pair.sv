@@ -6,6 +6,7 @@ module fhp_handshake_pair #(
   input  logic                    wr_clk,
   input  logic                    wr_rst_n,
   input  logic                    wr_en,
+  input  logic                    wr_data,
   output logic                    wr_full,
   output logic [POINTER_BITS-1:0] wr_free,
   output logic                    wr_link_up,
@@ -35,15 +36,18 @@ module fhp_handshake_pair #(
     .rst_n_o   (rd_rst_n_sync)
   );
 
-  // Data is tied off so that the storage has no load and drops out.
+  // The read data is left open, so the storage and its clock gates have no load and drop out. The write
+  // data comes from a port, so that storage read by the handshake would stay in the netlist and stop the
+  // model instead of being folded to a constant.
   fhp_cdc_fifo #(
     .WIDTH (1),
     .DEPTH (DEPTH)
   ) u_fifo (
     .wr_clk     (wr_clk),
     .wr_rst_n   (wr_rst_n_sync),
+    .test_en    (1'b0),
     .wr_en      (wr_en),
-    .wr_data    (1'b0),
+    .wr_data    (wr_data),
     .wr_full    (wr_full),
     .wr_free    (wr_free),
     .wr_link_up (wr_link_up),

@@ -1,7 +1,7 @@
 // Random clock edges, reset changes and traffic on one crossing pair, printed after every event.
 module fhp_handshake_tb;
 
-  localparam int DEPTH = 16;
+  parameter int DEPTH = 16;
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
 
   logic                    wr_clk = 1'b0;
@@ -23,6 +23,7 @@ module fhp_handshake_tb;
     .wr_clk     (wr_clk),
     .wr_rst_n   (wr_rst_n),
     .wr_en      (wr_en),
+    .wr_data    (1'b0),
     .wr_full    (wr_full),
     .wr_free    (wr_free),
     .wr_link_up (wr_link_up),

@@ -1,10 +1,12 @@
 set rtl $::env(HANDSHAKE_RTL)
+set cells $::env(HANDSHAKE_CELLS)
 set depth $::env(HANDSHAKE_DEPTH)
 set here [file dirname [info script]]
 
 # READ
-yosys read_slang $rtl/fhp_sync2.sv $rtl/fhp_reset_sync.sv $rtl/fhp_cdc_link.sv $rtl/fhp_cdc_fifo.sv \
-    $here/fhp_handshake_pair.sv --top fhp_handshake_pair -G DEPTH=$depth
+yosys read_slang $rtl/fhp_sync2.sv $rtl/fhp_reset_sync.sv $rtl/fhp_cdc_link.sv $rtl/fhp_clock_gate.sv \
+    $rtl/fhp_cdc_fifo.sv $cells/ICGx1_ASAP7_75t_R.sv $here/fhp_handshake_pair.sv --top fhp_handshake_pair \
+    -G DEPTH=$depth
 yosys hierarchy -top fhp_handshake_pair
 yosys proc
 yosys flatten
