@@ -111,3 +111,61 @@ model-handshake: $(foreach depth,16 $(HANDSHAKE_DEPTHS),$(HANDSHAKE_DIR)/pair$(d
 # The replay fault needs a run at depth 16.
 model-handshake-faults: $(HANDSHAKE_DIR)/bench/run16-$(firstword $(HANDSHAKE_SEEDS)).log | $(HANDSHAKE_PYTHON)
 	$(HANDSHAKE_MODEL)/faults.sh $(HANDSHAKE_DIR)/faults $(HANDSHAKE_PYTHON) $(HANDSHAKE_THREADS) $<
+
+# WINDOW SWEEPS
+# The locked runs test=window and test=lock with a probe beside the testbench, on a copy of the RTL with the
+# transmit FIFO depth given. Each sweep must reach both sides of its boundary.
+WINDOW_DIR ?= build/window
+WINDOW_TX_DEPTH ?= 16
+WINDOW_RUN := $(WINDOW_DIR)/tx$(WINDOW_TX_DEPTH)
+WINDOW_LOGS := $(WINDOW_RUN)/window.log $(WINDOW_RUN)/lock.log
+WINDOW_TABLE := python3 scripts/window_sweeps.py table
+
+.PHONY: window-sweeps window-sweeps-cases
+
+$(WINDOW_RUN)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(shell cat rtl/files.f) $(@D)
+	sed -i 's/^\(  parameter int TX_FIFO_DEPTH = \)[0-9]*,$$/\1$(WINDOW_TX_DEPTH),/' $(@D)/sennar_fhp.sv
+	grep -q '^  parameter int TX_FIFO_DEPTH = $(WINDOW_TX_DEPTH),$$' $(@D)/sennar_fhp.sv
+	sed 's#^rtl/#$(@D)/#' rtl/files.f > $@
+
+$(WINDOW_RUN)/window_probe.sv: scripts/window_sweeps.py
+	mkdir -p $(@D)
+	python3 scripts/window_sweeps.py probe $@
+
+$(WINDOW_RUN)/%.log: $(WINDOW_RUN)/rtl/files.f $(WINDOW_RUN)/window_probe.sv $(SIM_DEPS)
+	$(call window_sim,$@.new,$(WINDOW_RUN),$(SIM_INCLUDES) -f $(WINDOW_RUN)/rtl/files.f \
+	    $(filter-out -f rtl/files.f,$(SIM_SOURCES)) $(WINDOW_RUN)/window_probe.sv +test=$* $(SIM_PERIOD))
+	mv $@.new $@
+
+window-sweeps: $(WINDOW_LOGS)
+	@$(WINDOW_TABLE) --window $(WINDOW_RUN)/window.log --lock $(WINDOW_RUN)/lock.log \
+	    --points $(WINDOW_RUN)/points.txt | tee $(WINDOW_RUN)/sweeps.txt; exit $${PIPESTATUS[0]}
+
+# Doctored logs that the table must refuse: the latest edge all on time, a bench that failed, and a run cut
+# off before the packet records.
+window-sweeps-cases: $(WINDOW_LOGS)
+	@mkdir -p $(WINDOW_RUN)/cases
+	@sed 's/^\(PROBE count .* stream=2 class=\)late$$/\1ontime/' $(WINDOW_RUN)/window.log > $(WINDOW_RUN)/cases/edge_one_side.log
+	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(WINDOW_RUN)/lock.log > $(WINDOW_RUN)/cases/bench_failed.log
+	@sed '/^PROBE record /,$$d' $(WINDOW_RUN)/lock.log > $(WINDOW_RUN)/cases/cut_short.log
+	@passed=0; failed=0; \
+	for case in edge_one_side:window:'latest edge.*every point on one side' \
+	    bench_failed:lock:'the bench did not pass' cut_short:lock:'no end of the packet records'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; test=$${rest%%:*}; expected=$${rest#*:}; \
+	  window=$(WINDOW_RUN)/window.log; lock=$(WINDOW_RUN)/lock.log; \
+	  if [ $$test = window ]; then window=$(WINDOW_RUN)/cases/$$name.log; else lock=$(WINDOW_RUN)/cases/$$name.log; fi; \
+	  $(WINDOW_TABLE) --window $$window --lock $$lock > $(WINDOW_RUN)/cases/$$name.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qE "$$expected" $(WINDOW_RUN)/cases/$$name.out; then \
+	    echo "window-sweeps case $$name: refused, $$(grep -m1 -E "$$expected" $(WINDOW_RUN)/cases/$$name.out | sed 's/^ *//')"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "window-sweeps case $$name: MISSED (exit $$status, see $(WINDOW_RUN)/cases/$$name.out)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
