@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/route.mk
 include mk/picture.mk
 include mk/handoff.mk
+include mk/lane_cells.mk
 include tools/sim.mk
 include mk/stress.mk
 include tools/stress.mk
@@ -67,6 +68,6 @@ signoff: route
 	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
-signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table gls
+signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls
 
 .PHONY: help check-function check-bench check-early ci signoff signoff-checks
