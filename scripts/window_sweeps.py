@@ -181,6 +181,10 @@ def played_text(packet):
     return f"{played.count('1')} of {len(played)}"
 
 
+def cycles(count):
+    return f"{count} cycle" if count == 1 else f"{count} cycles"
+
+
 def describe(sweep, point):
     packet = point["packet"]
     text = f"{point['offset']:g}: {packet['counted']}"
@@ -189,11 +193,11 @@ def describe(sweep, point):
     text += f", {packet['reason']}, played {played_text(packet)}"
     if sweep["side"] == "sampled":
         if point["side"] == "N":
-            text += f", sampled {packet['ahead']} cycles before the strobe cycle"
+            text += f", sampled {cycles(packet['ahead'])} before the strobe cycle"
         elif packet["position"] == 0:
             text += ", sampled in the strobe cycle"
         else:
-            text += f", sampled {packet['position']} cycles after the strobe cycle"
+            text += f", sampled {cycles(packet['position'])} after the strobe cycle"
     return text
 
 
