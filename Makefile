@@ -18,6 +18,10 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
 	@echo "make stress     receive FIFO stress runs in the simulator"
+	@echo "make stress-tx  transmit credit loop stress runs at depths 16 and 8"
+	@echo "make tx-depth-trial  the twelve testbench runs with 8 transmit FIFO entries, and the pass end at 16 and 8"
+	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
+	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
 
 # TOOLS AND STAGES
 include tools/tools.mk

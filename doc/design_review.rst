@@ -161,3 +161,46 @@ Work after the RTL freeze found these. Each has a fix or a written reason, and a
      - low
      - Open: the interface specification does not say what the counter does with core_clk stopped.
      - ``test=tx_underflow`` covers a core_clk slowed to 15 ns, where the count is exact (``runs/mutants.rst``).
+
+Release 1.1
+-----------
+
+The change plan of release 1.1 (crossing FIFO depths, gated storage, inverters behind flops and the
+derived outline) was reviewed once from the requirements, the 1.0 plan and interface specification
+and the change plan, by working cases through it. One serious and four minor findings were fixed in
+the plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13
+     - A pass releases its lock when playout writes back the last invalid tag, and playout runs ahead of the lanes by the transmit depth. At 8 entries a full pass ends about 138 core cycles later than at 16, and a packet for N+2 in that interval turns from on time to early. The locked testbench's sweeps were written at 16 entries.
+     - serious
+     - The interface specification gives the pass end against the lane's last pair, with the depth (section Reorder buffer and playout). The transmit depth is cut only if the twelve locked runs pass at 8. ``test=tx_underflow`` fails at 8, so the transmit FIFOs stay at 16.
+     - Transmit depth trial (``make tx-depth-trial``, ``runs/tx_depth_trial.rst``: pass end at 16 and 8 for passes of 2 to 273 PRBs, the failing run and its cause). Window sweeps at 16 and 8 (``make window-sweeps``, ``runs/window_sweeps.rst``: each sweep reaches both sides of its boundary at both depths).
+   * - R14
+     - core_clk insertion was 325.8 ps at SS against 350 ps, with the transmit FIFOs on the longest branch, and a gate stage of about 27 ps would take that branch over the limit.
+     - minor
+     - The transmit storage gating was decided from a trial clock tree before the RTL was frozen, with hold multiplexers in the transmit FIFOs as the fallback.
+     - Gating trial (``runs/clock_gating_trial.rst``: gated 321.2 ps, ungated 336.7 ps at SS on the routed layouts). Clock check of the signed-off layout (``make clock-check`` in ``make signoff``, ``runs/signoff-04.rst``).
+   * - R15
+     - Free register polarity could store the forwarded clock's falling flop inverted, so that the clock pin gets an XNOR and its data pins an XOR, or put an inverter between a receive pin and its capture flop.
+     - minor
+     - The receive capture flops and the transmit output stage keep their 1.0 cells.
+     - Lane cell check (``make lane-cells-check`` in ``make signoff``, seen failing on four damaged layouts, ``runs/lane_cells.rst``). Lane table at SS and FF from the sign-off parasitics.
+   * - R16
+     - The outline shrinks, so the east and north pins, the abstract and the reserved-track area move, while the change plan claimed the same hand-off.
+     - minor
+     - The outline and pin coordinates are a hand-off change, stated in the integration notes and the README.
+     - Floorplan check of the derived outline (``make pnr-check``). ``make handoff`` and ``make handoff-check`` on the 1.1 layout.
+   * - R17
+     - SLVT is a share, and the count it is divided by falls by a quarter.
+     - minor
+     - None needed at 3.7% in 1.0.
+     - SLVT share on the 1.1 layout (``make slvt-check`` in ``make signoff``).

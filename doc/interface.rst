@@ -387,6 +387,15 @@ The playout latency, from the cycle a pair read is requested to the cycle its el
 written into the lane FIFO, counting both, is 6 core cycles. ``PLAYOUT_LAT_LAST`` and
 ``PLAYOUT_LAT_MAX`` report it, and it must never exceed 7.
 
+A pass ends, and releases its lock, when playout writes back the last invalid tag. Playout runs ahead of
+the lanes by the transmit FIFO depth D, 16 pairs, and holds a PRB until every linked lane has room
+for its six pairs. With core_clk at its period, a pass of more than D pairs a lane therefore ends
+D x 16.28 ns less about 11 ns before its lanes send the last pair of the symbol, 249 to 250 ns at
+D = 16. A shorter pass is not held by credit and ends once its PRBs are read (18 core cycles after
+the strobe for two PRBs). Underflow slots or a slow core_clk move the end later by the slots lost.
+A packet for N+2 that is classified before the end of N's pass counts early, and one classified
+after it counts on time.
+
 A parity is locked while its pass runs and while a strobe for it waits. A strobe that arrives
 while a playout pass still runs is served after that pass ends. A second waiting strobe replaces the
 first, whose lock is then released. While the
