@@ -22,6 +22,7 @@ help:
 	@echo "make tx-depth-trial  the twelve testbench runs with 8 transmit FIFO entries, and the pass end at 16 and 8"
 	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
+	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
 
 # TOOLS AND STAGES
 include tools/tools.mk

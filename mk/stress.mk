@@ -60,7 +60,7 @@ stress-check-cases:
 # TRANSMIT CREDIT LOOP STRESS
 STRESS_TX_CASES ?= tests/tx_stress/cases.txt
 STRESS_TX_DEPTHS ?= 16 8
-STRESS_TX_SOURCES := -f rtl/files.f $(STRESS_MODELS) tests/stress/stress_watch.sv tests/tx_stress/tx_watch.sv \
+STRESS_TX_SOURCES := -f $(STRESS_RTL) $(STRESS_MODELS) tests/stress/stress_watch.sv tests/tx_stress/tx_watch.sv \
     tests/tx_stress/tx_stress_tb.sv
 
 # Arguments: depths, case list, folder. Prints the worst minimum fill of each depth.
@@ -150,3 +150,4 @@ stress-tx-margin:
 .PHONY: stress-tx stress-tx-check-cases stress-tx-margin
 
 include mk/tx_depth.mk tools/tx_depth.mk
+include mk/mutants.mk tools/mutants.mk
