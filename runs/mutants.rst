@@ -162,3 +162,178 @@ Survivors
 
 The reasons for 16 and 110 come from reading the RTL. No proof was run for them, and the check's own
 proof did not finish on either.
+
+Release 1.1 survivors
+---------------------
+
+The function run of the 1.1 RTL (commit 4d51d68, which later commits leave unchanged) caught 26 of 30
+mutants over all modules (86.7%, bar 85%) and 17 of 20 in control logic (85%, bar 70%). Seven
+survived. Unlike in 1.0, the check tried none of them for equivalence. Its prover reads the crossing
+FIFO storage, now written per entry through a clock gate, as a memory that it cannot model:
+
+::
+
+    Cannot find the model for subcircuit $mem_v2.
+
+We took up each survivor with ``make mutant-survivors``. It applies the change to a renamed copy of the
+module, which a copy of the parent instantiates at the mutated instance alone, and then kills, proves
+or lists the mutant. The run below is mutants-01, made on commit eca766b with
+``MUTANT_DIR=build/mutants_h``. It took 6 min 41 s on three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 12 8
+
+   * - Mutant
+     - Change
+     - Answer
+     - Run
+     - Commit
+   * - 2 (all)
+     - ``in_symbol`` stuck at 0 in ``~in_symbol`` of ``drop_entry``, transmit lane 3
+     - Proved equal. ``drop_entry`` only feeds ``fifo_rd_en = take_entry | drop_entry``, which is
+       ``slot_end & fifo_link_up & ~fifo_rd_empty`` with or without the change.
+     - mutants-01, ``mutant-proofs``
+     - eca766b
+   * - 11 (all)
+     - bit 3 of ``in_flight + 6`` inverted in lane 0's credit compare of ``fhp_playout``
+     - Killed by the three credit cases of the transmit stress runs, each with 1,512 underflow slots on
+       every lane.
+     - mutants-01, ``mutant-kill-11``
+     - eca766b
+   * - 16 (all)
+     - ``src_toggle`` of lane 2's underflow crossing cleared to 1 instead of 0
+     - Proved equal, with both clocks free. Listed with a reason in 1.0.
+     - mutants-01, ``mutant-proofs``
+     - eca766b
+   * - 19 (all)
+     - core_clk inverted at the clock pin of the gate of entry 4 in transmit FIFO 2
+     - Listed as timing only. The entry is written half a core cycle early with the same data.
+       All 16 transmit stress cases at 16 entries pass on the copy.
+     - mutants-01, ``mutant-listed-19``
+     - eca766b
+   * - 103 (control)
+     - the reset of ``tag_valid`` in ``fhp_playout`` never taken
+     - Proved equal by the playout miter, as in 1.0.
+     - mutants-01, ``mutant-proofs``
+     - eca766b
+   * - 106 (control)
+     - ``play_hit[0]`` stuck at 1 as the condition that loads ``req_wd[0]`` in ``fhp_reorder_buf``
+     - Proved equal at the macro pins by the reorder miter. The mutant's ``req_wd[0]`` differs only in
+       cycles in which macro 0 does not write.
+     - mutants-01, ``mutant-proofs``
+     - eca766b
+   * - 109 (control)
+     - ``pair_valid[4]`` stuck at 1 as the load condition of ``sample`` in ``fhp_playout``
+     - Proved equal with the transmit data compared while it is written. ``sample`` also loads on the
+       other gated edges, but the last load before each FIFO write is the one for that pair.
+     - mutants-01, ``mutant-proofs``
+     - eca766b
+
+Mutant 11
+~~~~~~~~~
+
+The check's netlist gives each lane's compare an adder of its own, and the mutant inverts bit 3 of lane
+0's. With ``FREE_BITS`` at 5, the free count that lane 0 needs becomes 14 with no pair in flight and
+15 with one, and drops to ``in_flight - 2`` with two or more. Lanes 1 to 3 still hold the right
+count, so no write is lost. Lane 0's stricter count stops the playout until its FIFO is down to two
+entries, as the 8-entry FIFO does. Every stress case of ``make stress-tx`` still passes at 16
+entries on the mutant, only with a worst fill of 3 in place of 11, which no case checks.
+
+``make stress-tx-margin`` on the mutated copy, on the same commit, gives the margins of 8 entries in
+run stress-01. The read pointer may reach the playout 36 core cycles late in ``nominal_1`` and 31 in
+``jitter_600``, against 174 and 165 on the RTL. The new cases in
+``tests/tx_stress/credit_cases.txt`` set the delay to 100, with nominal clocks, with 100 ppm offsets
+and with 0.3 ns of core jitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit cases at 16 entries
+     - RTL
+     - Mutant 11
+   * - Worst fill at a slot decision
+     - 5
+     - 0
+   * - Underflow slots a lane
+     - 0
+     - 1,512
+   * - Symbols played of 3
+     - 3
+     - 2
+   * - Result
+     - 3 of 3 pass
+     - 3 of 3 fail
+
+Proofs
+~~~~~~
+
+Mutants 2, 16 and 109 are proved by the equivalence check. Synthesis writes the original module as the
+reference and builds the mutated copy from the same file list, and the check compares the two from a
+reset of two cycles, with registers free and any later reset allowed. For mutant 16 both clocks tick
+independently and both sides start in reset. Mutant 109 changes the playout's transmit data only in
+cycles that do not write it, and the FIFO takes the data only on a push. The check therefore compares
+the playout through a wrapper that shows the data only while it is written
+(``tests/mutants/playout_written.sv``).
+
+The equivalence check found no relation between the registers of mutants 103 and 106, after 834 s at
+its budget and after 966 s, so these two are proved by SymbiYosys miters with ``abc pdr``, as in 1.0,
+and the miters are now kept in ``tests/mutants``. Both copies start from zeros, and every input is
+free, the resets included. The playout miter compares
+every output in every cycle. Its clock gate passes the plain clock, which is exact, because every
+register behind the gate has a load enable of its own that is part of the gate's enable. A version
+with the kit's latch model of the gate and the clock as a signal did not finish within 1,700 s (at
+frame 125). The reorder miter leaves the macros empty, since their outputs only reach ``rd_data``,
+and compares their pins as a macro uses them: the enable always, the write enable and address while
+enabled, and the write data while writing.
+
+Each proof has a near change that it must report, kept as a case of ``make mutant-proof-cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - x2
+     - ``in_symbol`` stuck at 0 in ``take_entry``
+     - difference found, 1 s
+   * - x16
+     - the source toggle also moves while the source link is down
+     - difference found, 2 s
+   * - x109
+     - ``pair_valid[4]`` stuck at 0 as the load condition of ``sample``
+     - difference found, 96 s
+   * - x103
+     - the reset of ``pair_valid`` never taken
+     - miter fails at step 9, 7 s
+   * - x106
+     - macro 0's invalidate write takes ``write_data`` in place of the invalid tag
+     - miter fails on the write data at step 274, 33 s
+
+The proofs took 1 s (2), 0 s (16), 93 s (109), 132 s (103) and 12 s (106).
+
+Mutant 19
+~~~~~~~~~
+
+The gate of entry 4 in transmit FIFO 2 is clocked by inverted core_clk. Its latch then follows the
+enable while core_clk is high and closes at the falling edge, where the gated clock rises. The entry
+therefore takes the same data, under the same enable, half a cycle before the rising edge that moves
+the write pointer. The lane reads the entry only after the pointer has crossed, and the slot it
+overwrites was popped at least one pointer crossing earlier. No port can tell the difference in a
+simulation without delays. The cost is timing, since the paths from the playout's output registers
+and from the write pointer to that entry get half a core period (0.47 ns). A probe bound into a
+stress run of the copy, not kept, saw entry 4 change with the write clock low.
+
+Not checked
+~~~~~~~~~~~
+
+- The changes are applied to the RTL as the check's lines describe them, not to its netlist. The
+  copies of mutants 2, 16 and 19 change one instance, as the check does, while the proofs of 2 and 16
+  cover the module and so every instance.
+- The equivalence proofs start at a reset and the miters from zeros, so they say nothing about other
+  power-up states before the first reset.
+- That the FIFO takes data only on a push and the macro only on a write is read from the RTL and the
+  macro model. It is not part of the proofs of 109 and 106.
+- No timing run was made on mutant 19.
+- The sign-off command's mutant check was not run again, so its count stays at 26 of 30 and 17 of 20.
