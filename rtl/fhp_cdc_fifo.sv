@@ -40,7 +40,9 @@ module fhp_cdc_fifo #(
   logic [4:0] rd_status;
   logic rd_clear;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  // Packed, so that storage written from one clock gate an entry is read as plain flops and not as a
+  // memory with a write port on each gated clock.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [POINTER_BITS-1:0] wr_binary;
   logic [POINTER_BITS-1:0] wr_gray;
