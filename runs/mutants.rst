@@ -336,4 +336,36 @@ Not checked
 - That the FIFO takes data only on a push and the macro only on a write is read from the RTL and the
   macro model. It is not part of the proofs of 109 and 106.
 - No timing run was made on mutant 19.
-- The sign-off command's mutant check was not run again, so its count stays at 26 of 30 and 17 of 20.
+- The answers above were made for the draw of commit 4d51d68. The draw after commit 8e2f10d follows.
+
+Draw after the packed storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 8e2f10d declares the FIFO storage as a packed array, so that the sign-off RTL check reads it as
+flops (it had stopped on the memory). The check's prover then models the design again, and its draw
+changed with the RTL. ``signoff run --only mutants`` at 8e2f10d (run mutants-02) caught 27 of 30
+(90.0%, bar 85%) and 19 of 20 in control logic (95.0%, bar 70%). Mutants 106 and 109 of the new control
+draw were set aside by the check's rule, without proof, and redrawn. The survivors are changes that the
+table above already answers, and the first stage of a receive reset synchroniser, which 1.0 listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 12 (all)
+     - bit 3 of ``in_flight + 6`` inverted in the credit compare of ``fhp_playout``, mutant 11 above
+     - Killed by the credit cases of the transmit stress runs (``mutant-kill-11``).
+   * - 16 (all)
+     - the clear value of lane 2's underflow toggle, as above
+     - Proved equal (``mutant-proofs``).
+   * - 19 (all)
+     - core_clk inverted at the gate of entry 4 in transmit FIFO 2, as above
+     - Listed as timing only.
+   * - 110 (control)
+     - ``u_rx_reset_sync2.sync_meta`` never reset
+     - Listed, as in 1.0: the first stage moves the release of the receive reset by one rx_fclk2 cycle,
+       which the specification does not fix.
+

@@ -14,3 +14,9 @@ route-05,1751b20,final,10.9,0.0,2.7,0,0,,,"85 spare groups and a functional-only
 signoff-02,f80082c,final,11.2,0.0,11.3,0,0,41525,72541,"whole run from a clean checkout with --record; 28 groups pass, record failed only on its stale pending row; hold round in both modes, spares, frame-buffer fix c6e387f; power 80.0 mW, IR 1.21% VSS; drc on 169 of 841 windows"
 signoff-03,48b6a58,final,11.2,0.0,11.3,0,0,41525,72541,"make signoff from a clean checkout, layout of f80082c: SIGNOFF PASS, 29 groups, record within 2%; own checks pass (floorplan and scan, reserved tracks, SLVT 3.7%, clock trees, lane table on the run's parasitics, four-state reset and scan flush)"
 release-01,f75237c,final,11.2,0.0,11.3,0,0,41525,72541,"signoff run --release from a clean checkout after make route and make handoff: SIGNOFF PASS, 29 groups; release 1.0"
+route-06,5339fd5,final,10.8,0.0,13.0,0,,,51196,"release 1.1 netlist: receive FIFOs 16 entries, storage of both FIFO kinds gated; derived core 270.0 um; own extraction; core_clk insertion 321.2 ps at SS (runs/clock_gating_trial.rst)"
+route-07,5339fd5 with TX_FIFO_GATED = 0,final,11.2,0.0,10.7,0,,,60778,"gating trial: transmit storage with hold multiplexers, derived core 272.16 um, 4 threads; core_clk insertion 336.7 ps at SS (runs/clock_gating_trial.rst)"
+tx-depth-01,77245bd,bench,,,,,,,,"twelve testbench runs at 16 and 8 transmit entries: test=tx_underflow fails at 8 (packets of the symbol after next classified early); pass end 138 core cycles later at 8 (runs/tx_depth_trial.rst)"
+stress-01,77245bd,bench,,,,,,,,"receive stress 17 cases, worst 4 of 12 entries, never full; transmit credit loop 16 cases at 16 and 8 entries, no underflow slot, worst fill 11 and 3 (runs/stress_1_1.rst)"
+mutants-01,eca766b,bench,,,,,,,,"answers for the seven survivors of the 1.1 mutant draw: 11 killed by stress cases, 2, 16, 103, 106, 109 proved to change no output, 19 listed as timing only (runs/mutants.rst)"
+mutants-02,8e2f10d,bench,,,,,,,,"signoff run --only mutants after the storage became packed: 27 of 30 and 19 of 20; survivors 12 (killed by the credit stress cases), 16 (proved), 19 (timing only), 110 (listed) (runs/mutants.rst)"
