@@ -227,19 +227,77 @@ for {set lane 0} {$lane < 4} {incr lane} {
 place_pin -pin_name tx_clk -layer $pin_layer_side \
     -location [list $west_x [expr {($pin_region_y0 + $pin_region_y1) / 2}]] -force_to_die_boundary
 
+# The pins keep the order of release 1.0 along each edge, so that the top's routing to them keeps its form.
+# Pins other than the lanes' are placed in groups by region, each in that order. A scan pin that stood
+# inside a region's run of pins in release 1.0 joins that region's group in its place.
+source [file join [file dirname [info script]] pin_order.tcl]
+
+set north_regions {
+    resets    {tx_rst_n rx_rst_n*}
+    time      {sym_strobe sym_time*}
+    registers {reg_* core_rst_n scan_en test_mode}
+}
+
+proc region_of {pin regions} {
+    foreach {region patterns} $regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $pin]} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+proc ordered_groups {edge regions} {
+    set order $::pin_order($edge)
+    set groups [dict create]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set pin [lindex $order $index]
+        set region [region_of $pin $regions]
+        if {$region eq "" && [string match scan_* $pin]} {
+            set before ""
+            for {set other [expr {$index - 1}]} {$other >= 0 && $before eq ""} {incr other -1} {
+                set before [region_of [lindex $order $other] $regions]
+            }
+            set after ""
+            for {set other [expr {$index + 1}]} {$other < [llength $order] && $after eq ""} {incr other} {
+                set after [region_of [lindex $order $other] $regions]
+            }
+            if {$before ne "" && $before eq $after} {
+                set region $before
+            }
+        }
+        if {$region ne ""} {
+            dict lappend groups $region $pin
+        }
+    }
+    return $groups
+}
+
+set north_groups [ordered_groups north $north_regions]
+set grouped_scan_pins [lsearch -all -inline -regexp [concat {*}[dict values $north_groups]] {^scan_(in|out)}]
+puts "Pins: scan pins placed with the register pins as in release 1.0: $grouped_scan_pins"
+
+proc place_scan_pin {pin x y} {
+    if {$pin ni $::grouped_scan_pins} {
+        place_pin -pin_name $pin -layer $::pin_layer_north -location [list $x $y] -force_to_die_boundary
+    }
+}
+
 # Scan pins stand where the chains start and end. Each core chain gets a tenth of the die width on the north
 # edge, and the lane chains sit at the north-west corner above their lanes.
 set core_chains [dict get $scan_chains core_clk]
 set column_width [expr {$core_width / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set x [expr {$core_x0 + ($chain + 0.5) * $column_width}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_north -location [list [expr {$x - 0.48}] $north_y] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_north -location [list [expr {$x + 0.48}] $north_y] -force_to_die_boundary
+    place_scan_pin "scan_in\[$chain\]" [expr {$x - 0.48}] $north_y
+    place_scan_pin "scan_out\[$chain\]" [expr {$x + 0.48}] $north_y
 }
 set x [expr {$core_x0 + 2.0}]
 for {set chain $core_chains} {$chain < 16} {incr chain} {
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_north -location [list $x $north_y] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_north -location [list [expr {$x + 0.96}] $north_y] -force_to_die_boundary
+    place_scan_pin "scan_in\[$chain\]" $x $north_y
+    place_scan_pin "scan_out\[$chain\]" [expr {$x + 0.96}] $north_y
     set x [expr {$x + 2.88}]
 }
 
@@ -247,14 +305,15 @@ for {set chain $core_chains} {$chain < 16} {incr chain} {
 # core controls. The east edge takes the uplink stream beside the frame buffers and the downlink stream below.
 set north_lane_x1 [expr {$x + 10.0}]
 set north_mid_x [expr {$core_x0 + 0.55 * $core_width}]
-set_io_pin_constraint -region "top:[expr {$core_x0 + 1.0}]-$north_lane_x1" \
-    -pin_names {tx_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}
-set_io_pin_constraint -region "top:$north_lane_x1-$north_mid_x" -pin_names {sym_strobe sym_time*}
-set_io_pin_constraint -region "top:$north_mid_x-[expr {$core_x1 - 1.0}]" \
-    -pin_names {reg_req reg_wr reg_addr* reg_wdata* reg_ack reg_rdata* core_rst_n scan_en test_mode}
+set_io_pin_constraint -region "top:[expr {$core_x0 + 1.0}]-$north_lane_x1" -group -order \
+    -pin_names [dict get $north_groups resets]
+set_io_pin_constraint -region "top:$north_lane_x1-$north_mid_x" -group -order -pin_names [dict get $north_groups time]
+set_io_pin_constraint -region "top:$north_mid_x-[expr {$core_x1 - 1.0}]" -group -order \
+    -pin_names [dict get $north_groups registers]
+set east_groups [ordered_groups east {uplink {ul_axis_*} downlink {dl_axis_* core_clk}}]
 set east_mid_y [expr {$framebuf_low_y + 0.5 * $framebuf_height}]
-set_io_pin_constraint -region "right:$east_mid_y-$pin_region_y1" -pin_names {ul_axis_*}
-set_io_pin_constraint -region "right:$pin_region_y0-$east_mid_y" -pin_names {dl_axis_* core_clk}
+set_io_pin_constraint -region "right:$east_mid_y-$pin_region_y1" -group -order -pin_names [dict get $east_groups uplink]
+set_io_pin_constraint -region "right:$pin_region_y0-$east_mid_y" -group -order -pin_names [dict get $east_groups downlink]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north
 run_hook POST_PINS_TCL
 

@@ -16,13 +16,14 @@ pnr_start_scan_swap := $(PNR_DIR)/pdn.odb
 pnr_start_place := $(PNR_DIR)/scan_swap.odb
 pnr_start_scan_stitch := $(PNR_DIR)/place.odb
 pnr_start_detail_place := $(PNR_DIR)/scan_stitch.odb
+pnr_extra_floorplan := flow/pin_order.tcl
 
 $(foreach stage,$(PNR_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $(pnr_start_$(stage))))
 
 $(PNR_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(PNR_STAGE)'; sha256sum flow/settings.tcl flow/$*.tcl $(filter-out %_views.sdc,$(wildcard constraints/*.sdc)) \
-	    $(PNR_HOOK_FILES) $(pnr_start_$*); } > $@.new
+	    $(PNR_HOOK_FILES) $(pnr_extra_$*) $(pnr_start_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
@@ -39,7 +40,7 @@ pnr: $(PNR_DIR)/detail_place.odb
 
 # CHECKS
 PNR_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(PNR_LEFS)) \
-    --floorplan $(PNR_DIR)/floorplan.def
+    --floorplan $(PNR_DIR)/floorplan.def --pin-order flow/pin_order.tcl
 PNR_CHECK_TRACKS = python3 scripts/check_reserved_tracks.py $(addprefix --lef ,$(PNR_LEFS))
 
 pnr-check: $(PNR_DIR)/detail_place.odb
@@ -52,6 +53,8 @@ pnr-check-cases: $(PNR_DIR)/detail_place.odb
 	@sed -e '/g_macro\\\[1\\\]\.u_sram\.u_macro fakeram7_2048x39/ s/) FS ;/) N ;/' \
 	    $(PNR_DIR)/detail_place.def > $(PNR_DIR)/cases/turned_macro.def
 	@sed -e 's/^set target_utilization .*/set target_utilization 0.50/' flow/settings.tcl > $(PNR_DIR)/cases/settings.tcl
+	@sed -e 's/{dl_axis_tdata\[0\]}/{SWAP}/; s/{dl_axis_tdata\[3\]}/{dl_axis_tdata[0]}/; s/{SWAP}/{dl_axis_tdata[3]}/' \
+	    flow/pin_order.tcl > $(PNR_DIR)/cases/pin_order.tcl
 	@failed=0; \
 	$(PNR_CHECK_TRACKS) tests/cases/reserved_tracks_clean.def > /dev/null \
 	    || { echo "reserved_tracks_clean.def: expected a pass"; failed=1; }; \
@@ -66,7 +69,11 @@ pnr-check-cases: $(PNR_DIR)/detail_place.odb
 	if $(PNR_CHECK_FLOORPLAN) --settings $(PNR_DIR)/cases/settings.tcl $(PNR_DIR)/detail_place.def > /dev/null; then \
 	    echo "utilization setting: expected a failure"; failed=1; \
 	fi; \
-	[ $$failed -eq 0 ] && echo "layout checks: the clean case passes and 7 bad cases fail"
+	if $(PNR_CHECK_FLOORPLAN) --settings flow/settings.tcl --pin-order $(PNR_DIR)/cases/pin_order.tcl \
+	    $(PNR_DIR)/detail_place.def > /dev/null; then \
+	    echo "pin order: expected a failure"; failed=1; \
+	fi; \
+	[ $$failed -eq 0 ] && echo "layout checks: the clean case passes and 8 bad cases fail"
 
 pnr-early: $(PNR_DIR)/detail_place.odb
 	signoff run signoff/sennar_fhp.toml --early $(PNR_DIR)/detail_place.def

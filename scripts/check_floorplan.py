@@ -291,6 +291,37 @@ def check_pins(report, layout, row_top):
     order = all(centers['%s_fclk%d' % (kind, lane)][1] > centers['%s_fclk%d' % (kind, lane + 1)][1]
                 for kind in ('rx', 'tx') for lane in range(3))
     report.check(order, 'pins: lane 0 northmost, lanes in order')
+    return centers
+
+
+def read_pin_order(path):
+    order = {}
+    edge = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            match = re.match(r'^set pin_order\((\w+)\) \{$', line)
+            if match:
+                edge = match.group(1)
+                order[edge] = []
+            elif line == '}':
+                edge = None
+            elif edge and re.match(r'^\{\S+\}$', line):
+                order[edge].append(line[1:-1])
+            elif line and not line.startswith('#'):
+                sys.exit('%s: cannot read line: %s' % (path, line))
+    if not order.get('west') or not order.get('east') or not order.get('north'):
+        sys.exit('%s: no pin order for every edge' % path)
+    return order
+
+
+def check_pin_order(report, centers, order):
+    for edge, names in sorted(order.items()):
+        axis = 1 if edge in ('west', 'east') else 0
+        found = sorted((name for name in centers if pin_side(name)[0] == edge), key=lambda name: centers[name][axis])
+        report.check(found == names, 'pins: %d on the %s edge in the order of %d listed%s' %
+                     (len(found), edge, len(names), '' if found == names else ', first difference at %s' %
+                      next((a for a, b in zip(found, names) if a != b), 'the end')))
 
 
 def check_chains(report, layout, lef):
@@ -420,6 +451,7 @@ def main():
     parser.add_argument('def_file', help='placed layout with the chains stitched')
     parser.add_argument('--floorplan', required=True, help='layout of the floorplan stage')
     parser.add_argument('--settings', required=True)
+    parser.add_argument('--pin-order', required=True, help='pins along each edge, as the floorplan reads them')
     parser.add_argument('--lef', action='append', required=True)
     args = parser.parse_args()
 
@@ -438,7 +470,8 @@ def main():
     if result:
         halos, row_top = result
         check_keepouts(report, layout, lef, halos)
-        check_pins(report, layout, row_top)
+        centers = check_pins(report, layout, row_top)
+        check_pin_order(report, centers, read_pin_order(args.pin_order))
     check_chains(report, layout, lef)
     check_layers(report, layout, lef)
     if report.failures:
