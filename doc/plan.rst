@@ -557,8 +557,11 @@ Frame-buffer column west of the row's east end  -0.514           5.966
 The 1.1 figures are printed by the floorplan stage of ``make pnr`` at commit 5339fd5. The 1.0 core,
 die and utilization are those of run signoff-02, and its strips are computed with the same placement
 rules at the 1.0 core. The outline is 6.48 um smaller a side and the topology is the same, with the
-macros in the same places against the core edges and the pins on the same edges in the same order
-(floorplan check at 5339fd5).
+macros in the same places against the core edges and the pins on the same edges. The pin placer
+chooses the order within each pin region, so the floorplan holds the order of release 1.0 as a list
+(``flow/pin_order.tcl``, written by ``scripts/pin_order.py`` from the 1.0 floorplan) and places each
+region's pins as an ordered group. The floorplan check compares the order along every edge with that
+list (commit 625a2a4). Every pin coordinate still moves with the outline.
 
 Both strips beside the macros got narrower. Above the row the frame-buffer column holds the two
 macros and their 2.16 um gap, 86.16 um in all, and has 17.208 um to spare under them. That strip and
