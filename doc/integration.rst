@@ -183,10 +183,25 @@ flush of every chain is simulated on the placed netlist (``make gls``).
 Physical
 --------
 
-* The outline of release 1.0 is a die of 280.8 um a side. Release 1.1 derives its outline from its
-  netlist, a core of 270.0 um in a die of 274.32 um a side (plan, section Floorplan), so its abstract
-  and every pin coordinate move. Pins stay on the same edges in the same order. The coordinates of 1.1
-  will come from its routed layout.
+* Release 1.1 changes the outline, so the top takes its new abstract. The die is 274.32 um a side
+  (280.8 um in release 1.0), with the core at 2.16 um from each edge (plan, section Floorplan). Every
+  pin keeps its edge, layer and its place in the order along the edge, and every coordinate moves.
+  Some pin centres of the two releases, in um:
+
+  ==================  ====================  ====================
+  Pin                 1.0                   1.1
+  ==================  ====================  ====================
+  ``rx_fclk0``        (0.042, 267.228)      (0.042, 261.132)
+  ``tx_fclk3``        (0.042, 178.140)      (0.042, 177.612)
+  ``tx_clk``          (0.042, 224.268)      (0.042, 221.004)
+  ``core_clk``        (280.758, 202.092)    (274.278, 201.516)
+  ``ul_axis_tvalid``  (280.758, 215.244)    (274.278, 208.812)
+  ``reg_req``         (219.756, 280.758)    (201.516, 274.278)
+  ``scan_in[0]``      (15.516, 280.758)     (15.180, 274.278)
+  ==================  ====================  ====================
+
+  The 1.0 figures are from its floorplan, rebuilt from commit f75237c, and the 1.1 figures from the
+  routed layout of commit 625a2a4. ``make handoff`` writes the full abstract.
 * Signals use M1 to M7. Every third M7 track, from x = 0.016 um in steps of 0.192 um, is kept free over
   the whole block for the SoC feedthrough between the Ethernet subsystem and the timing unit, with no
   signal, supply, pin or abstract obstruction on it.
@@ -200,8 +215,8 @@ Physical
 Spare cells
 -----------
 
-85 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
-area. Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
+70 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
+area (85 in release 1.0, whose cell area was larger). Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
 flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_nand2``, ``_nor2``,
 ``_inv0``, ``_inv1``, ``_buf``, ``_flop`` and ``_tie``, and the tie net ``spare_g<N>_low``, so a change
 finds them with ``get_cells spare_g*``. The gates are marked dont_touch; the flop is not, because a

@@ -120,7 +120,9 @@ multiplexer on every bit. ``make synth`` at commit a7144b8 gives 51,196 cells wi
 the size by about 2% (runs record the first synthesis at every legal value), so it is no lever on it.
 
 The tables below are made by ``scripts/cell_breakdown.py``. The 1.1 columns come from the netlist of
-``make synth`` at commit a7144b8 (sha256 8c0330976d4a), the 1.0 columns from the netlist at commit
+``make synth`` at commit a7144b8 (sha256 8c0330976d4a). The released netlist of commit 8e2f10d, whose
+FIFO storage is declared packed, gives the same figures with other flop names (sha256 91d30a2df789).
+The 1.0 columns come from the netlist at commit
 55260aa (sha256 a76f39885469). That is 1.0 before the frame buffer change of c6e387f, since the
 release's own netlist was not broken down. Flops, macros and clock gates keep their RTL instance names
 in the flat netlist and are counted by them. The other cells have no names, and each goes to the unit
