@@ -188,7 +188,7 @@ the plan before the RTL changed.
      - core_clk insertion was 325.8 ps at SS against 350 ps, with the transmit FIFOs on the longest branch, and a gate stage of about 27 ps would take that branch over the limit.
      - minor
      - The transmit storage gating was decided from a trial clock tree before the RTL was frozen, with hold multiplexers in the transmit FIFOs as the fallback.
-     - Gating trial (``runs/clock_gating_trial.rst``: gated 321.2 ps, ungated 336.7 ps at SS on the routed layouts). Clock check of the signed-off layout (``make clock-check`` in ``make signoff``, ``runs/signoff-04.rst``).
+     - Gating trial (``runs/clock_gating_trial.rst``: gated 321.2 ps, ungated 336.7 ps at SS on the routed layouts). Clock check of the signed-off layout (``make clock-check`` in ``make signoff``, ``runs/signoff-05.rst``).
    * - R15
      - Free register polarity could store the forwarded clock's falling flop inverted, so that the clock pin gets an XNOR and its data pins an XOR, or put an inverter between a receive pin and its capture flop.
      - minor

@@ -144,7 +144,7 @@ FF on the sign-off parasitics.
 Lane hand-off table
 -------------------
 
-Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-02 extracted and
+Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-05 extracted and
 judged, each corner in a session of its own (``make lane-table``, ``runs/lane_table.rst``). Slack, skew and
 margin are in ps. The receive columns are the capture flops' setup and hold slack against the 260 ps
 window on each ``rx_fclk`` edge, and the transmit columns the worst pin's skew against its ``tx_fclk`` pin
@@ -153,14 +153,14 @@ on each edge, against 100 ps.
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
 Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
-0     SS      200.9          194.3         220.2          163.0         260.0      163.0      26.2          28.7          100.0      71.3     
-0     FF      219.0          199.8         232.7          185.7         260.0      185.7      13.9          15.4          100.0      84.6     
-1     SS      209.9          186.8         232.5          159.4         260.0      159.4      26.1          26.4          100.0      73.6     
-1     FF      220.3          200.5         232.6          189.2         260.0      189.2      14.0          14.1          100.0      85.9     
-2     SS      210.4          186.1         232.7          159.2         260.0      159.2      26.5          28.8          100.0      71.2     
-2     FF      221.2          199.6         233.8          187.7         260.0      187.7      14.1          15.5          100.0      84.5     
-3     SS      207.5          186.3         226.7          155.1         260.0      155.1      26.7          27.9          100.0      72.1     
-3     FF      223.4          194.4         237.5          179.6         260.0      179.6      14.2          15.0          100.0      85.0     
+0     SS      212.8          180.9         193.0          171.1         260.0      171.1      26.3          28.4          100.0      71.6
+0     FF      233.4          182.3         230.5          180.1         260.0      180.1      14.1          15.3          100.0      84.7
+1     SS      222.5          165.5         216.0          154.2         260.0      154.2      26.4          28.3          100.0      71.7
+1     FF      233.9          180.9         234.0          178.4         260.0      178.4      13.8          15.3          100.0      84.7
+2     SS      210.9          178.9         203.6          161.5         260.0      161.5      26.3          29.1          100.0      70.9
+2     FF      231.1          183.6         230.5          180.9         260.0      180.9      13.8          15.6          100.0      84.4
+3     SS      228.2          161.6         210.2          157.0         260.0      157.0      26.7          28.1          100.0      71.9
+3     FF      238.3          177.1         234.5          177.3         260.0      177.1      14.2          15.1          100.0      84.9
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
 
 Hold margin for flat timing
@@ -168,8 +168,8 @@ Hold margin for flat timing
 
 The chip times this block flat, where hold inside a block reads a few picoseconds worse than alone. The
 block's routing ends with a repair of hold to 10 ps over its constraints in both modes, on extracted
-wires, and sign-off run signoff-02 gives at least +11.3 ps of hold slack at every corner in both modes
-(``runs/route_hold_margin.rst``). That is the margin that flat timing at the top may use up inside the block.
+wires, and sign-off run signoff-05 gives at least +11.0 ps of hold slack at every corner in both modes,
+in every path class (``scripts/hold_classes.py`` on its timing tables, ``runs/signoff-05.rst``). That is the margin that flat timing at the top may use up inside the block.
 
 Test
 ----

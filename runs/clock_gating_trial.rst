@@ -48,3 +48,7 @@ Variant            core_clk  SS         FF         tx_clk SS  output stage
 FF skew is 19.7 ps ungated and 22.0 ps gated; tx_clk skew stays under 37 ps in both. The gated variant
 meets 350 ps with 28.8 ps to spare, 15.5 ps more than the ungated one, so the transmit storage is gated
 in release 1.1. The sign-off figures of the released layout are in its run record.
+
+The released layout (commit 625a2a4) also holds the pin order of release 1.0, which moves core_clk on
+the east edge. On the parasitics of sign-off run signoff-05 its core_clk tree has 19.9 ps of skew and
+335.8 ps of insertion at SS, and 23.2 ps and 229.9 ps at FF (``runs/lane_table.rst``).
