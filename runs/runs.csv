@@ -20,3 +20,5 @@ tx-depth-01,77245bd,bench,,,,,,,,"twelve testbench runs at 16 and 8 transmit ent
 stress-01,77245bd,bench,,,,,,,,"receive stress 17 cases, worst 4 of 12 entries, never full; transmit credit loop 16 cases at 16 and 8 entries, no underflow slot, worst fill 11 and 3 (runs/stress_1_1.rst)"
 mutants-01,eca766b,bench,,,,,,,,"answers for the seven survivors of the 1.1 mutant draw: 11 killed by stress cases, 2, 16, 103, 106, 109 proved to change no output, 19 listed as timing only (runs/mutants.rst)"
 mutants-02,8e2f10d,bench,,,,,,,,"signoff run --only mutants after the storage became packed: 27 of 30 and 19 of 20; survivors 12 (killed by the credit stress cases), 16 (proved), 19 (timing only), 110 (listed) (runs/mutants.rst)"
+signoff-04,5339fd5,final,11.1,0.0,10.9,0,0,39511,51186,"whole run with --record from a clean checkout: every group passed but rtl, which stopped on the FIFO storage read as a memory with a write port on each gated clock; fixed by the packed storage of 8e2f10d (runs/signoff-05.rst)"
+signoff-05,625a2a4,final,10.9,0.0,11.0,0,0,39562,51186,"release 1.1 layout (gated FIFO storage, receive FIFOs at 16, derived 270.0 um core, pin order of 1.0): whole run from a clean checkout with --record, SIGNOFF PASS, 28 groups; power 69.5 mW, IR 1.09% VSS; core_clk 335.8 ps insertion at SS; drc on 157 of 784 windows"
