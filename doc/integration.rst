@@ -32,7 +32,10 @@ after ``make route``, in about five minutes on four threads:
 
 ``make handoff-check`` holds the abstract to the routed DEF (outline, pin shapes, supply pins on M9, no
 obstruction on a reserved M7 track) and each Liberty view to the block's own timing of the same corner
-within 1 ps (``runs/handoff_views.rst``). The setup and hold arcs of the views carry the block's 5%
+within 1 ps (``runs/handoff_views.rst``). On the 1.1 layout the abstract passes and the Liberty views
+miss that bound on ``dl_axis_tdata[0]`` alone, by up to 2.49 ps at SS, where the pin's 50 to 61 ps slew
+falls on the bend of the view's setup and hold tables between two index points. The chip reads those
+arcs that much off the block's own timing. The setup and hold arcs of the views carry the block's 5%
 derates and no clock uncertainty. Their delays carry no derate, so the chip applies its own derates and
 uncertainty to them. The views define no generated clocks, so the chip creates ``tx_fclk0`` to
 ``tx_fclk3`` on the block's output pins from ``tx_clk``, as the block's constraints do.
@@ -56,29 +59,29 @@ The clocks are asynchronous to each other, and every crossing inside the block i
 ``set_max_delay`` of at most the faster clock's period. The top must not put clock groups between them.
 The block's trees meet 80 ps of skew and 350 ps of insertion on core_clk and tx_clk at every corner.
 The insertion that the chip sees at the registers behind the ports is their mean clock arrival, which
-sign-off run signoff-02 gives per corner (figures ``clock_arrival_*``). The constraints that ``make handoff``
+sign-off run signoff-05 gives per corner (figures ``clock_arrival_*``). The constraints that ``make handoff``
 copies for the chip count the port budgets from one register near that mean, found in the hand-off
 session's own timing at SS (``build/handoff/clock_arrival_SS.txt``, last column):
 
 ========  ==============  ==============  ==============  ======================
 Clock     SS (ps)         TT (ps)         FF (ps)         Copied constraints, SS
 ========  ==============  ==============  ==============  ======================
-core_clk  289.1           224.5           190.6           271.0                 
-tx_clk    160.0           124.3           105.8           146.2                 
-rx_fclk0  144.5           113.9           98.3            126.3                 
-rx_fclk1  124.4           97.3            83.5            111.0                 
-rx_fclk2  121.1           94.4            80.9            107.9                 
-rx_fclk3  142.3           110.8           94.9            120.9                 
+core_clk  300.0           233.4           198.5           279.9
+tx_clk    120.5           91.0            76.3            91.7
+rx_fclk0  163.2           126.2           107.1           149.5
+rx_fclk1  164.6           125.1           104.5           146.2
+rx_fclk2  183.9           142.9           121.4           167.4
+rx_fclk3  174.6           135.2           115.2           155.1
 ========  ==============  ==============  ==============  ======================
 
-The copied constraints' reference registers arrive up to 18 ps (core_clk) earlier than sign-off's mean
-at SS, so a chip that reads them times the MAC and symbol-time ports up to that much differently from
-the block's sign-off. This is listed as open in the README.
+The copied constraints' reference registers arrive 13.7 to 28.8 ps (tx_clk) earlier than sign-off's
+mean at SS, so a chip that reads them times the MAC and symbol-time ports up to that much differently
+from the block's sign-off. This is listed as open in the README.
 
 The top balances its own registers on ``core_clk`` and ``tx_clk`` to these figures. ``tx_fclk0`` to
 ``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR,
 like the lane's data pins, and the path from the ``tx_clk`` port through the tree and the output stage
-is at most 300 ps at SS (271.5 ps on the worst lane, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
+is at most 300 ps at SS (220.0 ps on the worst lane, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
 and creates each forwarded clock as a generated clock of ``tx_clk`` on its pin.
 
 Resets
@@ -208,8 +211,8 @@ Physical
 * M8 and M9 carry the supply straps. The supply pins are the 13 VDD and 13 VSS straps of 1 um on M9,
   where the top feeds them.
 * Pins are on M4 on the west and east edges and on M5 on the north edge.
-* The block's static IR drop is 1.21% on VSS and 0.97% on VDD of the 3% allowed to a rail, fed over its
-  M9 pins (run signoff-02). The top's grid may take the rest, 1.79% on VSS and 2.03% on VDD. The SRAM power in that figure is 3 mW for each
+* The block's static IR drop is 1.09% on VSS and 0.90% on VDD of the 3% allowed to a rail, fed over its
+  M9 pins (run signoff-05). The top's grid may take the rest, 1.91% on VSS and 2.10% on VDD. The SRAM power in that figure is 3 mW for each
   2048x39 macro and 1.5 mW for each 256x64 macro, and the SRAM views are abstract, so it is an estimate.
 
 Spare cells
@@ -221,7 +224,7 @@ flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_n
 ``_inv0``, ``_inv1``, ``_buf``, ``_flop`` and ``_tie``, and the tie net ``spare_g<N>_low``, so a change
 finds them with ``get_cells spare_g*``. The gates are marked dont_touch; the flop is not, because a
 dont_touch flop stops the clock tree builder. Sign-off's structure and equivalence checks accepted them
-with no allowance listed (run signoff-02).
+with no allowance listed (runs signoff-02 and signoff-05).
 
 SRAM views
 ----------
