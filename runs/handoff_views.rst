@@ -178,3 +178,29 @@ Not covered
   die (M7 and M9 here). Metal inside cells is not traced.
 - ``constraints/sennar_fhp_views.sdc`` is read by no layout stage, but the stage checksums take every
   ``constraints/*.sdc``, so a change to it reruns synthesis and layout.
+
+Release 1.1
+-----------
+
+``make handoff`` and ``make handoff-check`` ran on the layout of commit 625a2a4 in a clean checkout of
+b4e2455 (run release-02's checkout). The abstract matches the routed DEF. Each Liberty view misses the 1 ps
+bound on the arcs of one pin::
+
+    PASS: build/handoff/sennar_fhp.lef matches build/handoff/layout/final.def
+    FAIL: 88 arcs, 0 missing from the view, 5 differ by more than 1.0 ps (worst 2.49 ps)     SS
+    FAIL: 88 arcs, 0 missing from the view, 4 differ by more than 1.0 ps (worst 2.05 ps)     TT
+    FAIL: 88 arcs, 0 missing from the view, 2 differ by more than 1.0 ps (worst 1.42 ps)     FF
+
+    Pin               Clock     Arc    Edge  Pin edge  View (ps)  Block (ps)  Difference (ps)
+    dl_axis_tdata[0]  core_clk  setup  rise  rise      -67.32     -69.26      1.94
+    dl_axis_tdata[0]  core_clk  setup  rise  fall      -60.84     -63.33      2.49
+    dl_axis_tdata[0]  core_clk  hold   rise  rise      147.10     148.86      -1.76
+    dl_axis_tdata[0]  core_clk  hold   rise  fall      161.51     163.75      -2.25
+    dl_axis_tvalid    core_clk  setup  rise  fall      89.21      88.20       1.01
+
+``dl_axis_tdata[0]`` has the longest wire from its pin in the block, and its slew at the pin is 50 to 61 ps
+at SS. The view's tables have index points at 40 and 80 ps, and the setup and hold curves bend between
+them, so the linear interpolation that every reader of the view uses lands 2 to 2.5 ps off the block's
+own timing. The other 83 arcs at SS are within 1 ps. The miss stays listed; the check's bound is not
+changed. ``make handoff-check-cases`` stops at its clean case for the same reason, so the six damaged views
+were not judged on the 1.1 views (they were on 1.0's).
