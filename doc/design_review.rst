@@ -161,6 +161,21 @@ Work after the RTL freeze found these. Each has a fix or a written reason, and a
      - low
      - Open: the interface specification does not say what the counter does with core_clk stopped.
      - ``test=tx_underflow`` covers a core_clk slowed to 15 ns, where the count is exact (``runs/mutants.rst``).
+   * - F6
+     - The sign-off RTL check read the FIFO storage of 1.1, written through a clock gate an entry, as a memory with a write port on each gated clock, and stopped (run signoff-04).
+     - medium
+     - The storage is declared as a packed array, plain flops to every reader (commit 8e2f10d).
+     - Runs signoff-05 and mutants-02 (``runs/signoff-05.rst``, ``runs/mutants.rst``).
+   * - F7
+     - The straddle sweep of ``test=lock`` never puts the lock before PRB 0 or 1, so its first-PRB check cannot fail, and its packet "N+2 for playout" is only 3 core cycles clear of the lock at 16 transmit entries.
+     - low
+     - Open: the testbench is locked.
+     - ``make window-sweeps`` (``runs/window_sweeps.rst``).
+   * - F8
+     - The Liberty views of 1.1 read the setup and hold of ``dl_axis_tdata[0]`` up to 2.49 ps off the block's own timing, where the pin's slew falls between two index points of the tables.
+     - low
+     - Open, listed in the README.
+     - ``make handoff-check`` (``runs/handoff_views.rst``).
 
 Release 1.1
 -----------
