@@ -22,3 +22,5 @@ mutants-01,eca766b,bench,,,,,,,,"answers for the seven survivors of the 1.1 muta
 mutants-02,8e2f10d,bench,,,,,,,,"signoff run --only mutants after the storage became packed: 27 of 30 and 19 of 20; survivors 12 (killed by the credit stress cases), 16 (proved), 19 (timing only), 110 (listed) (runs/mutants.rst)"
 signoff-04,5339fd5,final,11.1,0.0,10.9,0,0,39511,51186,"whole run with --record from a clean checkout: every group passed but rtl, which stopped on the FIFO storage read as a memory with a write port on each gated clock; fixed by the packed storage of 8e2f10d (runs/signoff-05.rst)"
 signoff-05,625a2a4,final,10.9,0.0,11.0,0,0,39562,51186,"release 1.1 layout (gated FIFO storage, receive FIFOs at 16, derived 270.0 um core, pin order of 1.0): whole run from a clean checkout with --record, SIGNOFF PASS, 28 groups; power 69.5 mW, IR 1.09% VSS; core_clk 335.8 ps insertion at SS; drc on 157 of 784 windows"
+signoff-06,b4e2455,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout, layout of 625a2a4: SIGNOFF PASS, 29 groups, record within 2%; own checks pass (floorplan and pin order, reserved tracks, SLVT 5.3%, clock trees, lane table, lane cells, four-state reset runs and scan flush)"
+release-02,b4e2455,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release from a clean checkout after make route and make handoff: SIGNOFF PASS, 29 groups; release 1.1, tagged v1.1 where tags are kept"

@@ -7,96 +7,122 @@ checks and classifies eCPRI packets from the MAC, keeps their PRBs in a reorder 
 and plays each symbol out at its strobe on four transmit lanes. It is one flat ASAP7 block,
 `sennar_fhp`, at 1.0625 GHz, with ten SRAM macros.
 
-![Routed layout: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
+![Routed layout of release 1.1: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
 
-**Release 1.0 is signed off.** Its layout is that of commit f80082c, which every later commit leaves
-unchanged. The whole sign-off run signoff-02 from a clean checkout recorded `runs/signoff.csv`;
-`make signoff` from another clean checkout then gave SIGNOFF PASS with every own check passing (run
-signoff-03), and `signoff run --release` after `make handoff` gave SIGNOFF PASS on commit f75237c, tagged
-v1.0 (run release-01). Records: `runs/signoff-02.rst` and `runs/signoff-03-release-01.rst`. The figures
-below are signoff-02's, and both later runs matched them within the record check's 2%. The hand-off views
-are built by `make handoff` after `make route` and are not committed.
+**Release 1.1 is signed off.** It takes back area and clock power from release 1.0 with the same
+function, ports, clocks, modes and targets: receive FIFOs at 16 entries, FIFO storage written through a
+clock gate per entry, and an outline derived from the netlist at 52% starting utilization. Its layout is
+that of commit 625a2a4, which later commits leave unchanged. The whole sign-off run signoff-05 from a
+clean checkout of 625a2a4 recorded `runs/signoff.csv`. From clean checkouts of commit b4e2455,
+`make signoff` gave SIGNOFF PASS with every own check passing (run signoff-06), and `signoff run --release`
+after `make handoff` gave SIGNOFF PASS (run release-02), tagged v1.1. Records: `runs/signoff-05.rst` and
+`runs/signoff-06-release-02.rst`. The 1.1 figures below are signoff-05's unless the row says otherwise.
+
+Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept): check it out and run
+`make route`, `make signoff` or `make handoff` there. The gating trial of 1.1 rebuilt it from that commit
+to the clock tree stage on this machine (`runs/clock_gating_trial.rst`).
 
 ## Targets and results
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | run signoff-02, commit f80082c |
-| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps, from +2.4 ps in signoff-01 | `runs/route_hold_margin.rst` |
-| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | run signoff-02 |
-| Power on the workload | | 80.0 mW (estimate, abstract SRAMs) | run signoff-02 |
-| Static IR drop | 3% a rail | 0.97% VDD, 1.21% VSS (estimate, abstract SRAMs) | run signoff-02 |
-| Die area | at most 78,850 um2 | 78,849 um2 (280.8 um square, 51.9% starting utilization) | run signoff-02 |
-| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | `runs/lane_table.rst`, signoff-02 parasitics |
-| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps, worst lane | `runs/lane_table.rst` |
-| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | `runs/lane_table.rst`, signoff-02 parasitics |
-| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps (margin 71.2 ps) | `runs/lane_table.rst`, signoff-02 parasitics |
-| SLVT share | at most 32% of cells | 3.7% of routed cells | `make slvt-check`, layout of f80082c |
-| Size | ceiling 100,000 cells | 72,541 cells at EPC = 2 | run signoff-02; breakdown in the plan |
-| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | `FIGURE ul_msps`, run signoff-02 |
-| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | `FIGURE dl_msps`, run signoff-02 |
-| Playout latency | at most 7 core cycles | 6 | `FIGURE playout_latency_cycles`, run signoff-02 |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | run signoff-02 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 | run signoff-02, `runs/mutants.rst` |
-| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | run signoff-02 |
-| Hand-off views against the layout | LEF matches, Liberty within 1 ps | pass, worst arc 0.59 ps | `make handoff-check`, `runs/handoff_views.rst` |
+| Target | Limit | Release 1.0 | Release 1.1 | From (1.1) |
+|---|---|---|---|---|
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | run signoff-05 |
+| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | `runs/signoff-05.rst` |
+| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | pass (DRC on 157 of 784 windows) | run signoff-05 |
+| Power on the workload | | 80.0 mW | 69.5 mW (clock 4.35 mW, from 7.48) | run signoff-05 |
+| Static IR drop | 3% a rail | 0.97% VDD, 1.21% VSS | 0.90% VDD, 1.09% VSS | run signoff-05 |
+| Die area | at most 78,850 um2; 75,252 um2 for 1.1 | 78,849 um2 (280.8 um square, 51.9%) | 75,251 um2 (274.32 um square, 51.4%) | run signoff-05 |
+| Cell area, standard cells | | 13,025 um2 | 11,062 um2 | run signoff-05 |
+| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | core_clk 19.9 ps and 335.8 ps at SS, tx_clk 41.0 ps and 138.8 ps; FF 23.2 and 229.9, 27.0 and 89.4 | `runs/lane_table.rst`, signoff-05 parasitics |
+| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps | 220.0 ps | `runs/lane_table.rst` |
+| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | margin at least 154.2 ps | `runs/lane_table.rst`, signoff-05 parasitics |
+| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps | at most 29.1 ps | `runs/lane_table.rst`, signoff-05 parasitics |
+| Lane cells, every pin of a lane | the same output or capture cells | | pass, 8 lane groups | `make lane-cells-check`, layout of 625a2a4 |
+| SLVT share | at most 32% of cells | 3.7% | 5.3% of routed cells | `make slvt-check`, layout of 625a2a4 |
+| Size | ceiling 100,000 cells, planned about 50,000 | 72,541 cells | 51,186 cells | run signoff-05; by unit in the plan |
+| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | 469.4 | `FIGURE ul_msps`, run signoff-05 |
+| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | 1,866.2 | `FIGURE dl_msps`, run signoff-05 |
+| Playout latency | at most 7 core cycles | 6 | 6 | `FIGURE playout_latency_cycles`, run signoff-05 |
+| Coverage | 90% of lines and branches | 99.8% and 99.1% | 99.8% and 99.1% | run signoff-05 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | run signoff-05, `runs/mutants.rst` |
+| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | run signoff-05 |
+| Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | `make gls` in `make signoff` |
+| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps | abstract passes; Liberty misses on `dl_axis_tdata[0]`, up to 2.49 ps | `runs/handoff_views.rst` |
 
 Run names refer to `runs/runs.csv` and the records beside it. The SRAMs have typical, abstract views
-only, so every figure on a path through them, and the power and IR figures, are estimates.
+only, so every figure on a path through them, and the power and IR figures, are estimates. 1.0 figures
+are those of its README (runs signoff-02 and release-01).
 
-## RTL
+## Release 1.1 changes
 
-The RTL was frozen at commit 32c8623. One change followed, in commit c6e387f, for a failing test: a
-long `ul_axis_tready` stall followed by packets read back to back from both frame-buffer macros
-overran a receive FIFO and lost an element. A stream with a full write FIFO now takes its macro from
-the reader for a cycle. `make stress` holds the receive FIFOs to the 12 entries that the plan derives
-(section Crossing FIFO depths) and fails on the frame buffer before the change.
+- Receive FIFOs 33 bits x 16 (32 in 1.0, 12 derived). The transmit FIFOs stay at 66 bits x 16 (7
+  derived): at 8 entries the locked testbench run `test=tx_underflow` fails, because the pass of a
+  symbol under a slow core_clk ends after the next strobe and the packets of the symbol after next are
+  classified early (`runs/tx_depth_trial.rst`). The interface specification now gives the pass end
+  against the lanes' last pair (section Reorder buffer and playout).
+- Storage of every crossing FIFO written through one clock gate per entry, opened by the push to that
+  entry, with scan enable as its test enable, and no hold multiplexer. The transmit storage was gated
+  after a trial clock tree (`runs/clock_gating_trial.rst`). The storage is a packed array, so that the
+  sign-off RTL check reads it as flops.
+- Inverters behind flops measured by unit (plan, section Size): 7,952 remain, against 16,816. Synthesis
+  stores no complement under the register policy that the sign-off checks need, so the netlist is the
+  same with or without the same-polarity rule. The receive capture flops and the transmit output stage
+  keep their 1.0 cells, and `make lane-cells-check` holds every pin of a lane to the same cells.
+- Outline derived by the floorplan at 52% starting utilization: a 270.0 um core and a 274.32 um die
+  (280.8 um in 1.0), with the same floorplan, pin edges and pin order (`flow/pin_order.tcl`, from the
+  1.0 floorplan). The abstract and every pin coordinate move, as the integration notes state.
+- Cells by unit against 1.0 and against the first estimate of about 50,000 are in the plan, section Size.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/interface.rst`, `doc/plan.rst` with the size breakdown and the crossing FIFO
-  depths derived from rates and latency) and the design review table (`doc/design_review.rst`).
-- Protocol models of the reorder buffer (`make model`, outside CI).
-- A search of the whole state graph of one crossing FIFO pair, built from a gate netlist of the RTL
-  (`make model-handshake`, outside CI): from every start state both sides are up with zero pointers
-  within 22 rounds (44.8 ns) of the last release, at depths 16 and 32, and no power-up state reaches a
-  pointer safety failure (`runs/handshake_model.rst`). Seven planted faults are reported
-  (`make model-handshake-faults`).
-- The whole RTL at full size, with all ten macros, a reference model, and a self-checking testbench of
-  twelve runs that all pass (about 7 s together), with the receive FIFO stress runs beside it.
-- Constraints for `func` and `shift`, synthesis, floorplan on a fixed outline, power grid, scan insertion
-  and stitching (16 chains), placement, clock trees, spare cells, routing, a hold and design-rule round on
+- Specification (`doc/interface.rst`, `doc/plan.rst` with the size breakdown, the crossing FIFO depths
+  and the derived outline) and the design review table with findings R1 to R17 (`doc/design_review.rst`).
+- The whole RTL at full size with all ten macros, a reference model and the locked self-checking
+  testbench of twelve runs, all passing. Stress runs beside it: `make stress` (receive FIFOs at most 4 of
+  the 12 derived entries and never full at 16), `make stress-tx` (transmit credit loop at 16 and 8
+  entries, no underflow slot at nominal clocks, and failing cases at 4 entries and with the spare slot
+  used up), `make tx-depth-trial`, `make window-sweeps` (every sweep of `test=window` and `test=lock`
+  reaches both sides of its boundary at 16 and 8 transmit entries).
+- Protocol models of the reorder buffer (`make model`) and the crossing handshake model from every
+  start state at depths 16 and 8 (`make model-handshake`, `runs/handshake_model.rst`), outside CI.
+- Constraints for `func` and `shift`, synthesis, derived floorplan, power grid, scan insertion and
+  stitching (16 chains), placement, clock trees, spare cells, routing, the hold and design-rule round on
   extracted wires in both modes, fill and the GDS merge, all from `make route`.
-- Hand-off views from `make handoff` with their checks (`runs/handoff_views.rst`), and the integration
-  notes (`doc/integration.rst`).
-- Own checks, run by `make signoff` after the sign-off command: reserved M7 tracks, floorplan and scan
-  settings, SLVT share, clock trees, the lane table on the sign-off parasitics, four-state reset runs and
-  the scan flush on the placed netlist.
+- Own checks after the sign-off command in `make signoff`: floorplan, pin order and scan settings,
+  reserved M7 tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics,
+  four-state reset runs and the scan flush with the gated storage in the chains.
+- Mutant survivors answered by tests or proofs, or listed (`runs/mutants.rst`).
+- Hand-off views from `make handoff`, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Two mutants survive and no test can show them: the clear value of an underflow crossing's toggle,
-  which acts only while the destination link is down, and the first stage of a receive reset
-  synchroniser, which moves the release by one lane clock cycle that the specification does not fix
-  (`runs/mutants.rst`). The playout's tag-valid reset mutant is proved to change no output.
+- `make handoff-check` fails on the Liberty views of 1.1: the setup and hold arcs of
+  `dl_axis_tdata[0]` differ from the block's own timing by up to 2.49 ps at SS, 2.05 ps at TT and 1.42
+  ps at FF, against the check's 1.0 ps (one `dl_axis_tvalid` arc by 1.01 ps at SS). The views' tables
+  interpolate linearly across the bend of the setup and hold curves at that pin's 50 to 61 ps slew. The
+  abstract check passes. `make handoff-check-cases` stops at its clean case for the same reason, so the
+  damaged views were not judged on 1.1 (`runs/handoff_views.rst`).
+- Mutant 19 (core_clk inverted at one transmit storage clock gate) is listed as timing only, and 110 (the
+  first stage of a receive reset synchroniser) as a release moved by one cycle that the specification
+  does not fix (`runs/mutants.rst`).
+- The straddle sweep of `test=lock` never puts the lock before PRB 0 or PRB 1, so its first-PRB check
+  cannot fail, and the packet "N+2 for playout" in the same run is only 3 core cycles clear of the lock
+  at 16 transmit entries (`runs/window_sweeps.rst`). The testbench is locked.
 - `TX_UNDERFLOW` loses counts while core_clk is stopped or slower than one lane slot (16.28 ns), because
   the underflow pulses cross as a toggle. The specification does not say what the counter does then.
-- A gate-level run whose flops all start unknown, with the transmit and receive clocks started late,
-  stays unknown in the crossing handshake. The handshake model recovers from every start state
-  (`runs/handshake_model.rst`), so we take this as four-state pessimism. The model leaves out glitches,
-  settling time, the data and traffic during recovery.
+- A gate-level run whose flops all start unknown, with the lane clocks started late, stays unknown in the
+  crossing handshake. The handshake model recovers from every start state, so we take this as four-state
+  pessimism. The model leaves out glitches, settling time, the data and traffic during recovery.
 - Two crossings are listed with a reason and not verified by the sign-off command: the static
   `PRBS_PER_SYMBOL` into the receive lanes, and the reset ports beyond their synchronisers.
-- The constraints that `make handoff` copies for the chip count the port budgets from a register that
-  arrives up to 18 ps earlier than sign-off's mean clock arrival at SS (`doc/integration.rst`, section
-  Clocks). The Liberty views are functional only, and their check compares them with the layout tool's
-  own timing, not sign-off's. The hand-off SPEF files for SS and FF hold one extraction, since the
-  platform's rules have one model.
-- Area to recover after the release: both crossing FIFO kinds are twice as deep as the plan derives
-  (receive 16 of 32, transmit 8 of 16), about 4,300 flops in all.
-- DRC runs on 169 of the 841 windows that the sign-off command draws, and the SRAMs are abstracts in the
+- The constraints that `make handoff` copies for the chip count the port budgets from one register near
+  the mean clock arrival, found in the hand-off session's own timing (integration notes, section Clocks).
+  The Liberty views are functional only and their check compares them with the layout tool's timing, not
+  sign-off's. The hand-off SPEF files for SS and FF hold one extraction, since the platform's rules have
+  one model.
+- DRC runs on the windows that the sign-off command draws (157 of 784), and the SRAMs are abstracts in the
   GDS with typical timing views only.
 
 ## Use
@@ -117,7 +143,10 @@ make handoff     # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC in build
 make handoff-check  # the abstract and the Liberty views against the routed layout
 make picture     # the routed layout picture
 make sim         # the testbench in the simulator
-make stress      # receive FIFO stress runs
+make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop
+make tx-depth-trial   # the testbench with 8 transmit FIFO entries
+make window-sweeps    # both sides of each boundary of test=window and test=lock
+make lane-cells-check # every pin of a lane on the same cells in the routed layout
 make gls         # four-state reset runs and the scan flush
 make model       # reorder protocol models
 ```
