@@ -15,7 +15,8 @@ clock gate per entry, and an outline derived from the netlist at 52% starting ut
 that of commit 625a2a4, which later commits leave unchanged. The whole sign-off run signoff-05 from a
 clean checkout of 625a2a4 recorded `runs/signoff.csv`. From clean checkouts of commit b4e2455,
 `make signoff` gave SIGNOFF PASS with every own check passing (run signoff-06), and `signoff run --release`
-after `make handoff` gave SIGNOFF PASS (run release-02), tagged v1.1. Records: `runs/signoff-05.rst` and
+after `make handoff` gave SIGNOFF PASS (run release-02). Commit b4e2455 is tagged v1.1 where tags are kept.
+Records: `runs/signoff-05.rst` and
 `runs/signoff-06-release-02.rst`. The 1.1 figures below are signoff-05's unless the row says otherwise.
 
 Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept): check it out and run
