@@ -31,9 +31,9 @@ It exits with 1 on a difference over 2.0 ps, a missing row or column, or a file 
 Run on the release 1.1 views
 ----------------------------
 
-The views of release 1.1.1 (``build/handoff/sennar_fhp_func_SS.lib`` and ``_FF.lib``) did not exist yet,
-so we ran the check on the views that ``make handoff`` wrote for release run release-02 (layout of commit
-625a2a4), with ``CHIP_DIR`` pointed at a scratch folder under /var/cache/sennar::
+The views of release 1.1.1 (``build/handoff/sennar_fhp_func_SS.lib`` and ``_FF.lib``) did not exist when
+we started, so we ran the check on the views that ``make handoff`` wrote for release run release-02 (layout
+of commit 625a2a4), with ``CHIP_DIR`` pointed at a scratch folder under /var/cache/sennar::
 
     make -f Makefile -f mk/chip_check.mk chip-lane-check chip-lane-check-cases PNR_THREADS=4 \
         CHIP_VIEW=/var/cache/sennar/clean3_build/handoff/sennar_fhp_%.lib \
@@ -222,10 +222,25 @@ Against the chip's own table each damage shows alone::
 The moved clock edge gives 2.9 ps and not 3 because the chip derates the arc by 0.95. The session also
 stops with an error, and no row file, on a view without the ``sennar_fhp`` cell or a lane without a path.
 
+Newer views
+-----------
+
+While we worked, ``make handoff`` in build/handoff wrote ``sennar_fhp_func_SS.lib`` and ``_FF.lib`` from
+hand-off rules that are not committed yet. Their first line reads ``written by make handoff from the routed
+layout whose final.def has sha256 44ba9da2...``, the same layout as the 1.1 views, and they come from the
+same hand-off parasitics (the SPEF files differ only in their date line). We copied the two views and the
+netlist to a scratch folder and ran both targets on the copies (``CHIP_VIEW=.../sennar_fhp_func_%.lib``).
+Every figure is within 0.3 ps of the 1.1 views', each corner took 0.9 s, and the result is the same::
+
+    FAIL: 64 of 80 figures differ by more than 2.0 ps (worst +13.6 ps, lane 0 at SS, Tx skew fall)
+
+The damaged cases gave the same lines as on the 1.1 views, with ``-3.0 ps`` on lane 1 and ``+2.9 ps`` on
+lane 2 against the chip's own table.
+
 Not covered
 -----------
 
-- The 1.1.1 views, which were not built when we ran.
+- Views of release 1.1.1 from committed rules. The newer views above were copied as they stood.
 - TT, shift mode, and every port outside the lanes.
 - Chip wires and the chip's own clock tree. The top's nets are ideal.
 - Sign-off's timer. The block's table and the chip session both come from the router's timer, so a fault
