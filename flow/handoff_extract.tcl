@@ -9,6 +9,27 @@ foreach lef $lef_files {
 }
 read_def [file join $layout_dir final.def]
 
+# VIA RESISTANCE
+# The technology LEF gives the cuts no resistance that the extractor takes, which halves the resistance of
+# the nets. Each cut layer gets the platform's figure per via (setRC.tcl, in kilohm), and V9, which that file
+# leaves out, the figure of V8.
+set via_ohms {}
+set rc_file [open [file join $platform_dir setRC.tcl]]
+foreach line [split [read $rc_file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+        dict set via_ohms $layer [expr {$kilohms * 1000.0}]
+    }
+}
+close $rc_file
+if {![dict exists $via_ohms V8]} {
+    error "no via resistance for V8 in setRC.tcl"
+}
+dict set via_ohms V9 [dict get $via_ohms V8]
+dict for {layer ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+puts "Via resistance (ohm): $via_ohms"
+
 # PARASITICS
 # The platform's rules hold one model, which sign-off takes for every corner, so one extraction serves
 # both files.

@@ -64,6 +64,7 @@ def main():
     parser.add_argument('--settings', required=True, help='flow settings with reserved_layer and reserved_period')
     parser.add_argument('--pins-only', action='append', default=[],
                         help='layer whose only metal is the pins, so it gets no obstruction')
+    parser.add_argument('--mark', help='first line of the written file, in place of the writer\'s own')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -85,6 +86,8 @@ def main():
     with open(args.abstract) as handle:
         for line in handle:
             words = line.replace(';', ' ').split()
+            if line.startswith('#') and not lines:
+                continue
             if words[:1] == ['OBS']:
                 in_obstruction = True
             elif in_obstruction and words == ['END']:
@@ -109,6 +112,8 @@ def main():
         print('%s has no obstruction on %s to cut' % (args.abstract, layer_name))
         return 1
     with open(args.output, 'w') as handle:
+        if args.mark:
+            handle.write('# %s\n' % args.mark)
         handle.writelines(lines)
     print('%s: %d channels cut into %d %s obstructions, no obstruction on %s' %
           (args.output, len(channels), cut_count, layer_name, ' '.join(args.pins_only) or 'no layer'))

@@ -1,0 +1,219 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# INPUTS
+# The block session reads the routed layout with its parasitics; the chip session reads a top that holds the
+# block as its Liberty view. Both time every port of the list from the same constraints.
+set session [setting_from_env ARCS_SESSION block]
+set arcs_mode [setting_from_env ARCS_MODE func]
+set corner [setting_from_env ARCS_CORNER SS]
+set sweep [setting_from_env ARCS_SWEEP check]
+set ports_file [setting_from_env ARCS_PORTS ""]
+set output_file [setting_from_env ARCS_OUTPUT arcs_${session}_${arcs_mode}_$corner.tsv]
+if {$ports_file eq ""} {
+    error "ARCS_PORTS names no port list"
+}
+
+foreach lib $slow_liberty_files {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+if {$session eq "block"} {
+    set layout_dir [setting_from_env HANDOFF_LAYOUT [file join $project_dir build route]]
+    set spef_file [setting_from_env ARCS_SPEF ""]
+    if {$spef_file eq ""} {
+        error "ARCS_SPEF names no parasitics"
+    }
+    read_db [file join $layout_dir final.odb]
+    set source "layout [file join $layout_dir final.odb], parasitics [file tail $spef_file]"
+} else {
+    set view_file [setting_from_env ARCS_VIEW ""]
+    set chip_netlist [setting_from_env ARCS_NETLIST ""]
+    if {$view_file eq "" || $chip_netlist eq ""} {
+        error "ARCS_VIEW and ARCS_NETLIST name the view and the chip top"
+    }
+    read_liberty $view_file
+    read_verilog $chip_netlist
+    link_design sennar_fhp_chip
+    set source "view [file tail $view_file]"
+}
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] view_arcs.sdc]
+set_propagated_clock [all_clocks]
+if {$session eq "block"} {
+    read_spef $spef_file
+}
+
+# PORT LIST
+set inputs {}
+set outputs {}
+set handle [open $ports_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    lassign [split $line \t] port direction clocks arcs
+    set ::view_arcs($port) [split $arcs ,]
+    if {$direction eq "input"} {
+        lappend inputs $port [split $clocks ,]
+    } elseif {$direction eq "output"} {
+        lappend outputs $port [split $clocks ,]
+    } else {
+        error "$ports_file: $port has direction $direction"
+    }
+}
+close $handle
+
+# Each data pin is launched at zero by its own clocks, so that a path's arrival counts from the driver's input.
+foreach {port clocks} $inputs {
+    foreach clock $clocks {
+        set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
+}
+foreach {port clocks} $outputs {
+    foreach clock $clocks {
+        set_output_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
+}
+
+# SWEEPS
+if {$sweep eq "tables"} {
+    set clock_slews {0 10 20 40 80 160 320}
+    set input_loads {0 5 10 20 40 80 160}
+    set output_loads {0.5 1 2 4 8 16 32 64}
+} else {
+    set clock_slews {0}
+    set input_loads {0}
+    set output_loads [list $arcs_load]
+}
+
+proc ps {seconds} {
+    return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc edge_name {transition} {
+    return [expr {$transition in {^ rise} ? "rise" : "fall"}]
+}
+
+set rows {}
+proc add_row {args} {
+    lappend ::rows [join $args \t]
+}
+
+# INPUT ARCS
+# Setup is the data arrival from the driver's input less the capturing register's clock latency plus its setup
+# time; hold is the latency less the early arrival plus the hold time. In the chip session the latency is zero
+# and the view's table gives the setup or hold time.
+proc input_arcs {clock_slew load} {
+    foreach {port clocks} $::inputs {
+        foreach min_max {max min} kind {setup hold} {
+            foreach transition {rise fall} {
+                set worst {}
+                foreach end [find_timing_paths -${transition}_from [get_ports $port] -path_delay $min_max \
+                                 -group_path_count 1000 -endpoint_path_count 4] {
+                    set clock [get_name [$end target_clk]]
+                    if {$clock ni $clocks || ![$end is_check]} {
+                        continue
+                    }
+                    # Path points count from the launching edge, so a later edge taken for hold drops out.
+                    set first [lindex [$end points] 0]
+                    set data [[lindex [$end points] end] arrival]
+                    set value [expr {$kind eq "setup" ? $data - [$end target_clk_delay] + [$end margin]
+                                                      : [$end target_clk_delay] - $data + [$end margin]}]
+                    set key [list $clock [edge_name [[$end target_clk_edge] transition]]]
+                    if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
+                        dict set worst $key [list $value [$first arrival]]
+                    }
+                }
+                set slew [get_property [get_ports $port] slew_${min_max}_$transition]
+                dict for {key found} $worst {
+                    lassign $key clock edge
+                    if {"$clock/$kind/$edge" ni $::view_arcs($port)} {
+                        continue
+                    }
+                    lassign $found value pin_arrival
+                    add_row $port $clock $kind $edge $transition $clock_slew $load [ps $value] [ps $pin_arrival] [format %.3f $slew]
+                }
+            }
+        }
+    }
+}
+
+# OUTPUT ARCS
+# The delay from the launching clock edge at its pin to the output pin, late and early, placed within one
+# period of that edge.
+proc output_arcs {clock_slew load} {
+    foreach {port clocks} $::outputs {
+        foreach min_max {max min} kind {late early} {
+            set delays {}
+            foreach end [find_timing_paths -to [get_ports $port] -path_delay $min_max \
+                             -group_path_count 100 -endpoint_path_count 16] {
+                set found 0
+                foreach clock $clocks {
+                    if {[regexp "\\s$clock (\[v^\])\\s" " [[$end path] tag] " -> mark]} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    continue
+                }
+                set period [get_property [get_clocks $clock] period]
+                set edge [edge_name $mark]
+                set offset [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
+                set arrival [expr {[$end data_arrival_time] * 1e12 - $offset}]
+                set delay [expr {$arrival - floor($arrival / $period) * $period}]
+                set key [list $clock $edge [edge_name [$end end_transition]]]
+                set better [expr {$kind eq "late" ? "max" : "min"}]
+                if {[dict exists $delays $key]} {
+                    set delay [tcl::mathfunc::$better [dict get $delays $key] $delay]
+                }
+                dict set delays $key $delay
+            }
+            dict for {key delay} $delays {
+                lassign $key clock edge transition
+                if {"$clock/$kind/$edge" ni $::view_arcs($port)} {
+                    continue
+                }
+                set slew [get_property [get_ports $port] slew_${min_max}_$transition]
+                add_row $port $clock $kind $edge $transition $clock_slew $load [format %.3f $delay] 0 [format %.3f $slew]
+            }
+        }
+    }
+}
+
+set input_ports [get_ports [dict keys $inputs]]
+set output_ports [get_ports [dict keys $outputs]]
+set clock_ports [get_ports $arcs_clock_ports]
+
+# The chip session needs only its drivers' delays and slews, which the clock's slew does not change.
+if {$session eq "chip" && $sweep eq "tables"} {
+    set clock_slews {0}
+}
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach load $input_loads {
+        set_load -pin_load $load $input_ports
+        input_arcs $clock_slew $load
+    }
+}
+set_load -pin_load 0 $input_ports
+
+# The views give their delays without the block's derates, because the chip puts its own on every arc.
+if {$sweep eq "tables"} {
+    unset_timing_derate
+}
+if {!($session eq "chip" && $sweep eq "tables")} {
+    foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew $clock_ports
+        foreach load $output_loads {
+            set_load $load $output_ports
+            output_arcs $clock_slew $load
+        }
+    }
+}
+
+set handle [open $output_file w]
+puts $handle "# $session session, mode $arcs_mode, corner $corner, sweep $sweep, $source"
+puts $handle [join {port clock kind edge pin_edge clock_slew load value pin_arrival pin_slew} \t]
+puts $handle [join $rows \n]
+close $handle
+puts "Arcs: [llength $rows] rows in $output_file"
