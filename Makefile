@@ -14,6 +14,11 @@ help:
 	@echo "make route      routed design, GDS"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks"
 	@echo "make handoff    the views for the chip (after make route)"
+	@echo "make handoff-check  the abstract against the layout, and every timed pin of each Liberty view against the block"
+	@echo "make handoff-check-cases  damaged views, each of which the hand-off checks must fail"
+	@echo "make views      copy the built views into views/ for a release commit"
+	@echo "make chip-lane-check  the lane hand-off table timed at a chip top through the Liberty views alone"
+	@echo "make layout-compare  a rebuilt layout against LAYOUT_REFERENCE: DEF byte for byte, GDS record by record"
 	@echo "make picture    the routed layout picture"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
@@ -31,6 +36,8 @@ include flow/flow.mk
 include flow/route.mk
 include mk/picture.mk
 include mk/handoff.mk
+include mk/chip_check.mk
+include mk/layout_compare.mk
 include mk/lane_cells.mk
 include tools/sim.mk
 include mk/stress.mk
@@ -66,13 +73,15 @@ ci: check-function pnr pnr-check pnr-check-cases check-early equiv-placed
 SIGNOFF_OUT := build/signoff/sennar_fhp
 SIGNOFF_JOBS ?= 8
 
-signoff: route
+# The run compares the committed views with the ones built here, so the views are made first.
+signoff: route handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
-signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls
+signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
+    handoff-check handoff-check-cases
 
 .PHONY: help check-function check-bench check-early ci signoff signoff-checks

@@ -157,3 +157,81 @@ reason = "beyond its synchroniser a reset port reaches its domain's logic only t
 [[goal]]
 figure = "die_area_um2"
 max = 75252
+
+# HAND-OFF VIEWS
+# The committed views must equal the ones that make handoff builds from the layout.
+
+[[rebuilt]]
+committed = "views/sennar_fhp.lef"
+built = "build/handoff/sennar_fhp.lef"
+
+[[rebuilt]]
+committed = "views/sennar_fhp_*.lib"
+built = "build/handoff/sennar_fhp_*.lib"
+
+# Damaged views, planted in the built views of a release run: the abstract and Liberty checks must fail on
+# each with their own verdict line.
+
+[[fault]]
+name = "view_pin_moved"
+build = "scripts/view_faults.sh pin_moved build/handoff/sennar_fhp.lef build/handoff/sennar_fhp.lef"
+command = "make handoff-check-lef"
+says = "FAIL pins"
+needs = ["build/handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_supply_m8"
+build = "scripts/view_faults.sh supply_m8 build/handoff/sennar_fhp.lef build/handoff/sennar_fhp.lef"
+command = "make handoff-check-lef"
+says = "FAIL pins"
+needs = ["build/handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_no_m7"
+build = "scripts/view_faults.sh no_m7 build/handoff/sennar_fhp.lef build/handoff/sennar_fhp.lef"
+command = "make handoff-check-lef"
+says = "FAIL M7"
+needs = ["build/handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_whole_obstruction"
+build = "cp build/handoff/abstract_whole.lef build/handoff/sennar_fhp.lef"
+command = "make handoff-check-lef"
+says = "FAIL M7"
+needs = ["build/handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_fast_as_slow"
+build = "cp build/handoff/sennar_fhp_func_FF.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib", "build/handoff/sennar_fhp_func_FF.lib"]
+release = true
+
+[[fault]]
+name = "view_writer_tables"
+build = "cp build/handoff/raw/sennar_fhp_func_SS.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib", "build/handoff/raw/sennar_fhp_func_SS.lib"]
+release = true
+
+[[fault]]
+name = "view_arc_raised"
+build = "scripts/view_faults.sh arc_raised build/handoff/sennar_fhp_func_SS.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "1 differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib"]
+release = true
+
+[[fault]]
+name = "view_index_shifted"
+build = "scripts/view_faults.sh index_shifted build/handoff/sennar_fhp_func_SS.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib"]
+release = true
