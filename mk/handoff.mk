@@ -129,7 +129,7 @@ handoff_chip_arcs = ARCS_SESSION=chip ARCS_SWEEP=check ARCS_MODE=$(call handoff_
     ARCS_CORNER=$(call handoff_corner,$(1)) ARCS_PORTS=$(CURDIR)/$(HANDOFF_RAW)/ports_$(1).tsv ARCS_VIEW=$(CURDIR)/$(2) \
     ARCS_NETLIST=$(CURDIR)/$(HANDOFF_CHIP_TOP) ARCS_OUTPUT=$(CURDIR)/$(3) $(ARCS_RUN) > $(3:.tsv=.log) 2>&1
 handoff_liberty_check = ( $(call handoff_chip_arcs,$(1),$(2),$(3)) || { tail -5 $(3:.tsv=.log); echo "FAIL: no chip timing of $(2)"; false; } ) \
-    && python3 scripts/check_liberty_view.py $(3) $(HANDOFF_CHECK_DIR)/block_$(1).tsv $(4)
+    && python3 scripts/check_liberty_view.py $(3) $(HANDOFF_CHECK_DIR)/block_$(1).tsv --view $(2) $(4)
 
 handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_CHECK_DIR)/block_$(view).tsv)
 	$(HANDOFF_CHECK_LEF) $(HANDOFF_NAME).lef
@@ -154,7 +154,8 @@ handoff-check-liberty:
 # Each check on damaged views (scripts/view_faults.sh), which must fail with the check's own verdict line:
 # the abstract before its reserved tracks were cut out, the first pin moved by one M4 track, the supply pins
 # on M8 and the M7 obstruction left out; the fast view read as the slow one, the writer's view, one setup
-# table of rx_frm0 raised by 3 ps and one slew index of dl_axis_tdata[0] moved one point along.
+# table of rx_frm0 raised by 3 ps, one slew index of dl_axis_tdata[0] moved one point along and the latest
+# clock tree path of core_clk 3 ps longer.
 HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
 
 handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/block_func_SS.tsv
@@ -162,7 +163,7 @@ handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/b
 	@for name in pin_moved supply_m8 no_m7; do \
 	    scripts/view_faults.sh $$name $(HANDOFF_NAME).lef $(HANDOFF_CASES)/$$name.lef || exit 1; \
 	done
-	@for name in arc_raised index_shifted; do \
+	@for name in arc_raised index_shifted tree_raised; do \
 	    scripts/view_faults.sh $$name $(HANDOFF_NAME)_func_SS.lib $(HANDOFF_CASES)/$$name.lib || exit 1; \
 	done
 	@failed=0; \
@@ -182,7 +183,7 @@ handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/b
 	name=lib_clean; expect pass liberty $(HANDOFF_NAME)_func_SS.lib; \
 	name=lib_fast; expect fail liberty $(HANDOFF_NAME)_func_FF.lib; \
 	name=lib_writer; expect fail liberty $(HANDOFF_RAW)/sennar_fhp_func_SS.lib; \
-	for name in arc_raised index_shifted; do expect fail liberty $(HANDOFF_CASES)/$$name.lib; done; \
-	[ $$failed -eq 0 ] && echo "hand-off checks: both clean views pass and 8 damaged views fail"
+	for name in arc_raised index_shifted tree_raised; do expect fail liberty $(HANDOFF_CASES)/$$name.lib; done; \
+	[ $$failed -eq 0 ] && echo "hand-off checks: both clean views pass and 9 damaged views fail"
 
 .PHONY: views handoff handoff-check handoff-check-cases handoff-check-lef handoff-check-liberty

@@ -5,8 +5,10 @@ import argparse
 import re
 import sys
 
+from liberty import Table, cell_pins, parse_liberty
+
 KEY = ('port', 'clock', 'kind', 'edge', 'pin_edge')
-GROUPS = [('MAC', r'(dl|ul)_axis_'), ('receive lanes', r'rx_(d\d|frm)'), ('transmit lanes', r'tx_(d\d|frm|fclk)'),
+GROUPS = [('clock trees', r'(core_clk|tx_clk|rx_fclk\d)$'), ('MAC', r'(dl|ul)_axis_'), ('receive lanes', r'rx_(d\d|frm)'), ('transmit lanes', r'tx_(d\d|frm|fclk)'),
           ('symbol time', r'sym_'), ('scan', r'scan_'), ('register', r'reg_'), ('reset', r'_rst_n')]
 
 
@@ -36,6 +38,29 @@ def read_arcs(path):
     return header, rows
 
 
+def clock_trees(path, cell_name):
+    """The view's clock tree path of each clock pin at a clock slew of zero, as rows of the block's kinds."""
+    with open(path) as handle:
+        library = parse_liberty(handle.read()).groups[0]
+    templates = {group.args[0]: group for group in library.find('lu_table_template')}
+    cells = [group for group in library.find('cell') if group.args and group.args[0] == cell_name]
+    if not cells:
+        raise ValueError('%s has no cell %s' % (path, cell_name))
+    rows = {}
+    for name, pin in cell_pins(cells[0]).items():
+        for timing in pin.find('timing'):
+            kind = {'min_clock_tree_path': 'tree_min', 'max_clock_tree_path': 'tree_max'}.get(
+                timing.attributes.get('timing_type'))
+            if kind is None:
+                continue
+            for edge in ('rise', 'fall'):
+                tables = timing.find('cell_%s' % edge)
+                if tables:
+                    value = Table(tables[0], templates).value({'input_net_transition': 0.0})
+                    rows[(name, name, kind, edge, edge)] = {'value': value}
+    return rows
+
+
 def group_of(port):
     for name, pattern in GROUPS:
         if re.match(pattern, port):
@@ -49,12 +74,16 @@ def main():
     parser.add_argument('block', help='arcs of the block session, which reads the layout')
     parser.add_argument('--tolerance', type=float, default=1.0, help='ps')
     parser.add_argument('--table', help='write every arc as an RST table to this file')
+    parser.add_argument('--view', help='the view, whose clock tree paths are compared with the block\'s')
+    parser.add_argument('--cell', default='sennar_fhp')
     args = parser.parse_args()
 
     try:
         chip_header, chip = read_arcs(args.chip)
         block_header, block = read_arcs(args.block)
-    except (OSError, ValueError) as error:
+        if args.view:
+            chip.update(clock_trees(args.view, args.cell))
+    except (OSError, ValueError, KeyError) as error:
         print('FAIL: %s' % error)
         return 1
 

@@ -211,6 +211,26 @@ if {!($session eq "chip" && $sweep eq "tables")} {
     }
 }
 
+# CLOCK TREES
+# The earliest and latest clock arrival at the block's sinks, without derates, as the views' clock tree paths
+# give them. Only the block session times the tree.
+if {$session eq "block" && $sweep eq "check"} {
+    unset_timing_derate
+    foreach clock $arcs_clock_ports {
+        sta::redirect_string_begin
+        report_clock_latency -clock $clock
+        set report [sta::redirect_string_end]
+        set latencies [regexp -all -inline {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $report]
+        if {[llength $latencies] != 6} {
+            error "$clock: no rising and falling latency in report_clock_latency"
+        }
+        foreach {line early late} $latencies edge {rise fall} {
+            add_row $clock $clock tree_min $edge $edge 0 0 [format %.3f $early] 0 0
+            add_row $clock $clock tree_max $edge $edge 0 0 [format %.3f $late] 0 0
+        }
+    }
+}
+
 set handle [open $output_file w]
 puts $handle "# $session session, mode $arcs_mode, corner $corner, sweep $sweep, $source"
 puts $handle [join {port clock kind edge pin_edge clock_slew load value pin_arrival pin_slew} \t]

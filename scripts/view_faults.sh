@@ -19,6 +19,10 @@ case $case_name in
         # The rising setup table of rx_frm0 against its clock, 3 ps higher everywhere.
         perl -0pe 's/(pin\("rx_frm0"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{.*?values\()(.*?)(\);)/my ($head, $table, $tail) = ($1, $2, $3); $table =~ s{-?\d+(?:\.\d+)?}{$& + 3}ge; $head . $table . $tail/se' \
             "$source_file" > "$scratch" ;;
+    tree_raised)
+        # The latest clock tree path of core_clk, rising, 3 ps longer.
+        perl -0pe 's/(pin\("core_clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\()(.*?)(\);)/my ($head, $table, $tail) = ($1, $2, $3); $table =~ s{-?\d+(?:\.\d+)?}{$& + 3}ge; $head . $table . $tail/se' \
+            "$source_file" > "$scratch" ;;
     index_shifted)
         # The slew index of the rising setup table of dl_axis_tdata[0] one point along, values kept.
         perl -0pe 's/(pin\("dl_axis_tdata\[0\]"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*index_1\([^)]*\);\s*index_2\(")([^"]*)/my ($head, $index) = ($1, $2); my @points = split(m{,}, $index); my @shifted = map { $_ < $#points ? $points[$_ + 1] : $points[$_] * 2 } 0 .. $#points; $head . join(",", @shifted)/se' \

@@ -235,3 +235,11 @@ command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
 says = "differ by more than 1.0 ps"
 needs = ["build/handoff/sennar_fhp_func_SS.lib"]
 release = true
+
+[[fault]]
+name = "view_tree_raised"
+build = "scripts/view_faults.sh tree_raised build/handoff/sennar_fhp_func_SS.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "1 differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib"]
+release = true
