@@ -172,10 +172,20 @@ Work after the RTL freeze found these. Each has a fix or a written reason, and a
      - Open: the testbench is locked.
      - ``make window-sweeps`` (``runs/window_sweeps.rst``).
    * - F8
-     - The Liberty views of 1.1 read the setup and hold of ``dl_axis_tdata[0]`` up to 2.49 ps off the block's own timing, where the pin's slew falls between two index points of the tables.
+     - The Liberty views of 1.1 read the setup and hold of ``dl_axis_tdata[0]`` up to 2.49 ps off the block's own timing. Timed as a chip times them, with sign-off's driver on the pin's lumped capacitance, the writer's views were off on every long pin, by up to 6.03 ps at SS (``scan_in[15]``), 320 arcs over 1 ps.
+     - medium
+     - Release 1.1.1 writes every data pin's tables from the block's own timing with that driver, indexed by the slew that the chip computes at the pin (commit 6c6ae1e). Worst arc 0.69 ps.
+     - ``make handoff-check`` on every timed pin, and the damaged views of ``make handoff-check-cases`` (``runs/handoff_views.rst``).
+   * - F9
+     - The hand-off extraction gave the via layers no resistance, so its SPEF held half of sign-off's net resistance, and the chip read receive hold up to 6.7 ps better than the block's table.
+     - medium
+     - The extraction gives each cut layer the platform's per-via resistance (commit 6c6ae1e); both SPEF files now total 22.1 Mohm.
+     - ``make chip-lane-check``, receive columns within 1 ps (``runs/chip_lane_check.rst``).
+   * - F10
+     - Through the views the chip reads transmit pin skew 8.0 to 14.4 ps above the block's table, because a view has no common clock path on which to take the derates off.
      - low
-     - Open, listed in the README.
-     - ``make handoff-check`` (``runs/handoff_views.rst``).
+     - Open, listed in the README: the chip's figure stays within the 100 ps budget (at most 42.8 ps).
+     - ``make chip-lane-check`` (``runs/chip_lane_check.rst``).
 
 Release 1.1
 -----------

@@ -9,36 +9,47 @@ and the floorplan and clocking in the plan. Figures name the run that made them 
 Views
 -----
 
-``make handoff`` writes the chip's views of the routed layout in ``build/route`` to ``build/handoff``,
-after ``make route``, in about five minutes on four threads:
+The views of each release are committed in ``views/``, and ``make handoff`` writes them again from the
+routed layout in ``build/route`` to ``build/handoff`` (about five minutes on four threads after ``make
+route``). Sign-off compares the committed views with the built ones. Each view opens with the sha256 of
+the final DEF that it was written from.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``sennar_fhp.gds``
-     - the filled, routed block, with the SRAMs as the kit's abstracts
-   * - ``sennar_fhp.lef``
+   * - ``views/sennar_fhp.lef``
      - abstract: die, 346 pins with their layers and shapes, one obstruction a layer on M1 to M8 with a channel cut at every reserved M7 track, and only the supply pins on M9
-   * - ``sennar_fhp.v``
+   * - ``views/sennar_fhp_func_SS.lib``, ``_TT``, ``_FF``
+     - timing models of functional mode, one corner a session
+   * - ``views/sennar_fhp_shift_SS.lib``, ``_FF``
+     - timing models of scan shift at 100 MHz, with the scan enable timed against every clock
+   * - ``build/handoff/sennar_fhp.gds``
+     - the filled, routed block, with the SRAMs as the kit's abstracts
+   * - ``build/handoff/sennar_fhp.v``
      - the final netlist with scan and the spare cells, fillers left out
-   * - ``sennar_fhp_SS.spef``, ``sennar_fhp_FF.spef``
-     - parasitics extracted with the platform's rules (one model, so both files hold the same extraction)
-   * - ``sennar_fhp_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each written in a session with only its corner loaded, from constraints without a driving cell on the clock ports
-   * - ``constraints/``
-     - the ``func`` and ``shift`` constraints as the chip reads them, with the clock arrival written in
+   * - ``build/handoff/sennar_fhp_SS.spef``, ``_FF.spef``
+     - parasitics extracted as sign-off extracts them, with the platform's via resistance (one model, so both files hold the same extraction)
+
+The timing models give setup and hold for every data input, and the late and early delay of every
+output, both edges, against its clock pin. A data pin's tables are indexed by the slew at the pin that
+a ``BUFx4_ASAP7_75t_R`` gives on the pin's capacitance with 0 to 80 fF of chip wire, and by the clock
+pin's slew from 0 to 320 ps. They count from the driver's input less the driver delay that the chip
+computes for that lumped load, so a chip that drives a pin so reads the block's own figure. Output tables
+are indexed by the clock's slew and the chip's load (0.5 to 64 fF). The setup and hold arcs carry the
+block's 5% derates and no clock uncertainty. Delays carry no derate, so the chip applies its own derates
+and uncertainty to them. The clock pins carry the block's clock tree paths (latency without derates),
+pulse widths and periods.
+
+The views define no generated clocks, so the chip creates ``tx_fclk0`` to ``tx_fclk3`` on the block's
+output pins from ``tx_clk``, as the block's constraints do. A view has no common clock path, so the chip
+reads the transmit pin skew 8.0 to 14.4 ps above the block's own figure, whose derates stop at the branch of
+the ``tx_clk`` tree (``runs/chip_lane_check.rst``). The receive figures agree within 1 ps.
 
 ``make handoff-check`` holds the abstract to the routed DEF (outline, pin shapes, supply pins on M9, no
-obstruction on a reserved M7 track) and each Liberty view to the block's own timing of the same corner
-within 1 ps (``runs/handoff_views.rst``). On the 1.1 layout the abstract passes and the Liberty views
-miss that bound on ``dl_axis_tdata[0]`` alone, by up to 2.49 ps at SS, where the pin's 50 to 61 ps slew
-falls on the bend of the view's setup and hold tables between two index points. The chip reads those
-arcs that much off the block's own timing. The setup and hold arcs of the views carry the block's 5%
-derates and no clock uncertainty. Their delays carry no derate, so the chip applies its own derates and
-uncertainty to them. The views define no generated clocks, so the chip creates ``tx_fclk0`` to
-``tx_fclk3`` on the block's output pins from ``tx_clk``, as the block's constraints do.
+obstruction on a reserved M7 track) and every arc of each timing model, timed in a chip top, to the
+block's own timing of the same corner within 1 ps (``runs/handoff_views.rst``).
 
 Clocks
 ------

@@ -222,25 +222,89 @@ Against the chip's own table each damage shows alone::
 The moved clock edge gives 2.9 ps and not 3 because the chip derates the arc by 0.95. The session also
 stops with an error, and no row file, on a view without the ``sennar_fhp`` cell or a lane without a path.
 
-Newer views
------------
+Release 1.1.1 views
+-------------------
 
-While we worked, ``make handoff`` in build/handoff wrote ``sennar_fhp_func_SS.lib`` and ``_FF.lib`` from
-hand-off rules that are not committed yet. Their first line reads ``written by make handoff from the routed
-layout whose final.def has sha256 44ba9da2...``, the same layout as the 1.1 views, and they come from the
-same hand-off parasitics (the SPEF files differ only in their date line). We copied the two views and the
-netlist to a scratch folder and ran both targets on the copies (``CHIP_VIEW=.../sennar_fhp_func_%.lib``).
-Every figure is within 0.3 ps of the 1.1 views', each corner took 0.9 s, and the result is the same::
+Run chip-lane-02 checked the views of release 1.1.1 (commit 6c6ae1e, ``views/``), made from the layout of
+625a2a4 with the hand-off parasitics that now carry the platform's via resistance, with ``make
+chip-lane-check``. The receive figures agree with the block's table within 0.8 ps. The transmit skew stays
+8.0 to 14.4 ps above it at SS and FF, the reconvergence credit that no view can carry, so the check fails::
 
-    FAIL: 64 of 80 figures differ by more than 2.0 ps (worst +13.6 ps, lane 0 at SS, Tx skew fall)
+    ====  ======  =============  =====  =========  ==========  ======
+    Lane  Corner  Column         Chip   Reference  Difference  Result
+    ====  ======  =============  =====  =========  ==========  ======
+    0     SS      Rx setup rise  213.0  212.8      +0.2        pass
+    0     SS      Rx hold rise   180.7  180.9      -0.2        pass
+    0     SS      Rx setup fall  193.2  193.0      +0.2        pass
+    0     SS      Rx hold fall   170.8  171.1      -0.3        pass
+    0     SS      Rx margin      170.8  171.1      -0.3        pass
+    0     SS      Tx skew rise   39.8   26.3       +13.5       fail
+    0     SS      Tx skew fall   42.8   28.4       +14.4       fail
+    1     SS      Rx setup rise  223.0  222.5      +0.5        pass
+    1     SS      Rx hold rise   164.9  165.5      -0.6        pass
+    1     SS      Rx setup fall  216.5  216.0      +0.5        pass
+    1     SS      Rx hold fall   153.6  154.2      -0.6        pass
+    1     SS      Rx margin      153.6  154.2      -0.6        pass
+    1     SS      Tx skew rise   39.7   26.4       +13.3       fail
+    1     SS      Tx skew fall   42.5   28.3       +14.2       fail
+    2     SS      Rx setup rise  211.2  210.9      +0.3        pass
+    2     SS      Rx hold rise   178.4  178.9      -0.5        pass
+    2     SS      Rx setup fall  204.0  203.6      +0.4        pass
+    2     SS      Rx hold fall   161.0  161.5      -0.5        pass
+    2     SS      Rx margin      161.0  161.5      -0.5        pass
+    2     SS      Tx skew rise   39.2   26.3       +12.9       fail
+    2     SS      Tx skew fall   42.6   29.1       +13.5       fail
+    3     SS      Rx setup rise  228.7  228.2      +0.5        pass
+    3     SS      Rx hold rise   161.0  161.6      -0.6        pass
+    3     SS      Rx setup fall  210.8  210.2      +0.6        pass
+    3     SS      Rx hold fall   156.3  157.0      -0.7        pass
+    3     SS      Rx margin      156.3  157.0      -0.7        pass
+    3     SS      Tx skew rise   39.8   26.7       +13.1       fail
+    3     SS      Tx skew fall   41.9   28.1       +13.8       fail
+    0     FF      Rx setup rise  233.5  233.4      +0.1        pass
+    0     FF      Rx hold rise   182.1  182.3      -0.2        pass
+    0     FF      Rx setup fall  230.7  230.5      +0.2        pass
+    0     FF      Rx hold fall   180.0  180.1      -0.1        pass
+    0     FF      Rx margin      180.0  180.1      -0.1        pass
+    0     FF      Tx skew rise   22.7   14.1       +8.6        fail
+    0     FF      Tx skew fall   24.8   15.3       +9.5        fail
+    1     FF      Rx setup rise  234.3  233.9      +0.4        pass
+    1     FF      Rx hold rise   180.3  180.9      -0.6        pass
+    1     FF      Rx setup fall  234.5  234.0      +0.5        pass
+    1     FF      Rx hold fall   177.6  178.4      -0.8        pass
+    1     FF      Rx margin      177.6  178.4      -0.8        pass
+    1     FF      Tx skew rise   22.2   13.8       +8.4        fail
+    1     FF      Tx skew fall   24.6   15.3       +9.3        fail
+    2     FF      Rx setup rise  231.4  231.1      +0.3        pass
+    2     FF      Rx hold rise   183.2  183.6      -0.4        pass
+    2     FF      Rx setup fall  230.9  230.5      +0.4        pass
+    2     FF      Rx hold fall   180.4  180.9      -0.5        pass
+    2     FF      Rx margin      180.4  180.9      -0.5        pass
+    2     FF      Tx skew rise   21.8   13.8       +8.0        fail
+    2     FF      Tx skew fall   24.3   15.6       +8.7        fail
+    3     FF      Rx setup rise  238.8  238.3      +0.5        pass
+    3     FF      Rx hold rise   176.5  177.1      -0.6        pass
+    3     FF      Rx setup fall  235.1  234.5      +0.6        pass
+    3     FF      Rx hold fall   176.5  177.3      -0.8        pass
+    3     FF      Rx margin      176.5  177.1      -0.6        pass
+    3     FF      Tx skew rise   22.4   14.2       +8.2        fail
+    3     FF      Tx skew fall   24.1   15.1       +9.0        fail
+    ====  ======  =============  =====  =========  ==========  ======
+    FAIL: 24 of 80 figures differ by more than 2.0 ps (worst +14.4 ps, lane 0 at SS, Tx skew fall)
 
-The damaged cases gave the same lines as on the 1.1 views, with ``-3.0 ps`` on lane 1 and ``+2.9 ps`` on
-lane 2 against the chip's own table.
+The window and budget columns agree and are left out above. Before the via resistance was set, the same
+views' receive figures were 3 to 7 ps off. ``make chip-lane-check-cases`` on these views gave::
+
+    clean_block: fail, expected pass: FAIL: 24 of 80 figures differ by more than 2.0 ps (worst +14.4 ps, lane 0 at SS, Tx skew fall)
+    rx_raised_own: fail, expected fail: FAIL: 1 of 80 figures differ by more than 2.0 ps (worst -3.0 ps, lane 1 at SS, Rx setup rise)
+    tx_moved_own: fail, expected fail: FAIL: 1 of 80 figures differ by more than 2.0 ps (worst +2.8 ps, lane 2 at SS, Tx skew rise)
+    no_lane2_own: fail, expected fail: FAIL: 1 row missing (lane 2 at SS from the chip), 0 of 70 figures differ by more than 2.0 ps
+
+with ``clean_own`` passing. The target still exits with 1 on the clean case against the block's table.
 
 Not covered
 -----------
 
-- Views of release 1.1.1 from committed rules. The newer views above were copied as they stood.
 - TT, shift mode, and every port outside the lanes.
 - Chip wires and the chip's own clock tree. The top's nets are ideal.
 - Sign-off's timer. The block's table and the chip session both come from the router's timer, so a fault

@@ -1,6 +1,163 @@
 Hand-off views of the routed block
 ==================================
 
+Release 1.1.1 views
+-------------------
+
+Release 1.1.1 hands off the layout of release 1.1 (commit 625a2a4) with new timing views. The views are
+committed in ``views/`` and sign-off compares them with the ones that ``make handoff`` builds
+(``[[rebuilt]]`` in the sign-off configuration). Each file opens with the mark ``written by make handoff
+from the routed layout whose final.def has sha256 44ba9da2...``, the DEF of 625a2a4.
+
+========================================  =========  ==========================================================
+File                                      Bytes      Made from
+========================================  =========  ==========================================================
+``views/sennar_fhp.lef``                  109,507    abstract of final.odb, reserved M7 tracks cut out
+``views/sennar_fhp_func_SS.lib``, TT, FF  1,810,065  writer's view of the func constraints, data pins' tables
+                                                     rewritten (below)
+``views/sennar_fhp_shift_SS.lib``, FF     1,829,522  the same from the shift constraints, scan enable free
+========================================  =========  ==========================================================
+
+The GDS, netlist and SPEF stay build outputs (run handoff-02):
+
+=============================  ===========  ================================================================
+File in build/handoff          Bytes        sha256
+=============================  ===========  ================================================================
+``sennar_fhp.gds``             134,488,016  aec8ac7e6a2a26331f206b98d19d7144b9e461b5c2312835dbea529185757e05
+``sennar_fhp.v``               8,976,415    0f105df7d8e85f9e0861abfe96e002ecc252b1604601ed38fa5f7095ce90297a
+``sennar_fhp_SS.spef``         120,522,636  975896779833cddd1ee3692d508fc45ebeba4e6225915cd40d7059acd1155894
+``sennar_fhp_FF.spef``         120,522,636  f06c207a94bfa96bc584ee4676f494cac58232edd0e718d6a5ca202cc22a37d0
+=============================  ===========  ================================================================
+
+The GDS differs from a rebuild only in the dates of its BGNLIB and BGNSTR records; ``make
+layout-compare`` zeroes them and compares the rest record by record.
+
+Cause of the 1.1 miss
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 check looked each arc up at the slew that the block's own session computes at the pin,
+with sign-off's driver on the pin's RC network. A chip computes that slew itself, from its driver and the
+pin capacitance of the view taken as a lumped load, and adds its own driver delay. On ``dl_axis_tdata[0]``
+(13.0 fF behind 8 ps of wire) the lumped load gives 24.6 ps of driver delay and a 55.6 ps slew at SS,
+against 22.1 ps and 60.7 ps on the RC network. The view writer characterises each pin with an ideal ramp
+as well, and its setup table at a 40 ps slew was 2.5 ps off a ramp of 40 ps on the same network. Timed
+as a chip times them, the writer's views were off on every long pin, not on ``dl_axis_tdata[0]`` alone
+(run handoff-02, writer's views against the block, every timed pin):
+
+======  ============  ============  =====================  ==================
+Corner  Arcs compared Over 1 ps     Worst (pin)            After the rewrite
+======  ============  ============  =====================  ==================
+SS      1,432         320           6.03 (``scan_in[15]``)  0.69
+TT      1,432         316           6.75 (``scan_in[15]``)  0.52
+FF      1,432         314           5.54 (``scan_in[15]``)  0.45
+======  ============  ============  =====================  ==================
+
+By pin group at SS the writer's views were off by up to 5.14 ps on the MAC pins, 6.03 on the scan pins,
+2.52 on the register pins, 1.02 on the symbol-time pins, 0.45 on the resets, 0.30 on the transmit lanes and
+0.07 on the receive lanes. The arcs that failed the 1.1 check, in ps (setup and hold with the clock's
+rising edge, values counted from the driver's input, block as a chip times the view):
+
+======  =====  ========  ========  ==============  ==========  =========  ==========
+Corner  Arc    Pin edge  Block     Writer's view   Difference  Rewritten  Difference
+======  =====  ========  ========  ==============  ==========  =========  ==========
+SS      setup  rise      -55.70    -51.46          4.25        -55.70     0.00
+SS      setup  fall      -52.47    -47.86          4.61        -52.47     0.00
+SS      hold   rise      139.21    135.40          -3.81       139.21     0.00
+SS      hold   fall      156.77    152.64          -4.13       156.77     0.00
+TT      setup  rise      -69.78    -65.44          4.34        -69.78     0.00
+TT      setup  fall      -69.92    -65.28          4.64        -69.92     0.00
+TT      hold   rise      128.69    124.83          -3.86       128.69     0.00
+TT      hold   fall      143.07    138.93          -4.14       143.07     0.00
+FF      setup  rise      -76.18    -72.31          3.87        -76.18     0.00
+FF      setup  fall      -77.73    -73.34          4.39        -77.74     0.00
+FF      hold   rise      125.77    122.31          -3.46       125.77     0.00
+FF      hold   fall      138.06    134.12          -3.94       138.05     0.00
+======  =====  ========  ========  ==============  ==========  =========  ==========
+
+The hand-off extraction had a second fault. The technology LEF gives the cut layers no resistance that
+the extractor reads, so the hand-off SPEF held 11.3 Mohm of net resistance in all against 22.1 Mohm in
+sign-off's. ``flow/handoff_extract.tcl`` now gives each cut layer the platform's resistance per via
+(``setRC.tcl``, V9 as V8), and the total is 22,141,372 ohm in both files. The receive figures of the chip
+lane check moved by about 5 ps with it (``runs/chip_lane_check.rst``).
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, in a session of its own:
+
+1. The writer's view from the mode's views constraints, the layout and the corner's SPEF
+   (``build/handoff/raw``).
+2. A chip session reads that view in a top with every pin on a port (``scripts/chip_top.py``) and drives
+   each data pin with sign-off's ``BUFx4_ASAP7_75t_R`` under 0, 5, 10, 20, 40 and 80 fF of added chip wire.
+   It records the driver delay and the slew at the pin.
+3. A block session times the same pins on the layout with the same driver and added loads, the clock pins
+   at 0 to 320 ps of slew, and every output at 0.5 to 64 fF of load (``scripts/port_arcs.tcl``).
+4. ``scripts/liberty_tables.py`` writes each setup and hold table of a data pin as the block's figure less
+   the chip's driver delay, indexed by the clock pin's slew and the slew that the chip session found at the
+   pin, and each clock-to-output table and output slew against the clock's slew and the chip's load. The
+   clock pins' tree delays, pulse widths and periods and all pin capacitances stay as the writer gave them.
+
+A chip that drives a pin with sign-off's driver therefore reads the block's own figure at an index point.
+Setup and hold tables carry the block's 5% derates and no uncertainty, delays carry no derate, as before.
+The shift views leave ``scan_en`` free and give it the 3 ns tester budget against every clock, so they
+carry its setup and hold arcs (12 more than the func views).
+
+Liberty check
+~~~~~~~~~~~~~
+
+``make handoff-check`` times every pin that has an arc in the view, in a chip session on the view and in a
+block session on the layout, with the same constraints (``scripts/view_arcs.sdc``: ideal clock edges, each
+data pin launched at zero against its own clocks, sign-off's driver and 4 fF load, the block's derates), and
+compares setup and hold for each pin edge and clock edge, and the late and early delay for each output edge.
+Run handoff-02 (commit 6c6ae1e, layout of 625a2a4), in ps:
+
+=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
+View   MAC    Rx    Tx     Symbol time           Scan         Reg.   Resets       Arcs      Worst
+=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
+func   0.00   0.00  0.00   0.00                  0.69         0.00   0.03         1,432     0.69
+shift  0.00   0.00  0.00   0.00                  0.69         0.00   0.00         1,456     0.69
+=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
+
+Both rows are SS; TT gave 0.52 ps and FF 0.45 ps in both modes. The worst arcs are early delays of
+``scan_out[7]`` and ``scan_out[4]`` (0.69 and 0.44 ps on 406 and 395 ps). The pins compared are 150 MAC,
+20 receive lane, 24 transmit lane (forwarded clocks included), 25 symbol time, 32 scan (33 with
+``scan_en`` in shift), 77 register and 6 reset pins. Pins with no arc in the view are named with their
+reason in ``build/handoff/raw/ports_*.tsv``: the six clock pins (their tree delay, pulse width and period
+are the writer's and are not compared), ``reg_addr[0]`` and ``reg_addr[1]`` (unread), ``test_mode``, and
+``scan_en`` in func (held by case analysis). The register and reset pins carry setup arcs only, because
+their constraints bound them by a maximum delay and take no hold. The check took about 20 s a view.
+
+``make handoff-check-cases`` judged every case (run handoff-02)::
+
+    lef_clean: pass: PASS: build/handoff/sennar_fhp.lef matches build/handoff/layout/final.def
+    lef_whole: fail: FAIL M7: 1429 reserved tracks of 4286, ..., 1 obstructions, 1429 on a reserved track
+    pin_moved: fail: FAIL pins: 346 in the DEF, 346 in the LEF, 0 missing, 0 extra, 1 with other shapes
+    supply_m8: fail: FAIL pins: 346 in the DEF, 346 in the LEF, 0 missing, 0 extra, 2 with other shapes
+    no_m7: fail: FAIL M7: 0 obstructions and pin shapes, 21849 metal shapes of the layout, 21849 of them uncovered
+    lib_clean: pass: PASS: 1432 arcs of 334 pins within 1.0 ps of the block's timing (worst 0.69 ps)
+    lib_fast: fail: FAIL: 1432 arcs ..., 1394 differ by more than 1.0 ps (worst 538.33 ps)
+    lib_writer: fail: FAIL: 1432 arcs ..., 320 differ by more than 1.0 ps (worst 6.03 ps)
+    arc_raised: fail: FAIL: 1432 arcs ..., 1 differ by more than 1.0 ps (worst 3.00 ps)
+    index_shifted: fail: FAIL: 1432 arcs ..., 1 differ by more than 1.0 ps (worst 7.08 ps)
+    hand-off checks: both clean views pass and 8 damaged views fail
+
+The same eight damaged views are ``[[fault]]`` entries with ``release = true``, so that a release run plants
+each in a copy of the build and sees ``make handoff-check-lef`` or ``make handoff-check-liberty`` fail.
+
+Not covered in 1.1.1
+~~~~~~~~~~~~~~~~~~~~
+
+- Both sides of the Liberty check run in the router's timer, so a fault shared by that timer and the
+  chip's would not show. The chip session reads the view exactly at an index point for sign-off's driver;
+  another driver or chip wire reads between points.
+- Clock pins: tree delays, pulse widths and periods are the writer's, not compared.
+- Transmit skew at the chip is 8.0 to 14.4 ps above the block's table, because a view has no common clock path
+  to take the derate off (``runs/chip_lane_check.rst``).
+- Antenna data, the SRAMs' layout in the GDS, and typical-only SRAM views, as before.
+
+Release 1.0 and 1.1 views
+-------------------------
+
 The views were made again on the signed-off layout of commit f80082c, from a clean checkout, with
 ``make handoff handoff-check PNR_THREADS=4``: the LEF check passed, and the Liberty views agreed with the
 block's own timing within 0.59 ps at SS, 0.47 ps at TT and 0.35 ps at FF (88 arcs a corner). The tables
