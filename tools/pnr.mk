@@ -14,6 +14,9 @@ PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9764
 PNR_STAGE = $(PNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW) \
     --run-record $(PNR_DIR)/$*.record.json -exit
 
+# Settings of the router's timer that the hand-off timing sessions read, so that they time as sign-off does.
+PNR_TIMER_SETTINGS := $(CURDIR)/tools/timer.tcl
+
 # Hooks name the end checks of each stage for the run record.
 export POST_PDN_TCL := $(CURDIR)/tools/hooks/pdn_checks.tcl
 export POST_GLOBAL_PLACE_TCL := $(CURDIR)/tools/hooks/place_checks.tcl
