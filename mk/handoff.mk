@@ -79,7 +79,7 @@ $(HANDOFF_NAME)_SS.spef $(HANDOFF_NAME)_FF.spef &: $(HANDOFF_COPY)/layout.sum fl
 # wire, counted from the driver's input and indexed by the slew that the chip session finds at the pin.
 HANDOFF_RAW := $(HANDOFF_DIR)/raw
 HANDOFF_CHIP_TOP := $(HANDOFF_DIR)/chip_top.v
-ARCS_RUN = $(HANDOFF_RUN) scripts/port_arcs.tcl
+ARCS_RUN = ARCS_TIMER_SETTINGS=$(PNR_TIMER_SETTINGS) $(HANDOFF_RUN) scripts/port_arcs.tcl
 
 $(HANDOFF_CHIP_TOP): $(HANDOFF_NAME).v scripts/chip_top.py
 	python3 scripts/chip_top.py $< -o $@
@@ -124,6 +124,16 @@ $(HANDOFF_CHECK_DIR)/block_%.tsv: $(HANDOFF_RAW)/ports_%.tsv $(HANDOFF_NAME)_SS.
 	    ARCS_PORTS=$(CURDIR)/$< ARCS_SPEF=$(CURDIR)/$(call handoff_spef,$*) \
 	    ARCS_OUTPUT=$(CURDIR)/$@ $(ARCS_RUN) > $(HANDOFF_CHECK_DIR)/block_$*.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_CHECK_DIR)/block_$*.log; exit 1; }
 
+# The block session again in sign-off's timer, on the DEF, to show that the router's timer with its settings
+# times every arc as sign-off does.
+$(HANDOFF_CHECK_DIR)/signoff_timer_%.tsv: $(HANDOFF_RAW)/ports_%.tsv $(HANDOFF_NAME)_SS.spef $(HANDOFF_NAME)_FF.spef \
+        scripts/port_arcs.tcl scripts/view_arcs.sdc
+	@mkdir -p $(@D)
+	ARCS_SESSION=block ARCS_SWEEP=check ARCS_MODE=$(call handoff_mode,$*) ARCS_CORNER=$(call handoff_corner,$*) \
+	    ARCS_PORTS=$(CURDIR)/$< ARCS_SPEF=$(CURDIR)/$(call handoff_spef,$*) ARCS_DEF=$(CURDIR)/$(HANDOFF_COPY)/final.def \
+	    ARCS_OUTPUT=$(CURDIR)/$@ $(HANDOFF_ENV) openroad -threads $(PNR_THREADS) -exit -no_init scripts/port_arcs.tcl \
+	    > $(HANDOFF_CHECK_DIR)/signoff_timer_$*.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_CHECK_DIR)/signoff_timer_$*.log; exit 1; }
+
 # The chip session of a check always runs, so that a view changed in place is judged again.
 handoff_chip_arcs = ARCS_SESSION=chip ARCS_SWEEP=check ARCS_MODE=$(call handoff_mode,$(1)) \
     ARCS_CORNER=$(call handoff_corner,$(1)) ARCS_PORTS=$(CURDIR)/$(HANDOFF_RAW)/ports_$(1).tsv ARCS_VIEW=$(CURDIR)/$(2) \
@@ -131,9 +141,17 @@ handoff_chip_arcs = ARCS_SESSION=chip ARCS_SWEEP=check ARCS_MODE=$(call handoff_
 handoff_liberty_check = ( $(call handoff_chip_arcs,$(1),$(2),$(3)) || { tail -5 $(3:.tsv=.log); echo "FAIL: no chip timing of $(2)"; false; } ) \
     && python3 scripts/check_liberty_view.py $(3) $(HANDOFF_CHECK_DIR)/block_$(1).tsv --view $(2) $(4)
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_CHECK_DIR)/block_$(view).tsv)
+# Sign-off's timer reads the DEF in about nine minutes, so it times the functional views at SS and FF only.
+HANDOFF_TIMER_VIEWS := func_SS func_FF
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_CHECK_DIR)/block_$(view).tsv) \
+        $(foreach view,$(HANDOFF_TIMER_VIEWS),$(HANDOFF_CHECK_DIR)/signoff_timer_$(view).tsv)
 	$(HANDOFF_CHECK_LEF) $(HANDOFF_NAME).lef
 	@failed=0; \
+	$(foreach view,$(HANDOFF_TIMER_VIEWS),echo "== $(view), the block in the router's timer against sign-off's"; \
+	    ( python3 scripts/check_liberty_view.py $(HANDOFF_CHECK_DIR)/block_$(view).tsv \
+	        $(HANDOFF_CHECK_DIR)/signoff_timer_$(view).tsv > $(HANDOFF_CHECK_DIR)/signoff_timer_$(view).txt; \
+	      status=$$?; tail -1 $(HANDOFF_CHECK_DIR)/signoff_timer_$(view).txt; exit $$status ) || failed=1;) \
 	$(foreach view,$(HANDOFF_TIMING),echo "== $(view)"; \
 	    ( $(call handoff_liberty_check,$(view),$(HANDOFF_NAME)_$(view).lib,$(HANDOFF_CHECK_DIR)/chip_$(view).tsv,--table $(HANDOFF_CHECK_DIR)/liberty_$(view).rst) ) \
 	    || failed=1;) \

@@ -22,8 +22,17 @@ if {$session eq "block"} {
     if {$spef_file eq ""} {
         error "ARCS_SPEF names no parasitics"
     }
-    read_db [file join $layout_dir final.odb]
-    set source "layout [file join $layout_dir final.odb], parasitics [file tail $spef_file]"
+    set def_file [setting_from_env ARCS_DEF ""]
+    if {$def_file ne ""} {
+        foreach lef $lef_files {
+            read_lef $lef
+        }
+        read_def $def_file
+        set source "layout $def_file, parasitics [file tail $spef_file]"
+    } else {
+        read_db [file join $layout_dir final.odb]
+        set source "layout [file join $layout_dir final.odb], parasitics [file tail $spef_file]"
+    }
 } else {
     set view_file [setting_from_env ARCS_VIEW ""]
     set chip_netlist [setting_from_env ARCS_NETLIST ""]
@@ -34,6 +43,10 @@ if {$session eq "block"} {
     read_verilog $chip_netlist
     link_design sennar_fhp_chip
     set source "view [file tail $view_file]"
+}
+set timer_settings [setting_from_env ARCS_TIMER_SETTINGS ""]
+if {$timer_settings ne ""} {
+    source $timer_settings
 }
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] view_arcs.sdc]
@@ -98,6 +111,26 @@ proc add_row {args} {
     lappend ::rows [join $args \t]
 }
 
+# The arrival at the first point and at the end of a path, counted from its launching edge, so that a later
+# edge taken for hold drops out. The router's path points count from that edge. Sign-off's timer counts
+# from time zero, and the edge is a whole number of the launching clock's periods before the first point.
+proc launch_arrivals {end} {
+    if {![catch {$end points} points]} {
+        return [list [[lindex $points 0] arrival] [[lindex $points end] arrival]]
+    }
+    set path [$end path]
+    set first [[$path start_path] arrival]
+    set launch 0.0
+    foreach clock [all_clocks] {
+        if {[string first " [get_name $clock] " " [$path tag] "] >= 0} {
+            set period [expr {[get_property $clock period] * 1e-12}]
+            set launch [expr {floor($first / $period + 1e-9) * $period}]
+            break
+        }
+    }
+    return [list [expr {$first - $launch}] [expr {[$path arrival] - $launch}]]
+}
+
 # INPUT ARCS
 # Setup is the data arrival from the driver's input less the capturing register's clock latency plus its setup
 # time; hold is the latency less the early arrival plus the hold time. In the chip session the latency is zero
@@ -113,14 +146,12 @@ proc input_arcs {clock_slew load} {
                     if {$clock ni $clocks || ![$end is_check]} {
                         continue
                     }
-                    # Path points count from the launching edge, so a later edge taken for hold drops out.
-                    set first [lindex [$end points] 0]
-                    set data [[lindex [$end points] end] arrival]
+                    lassign [launch_arrivals $end] pin_arrival data
                     set value [expr {$kind eq "setup" ? $data - [$end target_clk_delay] + [$end margin]
                                                       : [$end target_clk_delay] - $data + [$end margin]}]
                     set key [list $clock [edge_name [[$end target_clk_edge] transition]]]
                     if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
-                        dict set worst $key [list $value [$first arrival]]
+                        dict set worst $key [list $value $pin_arrival]
                     }
                 }
                 set slew [get_property [get_ports $port] slew_${min_max}_$transition]
