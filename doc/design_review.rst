@@ -172,9 +172,9 @@ Work after the RTL freeze found these. Each has a fix or a written reason, and a
      - Open: the testbench is locked.
      - ``make window-sweeps`` (``runs/window_sweeps.rst``).
    * - F8
-     - The Liberty views of 1.1 read the setup and hold of ``dl_axis_tdata[0]`` up to 2.49 ps off the block's own timing. Timed as a chip times them, with sign-off's driver on the pin's lumped capacitance, the writer's views were off on every long pin, by up to 6.03 ps at SS (``scan_in[15]``), 320 arcs over 1 ps.
+     - The Liberty views of 1.1 read the setup and hold of ``dl_axis_tdata[0]`` up to 2.49 ps off the block's own timing. Timed as a chip times them, with sign-off's driver on the pin's lumped capacitance, against the block timed as sign-off times it, the writer's views were off by up to 13.25 ps at SS (``dl_axis_tdata[41]``), 354 arcs over 1 ps.
      - medium
-     - Release 1.1.1 writes every data pin's tables from the block's own timing with that driver, indexed by the slew that the chip computes at the pin (commit 6c6ae1e). Worst arc 0.69 ps.
+     - Release 1.1.1 writes every data pin's tables from the block's own timing with that driver, indexed by the slew that the chip computes at the pin (commit 6c6ae1e), in the router's timer with joint inputs off as in sign-off (commit 2be670e). Worst arc 0.69 ps, and the block's arcs within 0.23 ps of sign-off's timer.
      - ``make handoff-check`` on every timed pin, and the damaged views of ``make handoff-check-cases`` (``runs/handoff_views.rst``).
    * - F9
      - The hand-off extraction gave the via layers no resistance, so its SPEF held half of sign-off's net resistance, and the chip read receive hold up to 6.7 ps better than the block's table.

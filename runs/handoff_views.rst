@@ -40,38 +40,40 @@ with sign-off's driver on the pin's RC network. A chip computes that slew itself
 pin capacitance of the view taken as a lumped load, and adds its own driver delay. On ``dl_axis_tdata[0]``
 (13.0 fF behind 8 ps of wire) the lumped load gives 24.6 ps of driver delay and a 55.6 ps slew at SS,
 against 22.1 ps and 60.7 ps on the RC network. The view writer characterises each pin with an ideal ramp
-as well, and its setup table at a 40 ps slew was 2.5 ps off a ramp of 40 ps on the same network. Timed
-as a chip times them, the writer's views were off on every long pin, not on ``dl_axis_tdata[0]`` alone
-(run handoff-02, writer's views against the block, every timed pin):
+as well, and its setup table at a 40 ps slew was 2.5 ps off a ramp of 40 ps on the same network. Its
+session also timed the inputs of a gate that carry one signal as switching together, which sign-off's
+timer does not (tools notes). Timed as a chip times them, against the block timed as sign-off times it,
+the writer's views were off on most long pins, not on ``dl_axis_tdata[0]`` alone (run handoff-02, every
+timed pin of the func views):
 
-======  ============  ============  =====================  ==================
-Corner  Arcs compared Over 1 ps     Worst (pin)            After the rewrite
-======  ============  ============  =====================  ==================
-SS      1,432         320           6.03 (``scan_in[15]``)  0.69
-TT      1,432         316           6.75 (``scan_in[15]``)  0.52
-FF      1,432         314           5.54 (``scan_in[15]``)  0.45
-======  ============  ============  =====================  ==================
+======  =============  =========  ===============================  =================
+Corner  Arcs compared  Over 1 ps  Worst (pin)                      After the rewrite
+======  =============  =========  ===============================  =================
+SS      1,456          354        13.25 (``dl_axis_tdata[41]``)    0.69
+TT      1,456          350        12.33 (``ul_axis_tready``)       0.52
+FF      1,456          348        10.07 (``ul_axis_tready``)       0.45
+======  =============  =========  ===============================  =================
 
-By pin group at SS the writer's views were off by up to 5.14 ps on the MAC pins, 6.03 on the scan pins,
-2.52 on the register pins, 1.02 on the symbol-time pins, 0.45 on the resets, 0.30 on the transmit lanes and
-0.07 on the receive lanes. The arcs that failed the 1.1 check, in ps (setup and hold with the clock's
-rising edge, values counted from the driver's input, block as a chip times the view):
+By pin group at SS the writer's views were off by up to 13.25 ps on the MAC pins, 13.16 on the resets, 6.03
+on the scan pins, 5.82 on the register pins, 1.02 on the symbol-time pins, 0.30 on the transmit lanes and
+0.07 on the receive lanes. Their clock tree paths were exact. The arcs that failed the 1.1 check, in ps
+(setup and hold with the clock's rising edge, counted from the driver's input):
 
 ======  =====  ========  ========  ==============  ==========  =========  ==========
 Corner  Arc    Pin edge  Block     Writer's view   Difference  Rewritten  Difference
 ======  =====  ========  ========  ==============  ==========  =========  ==========
-SS      setup  rise      -55.70    -51.46          4.25        -55.70     0.00
+SS      setup  rise      -55.74    -51.46          4.28        -55.74     0.00
 SS      setup  fall      -52.47    -47.86          4.61        -52.47     0.00
-SS      hold   rise      139.21    135.40          -3.81       139.21     0.00
-SS      hold   fall      156.77    152.64          -4.13       156.77     0.00
+SS      hold   rise      139.20    135.40          -3.80       139.20     0.00
+SS      hold   fall      156.59    152.64          -3.95       156.58     -0.00
 TT      setup  rise      -69.78    -65.44          4.34        -69.78     0.00
-TT      setup  fall      -69.92    -65.28          4.64        -69.92     0.00
-TT      hold   rise      128.69    124.83          -3.86       128.69     0.00
-TT      hold   fall      143.07    138.93          -4.14       143.07     0.00
+TT      setup  fall      -69.92    -65.28          4.64        -69.92     -0.00
+TT      hold   rise      128.68    124.83          -3.86       128.68     -0.00
+TT      hold   fall      142.91    138.93          -3.98       142.91     -0.00
 FF      setup  rise      -76.18    -72.31          3.87        -76.18     0.00
-FF      setup  fall      -77.73    -73.34          4.39        -77.74     0.00
+FF      setup  fall      -77.73    -73.34          4.39        -77.74     -0.00
 FF      hold   rise      125.77    122.31          -3.46       125.77     0.00
-FF      hold   fall      138.06    134.12          -3.94       138.05     0.00
+FF      hold   fall      137.98    134.12          -3.86       137.98     -0.00
 ======  =====  ========  ========  ==============  ==========  =========  ==========
 
 The hand-off extraction had a second fault. The technology LEF gives the cut layers no resistance that
@@ -109,23 +111,30 @@ Liberty check
 block session on the layout, with the same constraints (``scripts/view_arcs.sdc``: ideal clock edges, each
 data pin launched at zero against its own clocks, sign-off's driver and 4 fF load, the block's derates), and
 compares setup and hold for each pin edge and clock edge, and the late and early delay for each output edge.
-Run handoff-02 (commit 6c6ae1e, layout of 625a2a4), in ps:
+It also holds each clock pin's earliest and latest tree path to the block's clock latency without derates.
+Both sessions run in the router's timer with joint inputs off (``tools/timer.tcl``), and the block session
+runs again in sign-off's timer on the DEF at func SS and FF. Run handoff-02 (commit 2be670e, layout of
+625a2a4), worst difference in ps:
 
-=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
-View   MAC    Rx    Tx     Symbol time           Scan         Reg.   Resets       Arcs      Worst
-=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
-func   0.00   0.00  0.00   0.00                  0.69         0.00   0.03         1,432     0.69
-shift  0.00   0.00  0.00   0.00                  0.69         0.00   0.00         1,456     0.69
-=====  =====  ====  =====  ====================  ===========  =====  ===========  ========  =====
+======  ======  =====  ====  ====  ======  ====  =====  ======  =====  =====  =====
+View    Trees   MAC    Rx    Tx    Symbol  Scan  Reg.   Resets  Arcs   Pins   Worst
+======  ======  =====  ====  ====  ======  ====  =====  ======  =====  =====  =====
+func    0.00    0.00   0.00  0.00  0.00    0.69  0.00   0.03    1,456  340    0.69
+shift   0.00    0.00   0.00  0.00  0.00    0.69  0.00   0.00    1,480  341    0.69
+======  ======  =====  ====  ====  ======  ====  =====  ======  =====  =====  =====
 
 Both rows are SS; TT gave 0.52 ps and FF 0.45 ps in both modes. The worst arcs are early delays of
-``scan_out[7]`` and ``scan_out[4]`` (0.69 and 0.44 ps on 406 and 395 ps). The pins compared are 150 MAC,
-20 receive lane, 24 transmit lane (forwarded clocks included), 25 symbol time, 32 scan (33 with
-``scan_en`` in shift), 77 register and 6 reset pins. Pins with no arc in the view are named with their
-reason in ``build/handoff/raw/ports_*.tsv``: the six clock pins (their tree delay, pulse width and period
-are the writer's and are not compared), ``reg_addr[0]`` and ``reg_addr[1]`` (unread), ``test_mode``, and
+``scan_out[7]`` and ``scan_out[4]`` (0.69 and 0.44 ps on 406 and 395 ps). The block session in sign-off's
+timer agreed with the router's within 0.22 ps at SS and 0.23 ps at FF on all 1,456 arcs, so every arc of the
+views lies within 0.92 ps of sign-off's timing. The pins compared are the 6 clock pins, 150 MAC, 20 receive
+lane, 24 transmit lane (forwarded clocks included), 25 symbol time, 32 scan (33 with ``scan_en`` in shift),
+77 register and 6 reset pins. Pins with no arc in the view are listed with their timing groups in
+``build/handoff/raw/ports_*.tsv``: ``reg_addr[0]`` and ``reg_addr[1]`` (unread), ``test_mode``, and
 ``scan_en`` in func (held by case analysis). The register and reset pins carry setup arcs only, because
-their constraints bound them by a maximum delay and take no hold. The check took about 20 s a view.
+their constraints bound them by a maximum delay and take no hold. The clock pins' pulse widths and periods
+are the writer's and are not compared, because the block's timer reports a pulse-width slack at each sink
+and no figure at the port of the same kind. The router's sessions took about 20 s a view, sign-off's about
+nine minutes.
 
 ``make handoff-check-cases`` judged every case (run handoff-02)::
 
@@ -134,23 +143,25 @@ their constraints bound them by a maximum delay and take no hold. The check took
     pin_moved: fail: FAIL pins: 346 in the DEF, 346 in the LEF, 0 missing, 0 extra, 1 with other shapes
     supply_m8: fail: FAIL pins: 346 in the DEF, 346 in the LEF, 0 missing, 0 extra, 2 with other shapes
     no_m7: fail: FAIL M7: 0 obstructions and pin shapes, 21849 metal shapes of the layout, 21849 of them uncovered
-    lib_clean: pass: PASS: 1432 arcs of 334 pins within 1.0 ps of the block's timing (worst 0.69 ps)
-    lib_fast: fail: FAIL: 1432 arcs ..., 1394 differ by more than 1.0 ps (worst 538.33 ps)
-    lib_writer: fail: FAIL: 1432 arcs ..., 320 differ by more than 1.0 ps (worst 6.03 ps)
-    arc_raised: fail: FAIL: 1432 arcs ..., 1 differ by more than 1.0 ps (worst 3.00 ps)
-    index_shifted: fail: FAIL: 1432 arcs ..., 1 differ by more than 1.0 ps (worst 7.08 ps)
-    hand-off checks: both clean views pass and 8 damaged views fail
+    lib_clean: pass: PASS: 1456 arcs of 340 pins within 1.0 ps of the block's timing (worst 0.69 ps)
+    lib_fast: fail: FAIL: 1456 arcs ..., 1418 differ by more than 1.0 ps (worst 535.44 ps)
+    lib_writer: fail: FAIL: 1456 arcs ..., 354 differ by more than 1.0 ps (worst 13.25 ps)
+    arc_raised: fail: FAIL: 1456 arcs ..., 1 differ by more than 1.0 ps (worst 3.00 ps)
+    index_shifted: fail: FAIL: 1456 arcs ..., 1 differ by more than 1.0 ps (worst 7.08 ps)
+    tree_raised: fail: FAIL: 1456 arcs ..., 1 differ by more than 1.0 ps (worst 3.00 ps)
+    hand-off checks: both clean views pass and 9 damaged views fail
 
-The same eight damaged views are ``[[fault]]`` entries with ``release = true``, so that a release run plants
+The same nine damaged views are ``[[fault]]`` entries with ``release = true``, so that a release run plants
 each in a copy of the build and sees ``make handoff-check-lef`` or ``make handoff-check-liberty`` fail.
 
 Not covered in 1.1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-- Both sides of the Liberty check run in the router's timer, so a fault shared by that timer and the
-  chip's would not show. The chip session reads the view exactly at an index point for sign-off's driver;
-  another driver or chip wire reads between points.
-- Clock pins: tree delays, pulse widths and periods are the writer's, not compared.
+- The chip session runs in the router's timer only, so a fault in its reading of a view would not show.
+  It reads the view exactly at an index point for sign-off's driver; another driver or chip wire reads
+  between points.
+- Clock pins: pulse widths and periods are the writer's, not compared. Sign-off's timer times the block
+  session of the func views at SS and FF only.
 - Transmit skew at the chip is 8.0 to 14.4 ps above the block's table, because a view has no common clock path
   to take the derate off (``runs/chip_lane_check.rst``).
 - Antenna data, the SRAMs' layout in the GDS, and typical-only SRAM views, as before.
