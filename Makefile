@@ -17,6 +17,8 @@ help:
 	@echo "make handoff-check  the abstract against the layout, and every timed pin of each Liberty view against the block"
 	@echo "make handoff-check-cases  damaged views, each of which the hand-off checks must fail"
 	@echo "make views      copy the built views into views/ for a release commit"
+	@echo "make handoff-sdc-check  the chip's constraint copies against the ports' slacks of the sign-off run (after make signoff)"
+	@echo "make reference-check  the committed reference registers against the sign-off run's"
 	@echo "make chip-lane-check  the lane hand-off table timed at a chip top through the Liberty views alone"
 	@echo "make layout-compare  a rebuilt layout against LAYOUT_REFERENCE: DEF byte for byte, GDS record by record"
 	@echo "make picture    the routed layout picture"
@@ -36,6 +38,7 @@ include flow/flow.mk
 include flow/route.mk
 include mk/picture.mk
 include mk/handoff.mk
+include mk/handoff_sdc.mk
 include mk/chip_check.mk
 include mk/layout_compare.mk
 include mk/lane_cells.mk
@@ -82,6 +85,6 @@ signoff: route handoff
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
-    handoff-check handoff-check-cases
+    handoff-check handoff-check-cases reference-check
 
 .PHONY: help check-function check-bench check-early ci signoff signoff-checks

@@ -26,16 +26,17 @@ HANDOFF_FILES := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HAN
     $(HANDOFF_NAME)_FF.spef $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_NAME)_$(view).lib)
 HANDOFF_VIEWS := $(HANDOFF_FILES)
 
-handoff: $(HANDOFF_VIEWS)
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))
+handoff: $(HANDOFF_VIEWS) handoff-sdc
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES)) constraints
 
 # The views of a release are committed in views/, each marked with the layout it was written from. Sign-off
 # compares them with the ones built here.
 VIEWS_DIR := views
 
-views: $(HANDOFF_NAME).lef $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_NAME)_$(view).lib)
-	@mkdir -p $(VIEWS_DIR)
-	cp $^ $(VIEWS_DIR)/
+views: $(HANDOFF_NAME).lef $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_NAME)_$(view).lib) handoff-sdc
+	@mkdir -p $(VIEWS_DIR)/constraints
+	cp $(filter %.lef %.lib,$^) $(VIEWS_DIR)/
+	cp $(HANDOFF_SDC_COPIES) $(VIEWS_DIR)/constraints/
 
 # The layout is copied before any view is made, so that a route run which starts meanwhile cannot mix two
 # layouts in the views. A GDS older than the database means that a route run is under way.

@@ -36,6 +36,8 @@ $(HANDOFF_SDC_COPIES) &: $(REFERENCE_REGISTERS) scripts/handoff_sdc.py $(HANDOFF
 # The check times the MAC, symbol-time and scan ports at SS and FF, the corners of the hand-off parasitics.
 # Each session writes SESSION/port_slacks_MODE_CORNER.tsv:
 #   signoff            sign-off's own session again, from the run folder with the helper
+#   copy_signoff       the copy in sign-off's timer on the run's database, the platform's libraries and the
+#                      hand-off parasitics
 #   copy               the copy in the router's timer on the hand-off layout, libraries and parasitics
 # and, for make handoff-sdc-steps, one input at a time between the two:
 #   step_constraints   the copy in sign-off's timer on the run's libraries, database and parasitics
@@ -71,6 +73,16 @@ $(HANDOFF_SDC_CHECK)/copy/port_slacks_%.tsv: scripts/port_slacks.tcl $(HANDOFF_S
 	    $(HANDOFF_SDC_ROUTER) $(handoff_sdc_log)
 	$(handoff_sdc_quiet)
 
+# The copy in sign-off's timer with the hand-off parasitics and the platform's libraries, on the run's
+# database, as a chip that reads the views with the copies times the ports.
+$(HANDOFF_SDC_CHECK)/copy_signoff/port_slacks_%.tsv: scripts/port_slacks.tcl $(HANDOFF_SDC_COPIES) \
+        $(HANDOFF_SDC_SIGNOFF)/report.json $(HANDOFF_SDC_VIEWS)/sennar_fhp_SS.spef $(HANDOFF_SDC_VIEWS)/sennar_fhp_FF.spef
+	@mkdir -p $(@D)
+	$(HANDOFF_SDC_SESSION) $(HANDOFF_SDC_RUN_FILES) $(HANDOFF_SDC_COPY) SLACKS_LIBRARIES=platform \
+	    SLACKS_SPEF=$(abspath $(HANDOFF_SDC_VIEWS))/sennar_fhp_$(if $(filter FF,$(call handoff_sdc_corner,$*)),FF,SS).spef \
+	    $(HANDOFF_SDC_OPENROAD) $(handoff_sdc_log)
+	$(handoff_sdc_quiet)
+
 $(HANDOFF_SDC_CHECK)/step_constraints/port_slacks_%.tsv: scripts/port_slacks.tcl $(HANDOFF_SDC_COPIES) \
         $(HANDOFF_SDC_SIGNOFF)/report.json
 	@mkdir -p $(@D)
@@ -98,12 +110,19 @@ $(HANDOFF_SDC_CHECK)/step_libraries/port_slacks_%.tsv: scripts/port_slacks.tcl $
 # corner's parasitics as the typical views are, so that every copy is seen to read without a warning.
 HANDOFF_SDC_COMPARE = python3 scripts/compare_port_slacks.py
 
-handoff-sdc-check: $(call handoff_sdc_slacks,signoff) $(call handoff_sdc_slacks,copy) \
+handoff-sdc-check: $(call handoff_sdc_slacks,signoff) $(call handoff_sdc_slacks,copy_signoff) \
         $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_CHECK)/copy/port_slacks_$(mode)_TT.tsv)
-	@$(HANDOFF_SDC_COMPARE) $(HANDOFF_SDC_CHECK)/signoff $(HANDOFF_SDC_CHECK)/copy \
+	@$(HANDOFF_SDC_COMPARE) $(HANDOFF_SDC_CHECK)/signoff $(HANDOFF_SDC_CHECK)/copy_signoff \
 	    --signoff $(HANDOFF_SDC_SIGNOFF) --registers $(REFERENCE_REGISTERS) > $(HANDOFF_SDC_CHECK)/comparison.txt; \
 	status=$$?; echo "table: $(HANDOFF_SDC_CHECK)/comparison.txt"; \
 	sed -n '/^Worst/,$$p' $(HANDOFF_SDC_CHECK)/comparison.txt | grep . || tail -20 $(HANDOFF_SDC_CHECK)/comparison.txt; \
+	exit $$status
+
+# The same copies in the router's timer, which reads an output delay's reference pin otherwise (tools notes).
+handoff-sdc-router: $(call handoff_sdc_slacks,signoff) $(call handoff_sdc_slacks,copy)
+	@$(HANDOFF_SDC_COMPARE) $(HANDOFF_SDC_CHECK)/signoff $(HANDOFF_SDC_CHECK)/copy \
+	    --signoff $(HANDOFF_SDC_SIGNOFF) --registers $(REFERENCE_REGISTERS) > $(HANDOFF_SDC_CHECK)/router.txt; \
+	status=$$?; sed -n '/^Worst/,$$p' $(HANDOFF_SDC_CHECK)/router.txt | grep . || tail -20 $(HANDOFF_SDC_CHECK)/router.txt; \
 	exit $$status
 
 # Where the two sessions part, one input at a time. A step that differs is a finding, not a failure, but a
@@ -184,5 +203,5 @@ handoff-sdc-check-cases: $(call handoff_sdc_slacks,signoff)
 	expect slacks_empty ERROR $(HANDOFF_SDC_COMPARE) $(HANDOFF_SDC_CHECK)/signoff $(HANDOFF_SDC_DAMAGED)/empty; \
 	[ $$failed -eq 0 ] && echo "constraint copy checks: the clean case passes and 5 damaged cases fail"
 
-.PHONY: reference-registers reference-check handoff-sdc handoff-sdc-check handoff-sdc-steps handoff-sdc-transmit \
+.PHONY: reference-registers reference-check handoff-sdc handoff-sdc-check handoff-sdc-router handoff-sdc-steps handoff-sdc-transmit \
     handoff-sdc-check-cases

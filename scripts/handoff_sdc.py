@@ -151,7 +151,8 @@ def main():
                 if not registers:
                     raise CopyError('%s: no reference register for %s at %s' % (args.registers, mode, corner))
                 name = 'sennar_fhp_%s_%s.sdc' % (mode, corner)
-                texts[name] = copy_text(args.constraints, mode, corner, registers, run, args.multicycle)
+                mark = '# written by make handoff from the routed layout whose final.def has sha256 %s\n' % checksum
+                texts[name] = mark + copy_text(args.constraints, mode, corner, registers, run, args.multicycle)
     except (OSError, CopyError) as error:
         print('FAIL: %s' % error)
         return 1
