@@ -25,6 +25,8 @@ the final DEF that it was written from.
      - timing models of functional mode, one corner a session
    * - ``views/sennar_fhp_shift_SS.lib``, ``_FF``
      - timing models of scan shift at 100 MHz, with the scan enable timed against every clock
+   * - ``views/constraints/sennar_fhp_MODE_CORNER.sdc``
+     - the ``func`` and ``shift`` constraints at SS, TT and FF as the chip reads them, each port budget counted from sign-off's reference register
    * - ``build/handoff/sennar_fhp.gds``
      - the filled, routed block, with the SRAMs as the kit's abstracts
    * - ``build/handoff/sennar_fhp.v``
@@ -70,24 +72,29 @@ The clocks are asynchronous to each other, and every crossing inside the block i
 ``set_max_delay`` of at most the faster clock's period. The top must not put clock groups between them.
 The block's trees meet 80 ps of skew and 350 ps of insertion on core_clk and tx_clk at every corner.
 The insertion that the chip sees at the registers behind the ports is their mean clock arrival, which
-sign-off run signoff-05 gives per corner (figures ``clock_arrival_*``). The constraints that ``make handoff``
-copies for the chip count the port budgets from one register near that mean, found in the hand-off
-session's own timing at SS (``build/handoff/clock_arrival_SS.txt``, last column):
+sign-off run signoff-05 gives per corner (figures ``clock_arrival_*``):
 
-========  ==============  ==============  ==============  ======================
-Clock     SS (ps)         TT (ps)         FF (ps)         Copied constraints, SS
-========  ==============  ==============  ==============  ======================
-core_clk  300.0           233.4           198.5           279.9
-tx_clk    120.5           91.0            76.3            91.7
-rx_fclk0  163.2           126.2           107.1           149.5
-rx_fclk1  164.6           125.1           104.5           146.2
-rx_fclk2  183.9           142.9           121.4           167.4
-rx_fclk3  174.6           135.2           115.2           155.1
-========  ==============  ==============  ==============  ======================
+========  ========  ========  ========
+Clock     SS (ps)   TT (ps)   FF (ps)
+========  ========  ========  ========
+core_clk  300.0     233.4     198.5
+tx_clk    120.5     91.0      76.3
+rx_fclk0  163.2     126.2     107.1
+rx_fclk1  164.6     125.1     104.5
+rx_fclk2  183.9     142.9     121.4
+rx_fclk3  174.6     135.2     115.2
+========  ========  ========  ========
 
-The copied constraints' reference registers arrive 13.7 to 28.8 ps (tx_clk) earlier than sign-off's
-mean at SS, so a chip that reads them times the MAC and symbol-time ports up to that much differently
-from the block's sign-off. This is listed as open in the README.
+The block's constraints count the MAC, symbol-time and scan budgets from a register near that mean, which
+sign-off's helper chooses for each clock, mode and corner. The chip's copies in ``views/constraints``, one
+self-contained file a mode and corner (``sennar_fhp_func_SS.sdc`` to ``sennar_fhp_shift_FF.sdc``), name
+the register that the helper chose in run signoff-05 (``constraints/reference_registers.tsv``), so the
+chip reads the file of the corner that it times. Read in sign-off's timer with the hand-off parasitics,
+the copies give sign-off's port slacks (``runs/handoff_constraints.rst``). The router's timer takes an
+output delay's reference register as a capturing clock and reads the MAC and scan outputs up to 38.4 ps
+worse (tools notes). In shift, the scan enable holds the test enable of every clock gate high. The chip's
+timer must pass the clock through such a gate, as sign-off's libraries let it do, because with the
+kit's libraries as installed the registers behind the gates, and with them the MAC ports, go untimed.
 
 The top balances its own registers on ``core_clk`` and ``tx_clk`` to these figures. ``tx_fclk0`` to
 ``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR,

@@ -36,8 +36,8 @@ $(HANDOFF_SDC_COPIES) &: $(REFERENCE_REGISTERS) scripts/handoff_sdc.py $(HANDOFF
 # The check times the MAC, symbol-time and scan ports at SS and FF, the corners of the hand-off parasitics.
 # Each session writes SESSION/port_slacks_MODE_CORNER.tsv:
 #   signoff            sign-off's own session again, from the run folder with the helper
-#   copy_signoff       the copy in sign-off's timer on the run's database, the platform's libraries and the
-#                      hand-off parasitics
+#   copy_signoff       the copy in sign-off's timer on the run's database and libraries and the hand-off
+#                      parasitics
 #   copy               the copy in the router's timer on the hand-off layout, libraries and parasitics
 # and, for make handoff-sdc-steps, one input at a time between the two:
 #   step_constraints   the copy in sign-off's timer on the run's libraries, database and parasitics
@@ -73,12 +73,13 @@ $(HANDOFF_SDC_CHECK)/copy/port_slacks_%.tsv: scripts/port_slacks.tcl $(HANDOFF_S
 	    $(HANDOFF_SDC_ROUTER) $(handoff_sdc_log)
 	$(handoff_sdc_quiet)
 
-# The copy in sign-off's timer with the hand-off parasitics and the platform's libraries, on the run's
-# database, as a chip that reads the views with the copies times the ports.
+# The copy in sign-off's timer with the hand-off parasitics, on the run's database and libraries. With the
+# platform's own libraries the timer passes no clock through a clock gate whose test enable is held high,
+# so in shift the registers behind the gates, and the MAC ports, go untimed.
 $(HANDOFF_SDC_CHECK)/copy_signoff/port_slacks_%.tsv: scripts/port_slacks.tcl $(HANDOFF_SDC_COPIES) \
         $(HANDOFF_SDC_SIGNOFF)/report.json $(HANDOFF_SDC_VIEWS)/sennar_fhp_SS.spef $(HANDOFF_SDC_VIEWS)/sennar_fhp_FF.spef
 	@mkdir -p $(@D)
-	$(HANDOFF_SDC_SESSION) $(HANDOFF_SDC_RUN_FILES) $(HANDOFF_SDC_COPY) SLACKS_LIBRARIES=platform \
+	$(HANDOFF_SDC_SESSION) $(HANDOFF_SDC_RUN_FILES) $(HANDOFF_SDC_COPY) \
 	    SLACKS_SPEF=$(abspath $(HANDOFF_SDC_VIEWS))/sennar_fhp_$(if $(filter FF,$(call handoff_sdc_corner,$*)),FF,SS).spef \
 	    $(HANDOFF_SDC_OPENROAD) $(handoff_sdc_log)
 	$(handoff_sdc_quiet)

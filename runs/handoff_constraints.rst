@@ -16,6 +16,42 @@ that the session loads, and sign-off loads one corner a session. The registers d
 same in both modes. A file per mode with a corner variable would save little, and a chip that forgot the
 variable would time every corner with one register.
 
+The copies are committed in ``views/constraints`` with the views, and sign-off compares them with the ones
+that ``make handoff`` builds. Read in sign-off's timer with the hand-off parasitics of release 1.1.1, they
+give every port slack of sign-off run signoff-05 exactly (run sdc-check-01, below). The router's timer
+reads them otherwise on the outputs, which is a difference of the timers and stays listed.
+
+Release 1.1.1 check
+-------------------
+
+``make handoff-sdc-check`` times the MAC, symbol-time and scan ports, and ``scan_en`` in shift, in
+sign-off's timer on the run's database and libraries, once with the project's constraints and sign-off's
+helper, as the run did, and once with each copy and the hand-off parasitics (``build/handoff``, whose
+extraction now gives the cut layers the platform's via resistance). Run sdc-check-01 (commit 551bb2e with
+the copy session on the run's libraries, sign-off run signoff-05, hand-off build of run handoff-02)::
+
+    Worst difference by mode, corner and check (copy less sign-off):
+      func   SS  hold     +0.000 ps  dl_axis_tdata[0]
+      func   SS  setup    +0.000 ps  dl_axis_tdata[0]
+      func   FF  hold     +0.000 ps  dl_axis_tdata[0]
+      func   FF  setup    +0.000 ps  dl_axis_tdata[0]
+      shift  SS  hold     +0.000 ps  dl_axis_tdata[0]
+      shift  SS  setup    +0.000 ps  dl_axis_tdata[0]
+      shift  FF  hold     +0.000 ps  dl_axis_tdata[0]
+      shift  FF  setup    +0.000 ps  dl_axis_tdata[0]
+    PASS: 1656 slacks compared, 0 differ by more than 1 ps, 0 missing, 0 faults in the sign-off session
+
+The run took 10 min on two threads a session beside two other runs. The same copies also read without a
+warning at TT in the router. A first try took the platform's libraries in the copy session: the timer
+then passes no clock through a clock gate whose test enable is held high, so in shift the 712 slacks of
+the ports behind gated registers (the MAC ports) were missing, and the func slacks were equal. Sign-off's
+libraries time those registers, and the chip must too (integration notes, section Clocks).
+``make reference-check`` in ``make signoff`` holds the committed table to the run's own choice: run
+signoff-07 chose the same 36 registers as signoff-05.
+
+The sections below are the first comparison, in the router's timer on the release 1.1 hand-off views
+(``make handoff-sdc-router`` now).
+
 Reference registers
 -------------------
 

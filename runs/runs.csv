@@ -24,3 +24,8 @@ signoff-04,5339fd5,final,11.1,0.0,10.9,0,0,39511,51186,"whole run with --record 
 signoff-05,625a2a4,final,10.9,0.0,11.0,0,0,39562,51186,"release 1.1 layout (gated FIFO storage, receive FIFOs at 16, derived 270.0 um core, pin order of 1.0): whole run from a clean checkout with --record, SIGNOFF PASS, 28 groups; power 69.5 mW, IR 1.09% VSS; core_clk 335.8 ps insertion at SS; drc on 157 of 784 windows"
 signoff-06,b4e2455,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout, layout of 625a2a4: SIGNOFF PASS, 29 groups, record within 2%; own checks pass (floorplan and pin order, reserved tracks, SLVT 5.3%, clock trees, lane table, lane cells, four-state reset runs and scan flush)"
 release-02,b4e2455,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release from a clean checkout after make route and make handoff: SIGNOFF PASS, 29 groups; release 1.1, tagged v1.1 where tags are kept"
+handoff-02,2be670e,handoff,,,,,,,,"release 1.1.1 views on the layout of 625a2a4: data pins' tables from the block's timing with sign-off's driver, shift views, via resistance in the extraction, joint inputs off; Liberty check on every timed pin 0.69 ps worst (1,456 arcs func, 1,480 shift), block within 0.23 ps of sign-off's timer; writer's views 13.25 ps worst; 9 damaged views fail (runs/handoff_views.rst)"
+chip-lane-02,6c6ae1e,handoff,,,,,,,,"lane table at a chip top through the 1.1.1 views: receive within 0.8 ps of runs/lane_table.rst, transmit skew 8.0 to 14.4 ps above it (no reconvergence credit in a view); check fails and is listed (runs/chip_lane_check.rst)"
+layout-compare-01,4c336bc,final,,,,,,,,"make layout-compare of the route of a clean checkout against that of 625a2a4 (run signoff-05): final.def identical, final.gds equal record by record apart from the dates of 227 BGNLIB and BGNSTR records"
+signoff-07,4c336bc,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout with the views first: SIGNOFF PASS, 30 groups with rebuilt; own checks and hand-off checks pass; reference registers equal those of signoff-05; 131 min beside other runs"
+sdc-check-01,551bb2e,handoff,,,,,,,,"make handoff-sdc-check: the chip's constraint copies in sign-off's timer with the 1.1.1 hand-off parasitics against sign-off run signoff-05, 1656 port slacks of MAC, symbol-time and scan ports at SS and FF in both modes, all equal (0.000 ps); in the router's timer up to 38.4 ps worse on outputs (runs/handoff_constraints.rst)"
