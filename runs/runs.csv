@@ -29,3 +29,6 @@ chip-lane-02,6c6ae1e,handoff,,,,,,,,"lane table at a chip top through the 1.1.1 
 layout-compare-01,4c336bc,final,,,,,,,,"make layout-compare of the route of a clean checkout against that of 625a2a4 (run signoff-05): final.def identical, final.gds equal record by record apart from the dates of 227 BGNLIB and BGNSTR records"
 signoff-07,4c336bc,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout with the views first: SIGNOFF PASS, 30 groups with rebuilt; own checks and hand-off checks pass; reference registers equal those of signoff-05; 131 min beside other runs"
 sdc-check-01,551bb2e,handoff,,,,,,,,"make handoff-sdc-check: the chip's constraint copies in sign-off's timer with the 1.1.1 hand-off parasitics against sign-off run signoff-05, 1656 port slacks of MAC, symbol-time and scan ports at SS and FF in both modes, all equal (0.000 ps); in the router's timer up to 38.4 ps worse on outputs (runs/handoff_constraints.rst)"
+signoff-08,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout, layout and views first: SIGNOFF PASS, 30 groups with rebuilt (12 views); own checks, hand-off checks (every timed pin, 9 damaged views, sign-off's timer within 0.23 ps) and the reference registers pass; layout equal to 625a2a4's apart from GDS dates (runs/signoff-08-release-04.rst)"
+release-03,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release after make route and make handoff: SIGNOFF FAIL on faults, 4 of 9, because the checkout held no block timing of the Liberty check, so the five Liberty faults failed on the clean copy too"
+release-04,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release in the same checkout after the Liberty check's block timing: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9; release 1.1.1, tagged v1.1.1 where tags are kept"

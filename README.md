@@ -9,15 +9,27 @@ and plays each symbol out at its strobe on four transmit lanes. It is one flat A
 
 ![Routed layout of release 1.1: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
 
-**Release 1.1 is signed off.** It takes back area and clock power from release 1.0 with the same
+**Release 1.1.1 is the hand-off of release 1.1.** The RTL, the layout and the sign-off figures are those
+of release 1.1, whose layout comes from commit 625a2a4. A layout rebuilt from later commits equals it: the
+DEF byte for byte and the GDS record by record apart from its dates (`make layout-compare`). Release 1.1.1
+changes the chip's views and their checks. The views are committed in `views/`, every data pin's tables
+come from the block's own timing as a chip reads them, shift views join the functional ones, and the
+chip's constraint copies count each port budget from the register that sign-off chose. From clean
+checkouts of commit 551bb2e, `make signoff` gave SIGNOFF PASS with every own check passing (run
+signoff-08), and `signoff run --release` after `make route`, `make handoff` and the hand-off check's block
+timing gave SIGNOFF PASS with the committed views compared and the damaged views caught (run release-04). A
+first release run (release-03) failed its faults group, because that checkout held no block timing for the
+Liberty check to compare with. Commit 551bb2e is tagged v1.1.1
+where tags are kept. Records: `runs/handoff_views.rst`, `runs/handoff_constraints.rst`,
+`runs/chip_lane_check.rst` and `runs/signoff-08-release-04.rst`. Later commits change documents, run records
+and the rule of `make handoff-sdc-check`, which neither run uses.
+
+Release 1.1 (commit b4e2455, tag v1.1) took back area and clock power from release 1.0 with the same
 function, ports, clocks, modes and targets: receive FIFOs at 16 entries, FIFO storage written through a
-clock gate per entry, and an outline derived from the netlist at 52% starting utilization. Its layout is
-that of commit 625a2a4, which later commits leave unchanged. The whole sign-off run signoff-05 from a
-clean checkout of 625a2a4 recorded `runs/signoff.csv`. From clean checkouts of commit b4e2455,
-`make signoff` gave SIGNOFF PASS with every own check passing (run signoff-06), and `signoff run --release`
-after `make handoff` gave SIGNOFF PASS (run release-02). Commit b4e2455 is tagged v1.1 where tags are kept.
-Records: `runs/signoff-05.rst` and
-`runs/signoff-06-release-02.rst`. The 1.1 figures below are signoff-05's unless the row says otherwise.
+clock gate per entry, and an outline derived from the netlist at 52% starting utilization. The whole
+sign-off run signoff-05 from a clean checkout of 625a2a4 recorded `runs/signoff.csv`, and the 1.1 figures
+below are signoff-05's unless the row says otherwise (records `runs/signoff-05.rst` and
+`runs/signoff-06-release-02.rst`).
 
 Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept): check it out and run
 `make route`, `make signoff` or `make handoff` there. The gating trial of 1.1 rebuilt it from that commit
@@ -25,7 +37,7 @@ to the clock tree stage on this machine (`runs/clock_gating_trial.rst`).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | From (1.1) |
+| Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | From |
 |---|---|---|---|---|
 | Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | run signoff-05 |
 | Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | `runs/signoff-05.rst` |
@@ -48,11 +60,31 @@ to the clock tree stage on this machine (`runs/clock_gating_trial.rst`).
 | Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | run signoff-05, `runs/mutants.rst` |
 | Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | run signoff-05 |
 | Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | `make gls` in `make signoff` |
-| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps | abstract passes; Liberty misses on `dl_axis_tdata[0]`, up to 2.49 ps | `runs/handoff_views.rst` |
+| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps on 15 pins | 1.1: Liberty up to 2.49 ps off on `dl_axis_tdata[0]`. 1.1.1: every timed pin of func and shift views, 0.69 ps worst on 1,456 arcs, block within 0.23 ps of sign-off's timer | `runs/handoff_views.rst`, run handoff-02 |
+| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | `runs/handoff_constraints.rst`, run sdc-check-01 |
+| Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | `make layout-compare`, runs layout-compare-01 and signoff-08 |
+| Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | `runs/chip_lane_check.rst`, run chip-lane-02 |
 
 Run names refer to `runs/runs.csv` and the records beside it. The SRAMs have typical, abstract views
 only, so every figure on a path through them, and the power and IR figures, are estimates. 1.0 figures
 are those of its README (runs signoff-02 and release-01).
+
+## Release 1.1.1 changes
+
+- Timing views. The writer characterised each input with an ideal ramp on a lumped load, and a chip that
+  drives a pin with sign-off's driver read setup and hold up to 13.25 ps off the block on long pins. Every
+  data pin's setup, hold and clock-to-output tables are now written from the block's own timing with that
+  driver under 0 to 80 fF of chip wire, indexed by the slew that a chip session finds at the pin.
+- Shift views at SS and FF, with the scan enable timed against every clock.
+- The hand-off extraction gives the via layers the platform's resistance, so its SPEF equals sign-off's.
+  The hand-off timing sessions turn off the router's joint-input model, as sign-off times.
+- `make handoff-check` times every pin with an arc in each view, in a chip top and in the block, and the
+  clock pins' tree paths. `make handoff-check-cases` judges nine damaged views, which are also release
+  faults of the sign-off configuration.
+- The chip's constraint copies, one file a mode and corner, count each budget from the register that
+  sign-off's helper chose in run signoff-05 (`constraints/reference_registers.tsv`).
+- `make chip-lane-check` times the lane table at a chip top through the views alone, and `make
+  layout-compare` holds a rebuilt layout to the released one.
 
 ## Release 1.1 changes
 
@@ -95,16 +127,16 @@ Closed:
   reserved M7 tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics,
   four-state reset runs and the scan flush with the gated storage in the chains.
 - Mutant survivors answered by tests or proofs, or listed (`runs/mutants.rst`).
-- Hand-off views from `make handoff`, and the integration notes (`doc/integration.rst`).
+- Hand-off views of release 1.1.1 in `views/`, compared with the built ones by sign-off, checked on every
+  timed pin by `make handoff-check` with nine damaged views in `make handoff-check-cases`, and the
+  integration notes (`doc/integration.rst`).
 
 Open:
 
-- `make handoff-check` fails on the Liberty views of 1.1: the setup and hold arcs of
-  `dl_axis_tdata[0]` differ from the block's own timing by up to 2.49 ps at SS, 2.05 ps at TT and 1.42
-  ps at FF, against the check's 1.0 ps (one `dl_axis_tvalid` arc by 1.01 ps at SS). The views' tables
-  interpolate linearly across the bend of the setup and hold curves at that pin's 50 to 61 ps slew. The
-  abstract check passes. `make handoff-check-cases` stops at its clean case for the same reason, so the
-  damaged views were not judged on 1.1 (`runs/handoff_views.rst`).
+- Through the views the chip reads transmit pin skew 8.0 to 14.4 ps above the block's lane table (at most
+  42.8 ps against the 100 ps budget), because a view has no common clock path on which to take the
+  derates off. `make chip-lane-check` fails on those columns and stays listed; the receive columns agree
+  within 0.8 ps (`runs/chip_lane_check.rst`).
 - Mutant 19 (core_clk inverted at one transmit storage clock gate) is listed as timing only, and 110 (the
   first stage of a receive reset synchroniser) as a release moved by one cycle that the specification
   does not fix (`runs/mutants.rst`).
@@ -118,11 +150,14 @@ Open:
   pessimism. The model leaves out glitches, settling time, the data and traffic during recovery.
 - Two crossings are listed with a reason and not verified by the sign-off command: the static
   `PRBS_PER_SYMBOL` into the receive lanes, and the reset ports beyond their synchronisers.
-- The constraints that `make handoff` copies for the chip count the port budgets from one register near
-  the mean clock arrival, found in the hand-off session's own timing (integration notes, section Clocks).
-  The Liberty views are functional only and their check compares them with the layout tool's timing, not
-  sign-off's. The hand-off SPEF files for SS and FF hold one extraction, since the platform's rules have
-  one model.
+- The router's timer reads the chip's constraint copies otherwise than sign-off's on the outputs: it takes an
+  output delay's reference register as a capturing clock, and reads the MAC and scan outputs up to 38.4 ps
+  worse (`make handoff-sdc-router`, tools notes). In sign-off's timer the copies give every port slack of
+  the run (`make handoff-sdc-check`). In shift, a chip whose libraries pass no clock through a clock gate
+  with its test enable held high leaves the MAC ports untimed (integration notes, section Clocks).
+- The clock pins' pulse widths and periods in the views are the writer's and are not compared. The chip
+  sessions of the Liberty check run in the router's timer only. The hand-off SPEF files for SS and FF hold
+  one extraction, since the platform's rules have one model.
 - DRC runs on the windows that the sign-off command draws (157 of 784), and the SRAMs are abstracts in the
   GDS with typical timing views only.
 
@@ -140,8 +175,12 @@ make synth       # build/syn/sennar_fhp.synth.v
 make pnr         # build/pnr/detail_place.def
 make route       # build/route/final.def and final.gds
 make signoff     # route, the whole sign-off run (only SIGNOFF PASS passes), then the own checks
-make handoff     # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC in build/handoff (after make route)
-make handoff-check  # the abstract and the Liberty views against the routed layout
+make handoff     # GDS, LEF, Liberty of func and shift, netlist, SPEF and SDC in build/handoff (after make route)
+make handoff-check  # the abstract, and every timed pin of each Liberty view against the block
+make handoff-check-cases  # damaged views that the hand-off checks must fail
+make views       # copy the built views into views/ for a release commit
+make chip-lane-check  # the lane table at a chip top through the views alone
+make layout-compare LAYOUT_REFERENCE=DIR  # a rebuilt layout against a released one
 make picture     # the routed layout picture
 make sim         # the testbench in the simulator
 make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop
@@ -151,5 +190,9 @@ make lane-cells-check # every pin of a lane on the same cells in the routed layo
 make gls         # four-state reset runs and the scan flush
 make model       # reorder protocol models
 ```
+
+A release run is `make route`, `make handoff` and `make handoff-check`, then `signoff run
+signoff/sennar_fhp.toml --release`: its faults time damaged views against the block timing that the
+hand-off check leaves in `build/handoff/check`.
 
 CI runs `.ci/run`, which calls `make ci`. Every stage reruns when the content of its inputs changes.
