@@ -27,8 +27,8 @@ Release 1.1.1 check
 ``make handoff-sdc-check`` times the MAC, symbol-time and scan ports, and ``scan_en`` in shift, in
 sign-off's timer on the run's database and libraries, once with the project's constraints and sign-off's
 helper, as the run did, and once with each copy and the hand-off parasitics (``build/handoff``, whose
-extraction now gives the cut layers the platform's via resistance). Run sdc-check-01 (commit 551bb2e with
-the copy session on the run's libraries, sign-off run signoff-05, hand-off build of run handoff-02)::
+extraction now gives the cut layers the platform's via resistance). Run sdc-check-01 (the rule of commit
+ff9ad92, sign-off run signoff-05, hand-off build of run handoff-02)::
 
     Worst difference by mode, corner and check (copy less sign-off):
       func   SS  hold     +0.000 ps  dl_axis_tdata[0]
