@@ -6,7 +6,6 @@ module stress_tb #(
 );
 
   localparam int LANES = 4;
-  localparam real CORE_PERIOD = 0.9412;
   localparam real LANE_PERIOD = 2.0345;
   localparam int PRBS = 273;
   localparam int SYMBOL_SLOTS = 4384;     // element slots of a 30 kHz symbol, data in the first PRBS * 12
@@ -61,6 +60,7 @@ module stress_tb #(
   );
 
   // CASE
+  real core_period = 0.9412;              // ns, from +period_ns
   int seed = 1;
   int symbols = 2;
   int prbs_per_packet = 0;
@@ -79,6 +79,9 @@ module stress_tb #(
   initial begin
     real ppm;
 
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period <= 0.0) $fatal(1, "core_clk period %0.4f ns", core_period);
+    $display("STRESS core_clk period %0.4f ns", core_period);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("prbs_per_packet=%d", prbs_per_packet));
@@ -98,8 +101,24 @@ module stress_tb #(
   end
 
   // CLOCKS
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    wait (case_ready);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
   always #(LANE_PERIOD / 2) tx_clk = ~tx_clk;
+
+  // Each half period is rounded to the 1 ps precision, so the period that runs can differ from the one asked
+  // for (0.942 ns for 0.9412). It is measured to show which.
+  initial begin
+    realtime first;
+
+    wait (case_ready);
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (1000) @(posedge core_clk);
+    $display("STRESS measured over 1000 cycles: core_clk %0.4f ns", ($realtime - first) / 1000.0);
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_clock
     initial begin

@@ -6,12 +6,12 @@ module tx_stress_tb #(
 );
 
   localparam int LANES = 4;
-  localparam real CORE_PERIOD = 0.9412;
   localparam real TX_PERIOD = 2.0346;
   localparam int PRBS = 273;
   localparam int PAIRS = PRBS * 6;
   localparam int SYMBOL_CYCLES = 17536;   // tx_clk cycles of a symbol other than the first of a slot
   localparam int POINTER_BITS = $clog2(TX_FIFO_DEPTH) + 1;
+  localparam int CORE_SIDE_CYCLES = 11;    // read pointer crossing and conversion 3, restart to FIFO write 8
 
   // DUT PORTS
   logic core_clk = 1'b0;
@@ -54,10 +54,13 @@ module tx_stress_tb #(
   );
 
   // CASE
+  real core_period = 0.9412;              // ns, from +period_ns
   int seed = 1;
   int symbols = 3;
   int symbol_cycles = SYMBOL_CYCLES;
   int pointer_delay = 0;
+  real core_side_ns;
+  real phase_fraction;
   real core_ppm = 0.0;
   real tx_ppm = 0.0;
   real core_phase;
@@ -69,9 +72,12 @@ module tx_stress_tb #(
   bit case_ready = 1'b0;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period <= 0.0) $fatal(1, "core_clk period %0.4f ns", core_period);
+    $display("STRESS core_clk period %0.4f ns", core_period);
     void'($value$plusargs("seed=%d", seed));
     state = seed;
-    core_phase = CORE_PERIOD * ($unsigned($random(state)) % 1000) / 1000.0;
+    core_phase = core_period * ($unsigned($random(state)) % 1000) / 1000.0;
     tx_phase = TX_PERIOD * ($unsigned($random(state)) % 1000) / 1000.0;
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("symbol_cycles=%d", symbol_cycles));
@@ -79,9 +85,20 @@ module tx_stress_tb #(
     void'($value$plusargs("core_ppm=%f", core_ppm));
     void'($value$plusargs("tx_ppm=%f", tx_ppm));
     void'($value$plusargs("core_phase=%f", core_phase));
+    if ($value$plusargs("core_phase_fraction=%f", phase_fraction)) core_phase = core_period * phase_fraction;
+    if (core_phase < 0.0 || core_phase >= core_period) begin
+      $fatal(1, "core_clk phase %0.3f ns outside the period of %0.4f ns", core_phase, core_period);
+    end
     void'($value$plusargs("tx_phase=%f", tx_phase));
     void'($value$plusargs("core_jitter=%f", core_jitter));
-    core_half = CORE_PERIOD * (1.0 + core_ppm * 1e-6) / 2.0;
+    // The core side of the credit round trip is a time, while the RTL's own part of it is a fixed number of
+    // cycles, so only the rest is made up by the late pointer, to the nearest cycle at the run's period.
+    if ($value$plusargs("core_side_ns=%f", core_side_ns)) begin
+      if ($test$plusargs("pointer_delay=")) $fatal(1, "both pointer_delay and core_side_ns given");
+      pointer_delay = int'(core_side_ns / core_period) - CORE_SIDE_CYCLES;
+      if (pointer_delay < 0) $fatal(1, "core side of %0.2f ns shorter than %0d cycles", core_side_ns, CORE_SIDE_CYCLES);
+    end
+    core_half = core_period * (1.0 + core_ppm * 1e-6) / 2.0;
     tx_half = TX_PERIOD * (1.0 + tx_ppm * 1e-6) / 2.0;
     $display("STRESS depths receive %0d, transmit %0d; core_clk %0.6f ns from %0.3f ns, jitter %0.3f ns; tx_clk %0.6f ns from %0.3f ns; read pointer delay %0d",
              RX_FIFO_DEPTH, TX_FIFO_DEPTH, 2.0 * core_half, core_phase, core_jitter, 2.0 * tx_half, tx_phase,
@@ -108,6 +125,32 @@ module tx_stress_tb #(
     wait (case_ready);
     #(tx_phase + 0.05);
     forever #(tx_half) tx_clk = ~tx_clk;
+  end
+
+  // Each half period is rounded to the 1 ps precision, so the periods that run can differ from those asked
+  // for (0.942 ns and 2.034 ns at the defaults). They are measured to show which.
+  initial begin
+    realtime core_start;
+    realtime core_mean;
+    realtime tx_start;
+    realtime tx_mean;
+
+    wait (case_ready);
+    fork
+      begin
+        @(posedge core_clk);
+        core_start = $realtime;
+        repeat (1000) @(posedge core_clk);
+        core_mean = ($realtime - core_start) / 1000.0;
+      end
+      begin
+        @(posedge tx_clk);
+        tx_start = $realtime;
+        repeat (1000) @(posedge tx_clk);
+        tx_mean = ($realtime - tx_start) / 1000.0;
+      end
+    join
+    $display("STRESS measured over 1000 cycles: core_clk %0.4f ns, tx_clk %0.4f ns", core_mean, tx_mean);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_rx_clock
