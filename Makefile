@@ -48,6 +48,7 @@ include tools/stress.mk
 include mk/gls.mk
 include tools/gls.mk
 include mk/model.mk
+include mk/survey.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.
