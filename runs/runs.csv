@@ -32,3 +32,5 @@ sdc-check-01,551bb2e,handoff,,,,,,,,"make handoff-sdc-check: the chip's constrai
 signoff-08,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"make signoff from a clean checkout, layout and views first: SIGNOFF PASS, 30 groups with rebuilt (12 views); own checks, hand-off checks (every timed pin, 9 damaged views, sign-off's timer within 0.23 ps) and the reference registers pass; layout equal to 625a2a4's apart from GDS dates (runs/signoff-08-release-04.rst)"
 release-03,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release after make route and make handoff: SIGNOFF FAIL on faults, 4 of 9, because the checkout held no block timing of the Liberty check, so the five Liberty faults failed on the clean copy too"
 release-04,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release in the same checkout after the Liberty check's block timing: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9; release 1.1.1, tagged v1.1.1 where tags are kept"
+survey-941,cca4580,global_route,10.3,0.0,8.6,0,,39472,51186,"make speed-survey CORE_PERIOD_PS=941.2: the released scripts and constraints in build/survey/941.2, netlist, placed DEF and every stage checksum equal to the 551bb2e build; core_clk worst setup 112.2 ps after the tree and 97.5 ps after global route at SS, hold 6.0 ps at FF; WNS is the lane 3 transmit window (record: Speed survey of release 1.1.1 at core_clk 800 ps)"
+survey-800,cca4580,global_route,10.7,0.0,5.6,5,,39504,51103,"make speed-survey CORE_PERIOD_PS=800.0 with scan ports at 280 ps: cell area 8,607.3 um2 against the 9,028.6 um2 ceiling of the 270.0 um core, core unchanged; core_clk worst setup -0.3 ps after the tree (reorder request to SRAM) and +35.7 ps after global route (ul_axis_tready), no hold miss at FF; GR 5 edges over adjusted capacity with free tracks (record: Speed survey of release 1.1.1 at core_clk 800 ps)"
