@@ -60,3 +60,33 @@ sim-verilator: $(SIM_DIR)/verilator/$(SIM_TOP)
 	[ $$fail -eq 0 ]
 
 .PHONY: sim sim-verilator
+
+# The twelve runs at each core period of SIM_PERIODS, from one build. A run passes only if it also reports
+# the period it was given.
+SIM_PERIODS ?= 0.9412 0.87 0.8
+
+sim-periods: $(SIM_DIR)/verilator/$(SIM_TOP)
+	@pass=0; fail=0; \
+	for period in $(SIM_PERIODS); do \
+	    mkdir -p $(SIM_DIR)/verilator/p$$period; start=$$(date +%s.%N); \
+	    for run in $(SIM_RUNS); do \
+	        log=$(SIM_DIR)/verilator/p$$period/$$run.log; \
+	        $(SIM_DIR)/verilator/$(SIM_TOP) +$${run//,/ +} +period_ns=$$period > $$log 2>&1; \
+	        status=$$?; \
+	        last=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	        given=$$(sed -n 's/.*core_clk \([0-9.]*\) ns requested.*/\1/p' $$log | head -1); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '%Error' $$log && [ -n "$$given" ] && \
+	            awk -v a=$$given -v b=$$period 'BEGIN { exit !(a - b < 1e-6 && b - a < 1e-6) }'; then \
+	            pass=$$((pass + 1)); verdict=pass; \
+	        else \
+	            fail=$$((fail + 1)); verdict=fail; \
+	        fi; \
+	        echo "sim-periods $$period $$run: $$verdict, exit $$status, period $${given:-not reported}," \
+	            "$$(grep -E '^FIGURE|%Error|^ERROR' $$log | head -3 | tr '\n' ' ')"; \
+	    done; \
+	    echo "period $$period ns: runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+.PHONY: sim-periods
