@@ -28,6 +28,8 @@ help:
 	@echo "make stress-tx  transmit credit loop stress runs at depths 16 and 8"
 	@echo "make tx-depth-trial  the twelve testbench runs with 8 transmit FIFO entries, and the pass end at 16 and 8"
 	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
+	@echo "make window-sweeps-periods  the window sweeps at each core period of WINDOW_PERIODS"
+	@echo "make sim-periods  the twelve testbench runs at each core period of SIM_PERIODS (0.9412, 0.87, 0.8 ns)"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
 

@@ -113,15 +113,17 @@ model-handshake-faults: $(HANDSHAKE_DIR)/bench/run16-$(firstword $(HANDSHAKE_SEE
 	$(HANDSHAKE_MODEL)/faults.sh $(HANDSHAKE_DIR)/faults $(HANDSHAKE_PYTHON) $(HANDSHAKE_THREADS) $<
 
 # WINDOW SWEEPS
-# The locked runs test=window and test=lock with a probe beside the testbench, on a copy of the RTL with the
-# transmit FIFO depth given. Each sweep must reach both sides of its boundary.
-WINDOW_DIR ?= build/window
+# The runs test=window and test=lock with a probe beside the testbench, on a copy of the RTL with the
+# transmit FIFO depth given, at the core period of SIM_PERIOD_NS. Each sweep must reach both sides of its
+# boundary.
+WINDOW_DIR ?= build/window/p$(SIM_PERIOD_NS)
+WINDOW_PERIODS ?= 0.9412 0.87 0.8
 WINDOW_TX_DEPTH ?= 16
 WINDOW_RUN := $(WINDOW_DIR)/tx$(WINDOW_TX_DEPTH)
 WINDOW_LOGS := $(WINDOW_RUN)/window.log $(WINDOW_RUN)/lock.log
 WINDOW_TABLE := python3 scripts/window_sweeps.py table
 
-.PHONY: window-sweeps window-sweeps-cases
+.PHONY: window-sweeps window-sweeps-cases window-sweeps-periods
 
 $(WINDOW_RUN)/rtl/files.f: rtl/files.f $(shell cat rtl/files.f)
 	rm -rf $(@D)
@@ -143,6 +145,12 @@ $(WINDOW_RUN)/%.log: $(WINDOW_RUN)/rtl/files.f $(WINDOW_RUN)/window_probe.sv $(S
 window-sweeps: $(WINDOW_LOGS)
 	@$(WINDOW_TABLE) --window $(WINDOW_RUN)/window.log --lock $(WINDOW_RUN)/lock.log \
 	    --points $(WINDOW_RUN)/points.txt | tee $(WINDOW_RUN)/sweeps.txt; exit $${PIPESTATUS[0]}
+
+window-sweeps-periods:
+	@for period in $(WINDOW_PERIODS); do \
+	    echo "window sweeps at $$period ns"; \
+	    $(MAKE) --no-print-directory window-sweeps SIM_PERIOD_NS=$$period WINDOW_DIR=build/window/p$$period || exit 1; \
+	done
 
 # Doctored logs that the table must refuse: the latest edge all on time, a bench that failed, and a run cut
 # off before the packet records.
