@@ -19,7 +19,7 @@ $(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	mkdir -p $(SYN_DIR)/ref
 	SYNTH_VT="$(SYNTH_VT)" $(GATESYN) --run-record $(SYN_DIR)/sennar_fhp.synth.json \
 	    tools/synth.tcl rtl/files.f $(SYN_DIR) $(EPC) > $(SYN_DIR)/sennar_fhp.synth.log 2>&1 \
-	    || { tail -20 $(SYN_DIR)/sennar_fhp.synth.log; exit 1; }
+	    || { rm -f $@; tail -20 $(SYN_DIR)/sennar_fhp.synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYN_DIR)/sennar_fhp.synth.log
 
 # EQUIVALENCE
