@@ -34,3 +34,6 @@ release-03,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release af
 release-04,551bb2e,final,10.9,0.0,11.0,0,0,39562,51186,"signoff run --release in the same checkout after the Liberty check's block timing: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9; release 1.1.1, tagged v1.1.1 where tags are kept"
 survey-941,cca4580,global_route,10.3,0.0,8.6,0,,39472,51186,"make speed-survey CORE_PERIOD_PS=941.2: the released scripts and constraints in build/survey/941.2, netlist, placed DEF and every stage checksum equal to the 551bb2e build; core_clk worst setup 112.2 ps after the tree and 97.5 ps after global route at SS, hold 6.0 ps at FF; WNS is the lane 3 transmit window (record: Speed survey of release 1.1.1 at core_clk 800 ps)"
 survey-800,cca4580,global_route,10.7,0.0,5.6,5,,39504,51103,"make speed-survey CORE_PERIOD_PS=800.0 with scan ports at 280 ps: cell area 8,607.3 um2 against the 9,028.6 um2 ceiling of the 270.0 um core, core unchanged; core_clk worst setup -0.3 ps after the tree (reorder request to SRAM) and +35.7 ps after global route (ul_axis_tready), no hold miss at FF; GR 5 edges over adjusted capacity with free tracks (record: Speed survey of release 1.1.1 at core_clk 800 ps)"
+stress-02,d385da0,bench,,,,,,,,"stress targets with core_clk from +period_ns at the default 0.9412 ns: every stress-01 log and margin reproduced; receive worst 4 of 12 entries, never full; transmit worst fill 11 and 3, margins 174 and 36 cycles (record: Stress runs at a core_clk of 800 ps)"
+stress-03,d385da0,bench,,,,,,,,"stress targets at STRESS_PERIOD_NS=0.8 STRESS_LIMIT=11: receive worst 4 of 11 entries, never full; transmit worst fill 11 and 3, margins 207 and 44 cycles; make stress-check-cases fails, only step_2 fills 4 entries (record: Stress runs at a core_clk of 800 ps)"
+tx-depth-02,624f74d,bench,,,,,,,,"make tx-depth-trial at SIM_PERIOD_NS=0.8: 12 of 12 runs pass at 16 transmit entries, test=tx_underflow fails at 8 as at 941.2 ps; full pass ends 251.0 to 251.5 ns before the last pair at 16 (record: Stress runs at a core_clk of 800 ps)"
