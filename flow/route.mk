@@ -55,10 +55,7 @@ $(ROUTE_DIR)/eco.sum: $(ROUTE_DIR)/route.odb
 $(ROUTE_DIR)/finish.sum: $(ROUTE_DIR)/eco.odb
 
 # The SRAMs have no layout in the kit and stay as their LEF abstracts.
-route_inputs_gds := flow/def_to_gds.py $(ROUTE_DIR)/final.def
-$(ROUTE_DIR)/gds.sum: $(ROUTE_DIR)/final.odb
-
-$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/gds.sum
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/def_to_gds.py
 	$(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=$(ROUTE_DIR)/final.def -rd output=$@ \
 	    -rd lefs="$(PNR_LEFS)" -rd cells="$(ROUTE_GDS_FILES)" -r flow/def_to_gds.py > $(ROUTE_DIR)/gds.log 2>&1 \
 	    || { rm -f $@; tail -5 $(ROUTE_DIR)/gds.log; exit 1; }
