@@ -37,3 +37,7 @@ survey-800,cca4580,global_route,10.7,0.0,5.6,5,,39504,51103,"make speed-survey C
 stress-02,d385da0,bench,,,,,,,,"stress targets with core_clk from +period_ns at the default 0.9412 ns: every stress-01 log and margin reproduced; receive worst 4 of 12 entries, never full; transmit worst fill 11 and 3, margins 174 and 36 cycles (record: Stress runs at a core_clk of 800 ps)"
 stress-03,d385da0,bench,,,,,,,,"stress targets at STRESS_PERIOD_NS=0.8 STRESS_LIMIT=11: receive worst 4 of 11 entries, never full; transmit worst fill 11 and 3, margins 207 and 44 cycles; make stress-check-cases fails, only step_2 fills 4 entries (record: Stress runs at a core_clk of 800 ps)"
 tx-depth-02,624f74d,bench,,,,,,,,"make tx-depth-trial at SIM_PERIOD_NS=0.8: 12 of 12 runs pass at 16 transmit entries, test=tx_underflow fails at 8 as at 941.2 ps; full pass ends 251.0 to 251.5 ns before the last pair at 16 (record: Stress runs at a core_clk of 800 ps)"
+function-941,415435e,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants with the design file at 941.2 ps: pass; coverage 99.825% lines, 99.071% branches, mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 as in 1.1.1 (record: Testbench at the run's core_clk period)"
+function-800,415435e,bench,,,,,,,,"the same groups on a scratch copy whose design file gives core_clk 0.8 ns: pass, runs applied 0.8 ns; coverage and mutants as at 941.2 ps; ul_msps 469.6, dl_msps 2195.1 (record: Testbench at the run's core_clk period)"
+sim-periods-01,b3c1768,bench,,,,,,,,"make sim-periods: twelve of twelve runs pass at 941.2, 870 and 800 ps, 15.0, 13.5 and 13.1 s; 941.2 ps logs equal the 1.1.1 testbench's apart from the period line (record: Testbench at the run's core_clk period)"
+window-periods-01,80b3b6e,bench,,,,,,,,"make window-sweeps-periods: all four sweeps cross their boundaries at 941.2, 870 and 800 ps; lock release boundary 15/16 cycles at 941.2 and 870, 14/15 at 800 (record: Testbench at the run's core_clk period)"
