@@ -349,6 +349,141 @@ classifier to classifier (5.6 ps after the tree at 800), the scan input into the
 2,608 hold buffers at 800 against 1,692 and 2,620 at 941.2. The figures leave out the extra 20 ps that
 the repairs add at the SRAM clock pins.
 
+Worst path of each listed family
+--------------------------------
+
+The last data stages, arrival and slack of each listed family's worst path at SS, 800 ps after the
+tree, from ``build/survey/800.0/timing/cts_setup_paths.rpt`` of run survey-800 (times in ps from the
+launch edge, clock insertion included).
+
+::
+
+    reorder -> reorder sram
+      Startpoint: u_downlink.u_reorder.req_we[1]$_DFF_P_
+      Endpoint: u_downlink.u_reorder.g_macro[1].u_sram.u_macro
+        17.2  472.3 v _052027_/Y (INVx11_ASAP7_75t_SL)
+       394.7  867.0 v load_slew8981/Y (BUFx6f_ASAP7_75t_SL)
+        80.6  947.6 v u_downlink.u_reorder.g_macro[1].u_sram.u_macro/we_in (fakeram7_2048x39)
+              947.6   data arrival time
+               -0.3   slack (VIOLATED)
+
+    port ul_axis_tready -> framebuf
+      Startpoint: ul_axis_tready (input port clocked by core_clk)
+      Endpoint: u_ul_framebuf.output_count[1]$_DFF_P_
+        41.3  962.3 ^ _072341_/Y (AND2x2_ASAP7_75t_R)
+        26.4  988.7 ^ hold11717/Y (BUFx2_ASAP7_75t_R)
+         0.0  988.7 ^ u_ul_framebuf.output_count[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+              988.7   data arrival time
+               40.9   slack (MET)
+
+    port dl_axis_tvalid -> parser
+      Startpoint: dl_axis_tvalid (input port clocked by core_clk)
+      Endpoint: u_downlink.u_parser.beat_bytes[15]$_DFFE_PP_
+        65.1  926.7 ^ _072621_/Y (AO32x1_ASAP7_75t_R)
+        32.0  958.7 ^ hold12543/Y (BUFx2_ASAP7_75t_R)
+         0.0  958.7 ^ u_downlink.u_parser.beat_bytes[15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              958.7   data arrival time
+               82.3   slack (MET)
+
+    parser -> classifier
+      Startpoint: u_downlink.u_parser.beat_bytes[22]$_DFFE_PP_
+      Endpoint: u_downlink.u_parser.u_classify.packet_frame[13]$_DFFE_PP_
+        54.3  955.1 ^ remap11349/Y (XOR2x2_ASAP7_75t_R)
+        26.5  981.6 ^ remap11350/Y (AO22x1_ASAP7_75t_L)
+         0.0  981.6 ^ u_downlink.u_parser.u_classify.packet_frame[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              981.6   data arrival time
+               54.6   slack (MET)
+
+    classifier -> classifier
+      Startpoint: u_downlink.u_parser.u_classify.now_index[1]$_DFF_P_
+      Endpoint: u_downlink.u_parser.u_classify.distance_up[17]$_DFF_P_
+        34.7  971.8 ^ _076113_/Y (OR2x2_ASAP7_75t_L)
+        25.3  997.1 ^ remap10393/Y (XNOR2x1_ASAP7_75t_L)
+         0.0  997.1 ^ u_downlink.u_parser.u_classify.distance_up[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+              997.1   data arrival time
+               60.6   slack (MET)
+
+    parser -> parser
+      Startpoint: u_downlink.u_parser.queue_mem[0][246]$_DFFE_PP_
+      Endpoint: u_downlink.u_parser.dl_axis_tready$_DFF_P_
+        11.6  950.7 ^ _083266_/Y (INVx1_ASAP7_75t_L)
+        38.6  989.3 ^ _084598_/Y (AO33x2_ASAP7_75t_L)
+         0.5  989.9 ^ u_downlink.u_parser.dl_axis_tready$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+              989.9   data arrival time
+               63.9   slack (MET)
+
+    compressor -> compressor
+      Startpoint: u_ul_compress.select_chunk[2]$_DFFE_PP_
+      Endpoint: u_ul_compress.shift_value[58]$_DFFE_PP_
+        63.6  977.1 v _060404_/Y (AO33x2_ASAP7_75t_R)
+        27.3 1004.3 v _060405_/Y (AO21x1_ASAP7_75t_L)
+         0.0 1004.3 v u_ul_compress.shift_value[58]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+             1004.3   data arrival time
+               71.9   slack (MET)
+
+    playout -> playout
+      Startpoint: u_downlink.u_playout.pair_valid[1]$_DFF_P_
+      Endpoint: u_downlink.u_playout.waiting$_DFFE_PP_
+        39.8  992.1 ^ _084526_/Y (AO32x1_ASAP7_75t_SL)
+         7.2  999.3 v _084527_/Y (INVx1_ASAP7_75t_SL)
+         0.0  999.3 v u_downlink.u_playout.waiting$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+              999.3   data arrival time
+               75.3   slack (MET)
+
+    parser -> reorder
+      Startpoint: u_downlink.u_parser.read_pointer[0]$_DFFE_PP_
+      Endpoint: u_downlink.u_reorder.req_addr[69]$_DFFE_PP_
+       108.4  951.5 v _078261_/Y (AO33x2_ASAP7_75t_L)
+        31.4  982.9 v _078262_/Y (AO21x1_ASAP7_75t_L)
+         0.0  982.9 v u_downlink.u_reorder.req_addr[69]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              982.9   data arrival time
+               82.4   slack (MET)
+
+    framebuf -> framebuf
+      Startpoint: u_ul_framebuf.done_head[0]$_DFFE_PP_
+      Endpoint: u_ul_framebuf.reader_last_word[5]$_DFFE_PP_
+        23.4  943.8 ^ remap10446/Y (XNOR2x1_ASAP7_75t_L)
+        27.2  971.0 ^ remap10447/Y (AO22x1_ASAP7_75t_L)
+         0.0  971.0 ^ u_ul_framebuf.reader_last_word[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              971.0   data arrival time
+               82.8   slack (MET)
+
+    registers -> parser
+      Startpoint: u_regs.prbs_per_symbol[1]$_DFFE_PP_
+      Endpoint: u_downlink.u_parser.bad_range$_DFFE_PP_
+        42.4  935.3 v _084591_/Y (OA332x1_ASAP7_75t_R)
+        37.4  972.8 v _084592_/Y (AO32x1_ASAP7_75t_L)
+         0.0  972.8 v u_downlink.u_parser.bad_range$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              972.8   data arrival time
+               83.2   slack (MET)
+
+    reorder -> reorder
+      Startpoint: u_downlink.u_reorder.word[0]$_DFFE_PP_
+      Endpoint: u_downlink.u_reorder.req_wd[164]$_DFFE_PP_
+        55.9  879.1 v rebuffer7088/Y (INVx5_ASAP7_75t_L)
+        86.8  965.9 v _078221_/Y (OA33x2_ASAP7_75t_SL)
+         0.1  965.9 v u_downlink.u_reorder.req_wd[164]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              965.9   data arrival time
+               89.3   slack (MET)
+
+    playout -> reorder
+      Startpoint: u_downlink.u_playout.step[0]$_DFFE_PP_
+      Endpoint: u_downlink.u_reorder.req_addr[67]$_DFFE_PP_
+        69.5  904.4 ^ _078257_/Y (OAI22x1_ASAP7_75t_R)
+        36.9  941.3 ^ _078258_/Y (AO32x1_ASAP7_75t_L)
+         0.0  941.3 ^ u_downlink.u_reorder.req_addr[67]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              941.3   data arrival time
+              104.2   slack (MET)
+
+    counters -> counters
+      Startpoint: u_counters.count[5][1]$_DFFE_PP_
+      Endpoint: u_counters.count[5][31]$_DFFE_PP_
+        18.3  935.7 ^ _068472_/Y (NAND2x1_ASAP7_75t_R)
+        30.9  966.5 ^ _068473_/Y (OA211x2_ASAP7_75t_L)
+         0.0  966.5 ^ u_counters.count[5][31]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+              966.5   data arrival time
+              115.2   slack (MET)
+
 What was not measured
 ---------------------
 
