@@ -229,3 +229,73 @@ the plan before the RTL changed.
      - minor
      - None needed at 3.7% in 1.0.
      - SLVT share on the 1.1 layout (``make slvt-check`` in ``make signoff``).
+
+Release 1.2
+-----------
+
+The change plan of release 1.2 (core_clk at 1.25 GHz, 800.0 ps, with the same function, outline and pins)
+was reviewed once by reading, against the requirements, the earlier plans, the interface specification,
+the constraints, the RTL of the stream ports, the testbench and the sign-off command's help. Five serious
+and five minor findings were fixed in the plan. The review had no path report of the SRAM read cycle or
+of the crossing data paths, so the speed survey supplies them. Rows marked open are covered by the 1.2
+work, which has not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R18
+     - ``ul_axis_tready`` is the load enable of the stream output register and of the output FIFO's pop, and ASAP7 flops have no enable, so the pin drives a hold multiplexer on every bit. A registered-ready stage alone still loads the port register on ``tready``. ``dl_axis_tvalid`` enables 73 bits of the parser's beat register in the same way.
+     - serious
+     - The pin drives only the output register's load, through a buffer tree at the pins or a clock gate timed against its own clock, and the pop's bookkeeping takes a registered copy with one skid entry. The same for ``dl_axis_tvalid``.
+     - Open. First figures in the speed survey (``runs/speed_survey_800.rst``, run survey-800): ``ul_axis_tready`` to the frame buffer +40.9 ps after the clock tree and +35.7 ps after global route at 800 ps, ``dl_axis_tvalid`` to the parser +82.3 and +46.7 ps, both losing about 37 ps of derate with no CRPR credit. To come: MAC port slacks in the sign-off run, the stream runs at 800 ps, a run with ``tready`` toggling every cycle through a burst.
+   * - R19
+     - Sign-off runs the power workload at the constraints' period and every run at the design file's period, while the testbench fixed core_clk at 941.2 ps and ignored ``+period_ns``.
+     - serious
+     - The testbench takes core_clk's period from ``+period_ns`` and is shown at both periods before the grade work. The design file then carries 800 ps.
+     - Covered for the testbench: the twelve runs pass at 941.2, 870 and 800 ps (``make sim-periods``), and sign-off's lock, design, bench, coverage and mutants groups pass with the design file at 941.2 ps and, in a scratch copy, at 0.8 ns (runs function-941 and function-800, ``runs/testbench_period.rst``). Power and IR at 800 ps are open.
+   * - R20
+     - A copy of the testbench with the core period and three register values changed fails by construction: the reset-value checks see the unchanged RTL, the full-size lead case is modelled late, and the workload's 2,836-cycle symbols last 2,269 ns at 800 ps against 2,344 ns of playout.
+     - serious
+     - No copy. The testbench derives LEAD and the symbol lengths from time at the run's period and keeps the checks fixed in cycles literal (reset values, playout latency, initialisation pass).
+     - Covered on the 1.1.1 RTL: every run passes at 941.2, 870 and 800 ps with none excused, no check removed or loosened, the 941.2 ps logs equal those of the 1.1.1 testbench (``runs/testbench_period.rst``). The same on the 1.2 RTL is open.
+   * - R21
+     - The floorplan derives the core from the netlist at 52%. About 440 um2 of cell growth moves the core to 272.16 um and every pin.
+     - serious
+     - A synthesized cell-area ceiling, checked at the first 800 ps synthesis. Above it the outline is derived again, the pins keep their order, and the hand-off states the change.
+     - First figure: ceiling 9,028.6 um2 from the floorplan's derivation, 8,607.3 um2 synthesized at 800 ps on the 1.1.1 RTL, 8,586.2 um2 at 941.2 ps (``make speed-survey``, run survey-800). Open on the 1.2 RTL, with the LEF outline and pin comparison.
+   * - R22
+     - The functional constraints set the scan port delay to 0.3 of the core period, 240 ps at 800 ps, while the sign-off configuration holds the scan ports to 280 ps. The chip lane check and the view constraints carry their own 941.2 ps.
+     - serious
+     - Scan port delay a fixed 280 ps, and every place that sets the core period listed and set from one figure.
+     - The survey's constraints already use 280 ps (``make speed-survey``). Open: the sdc group of sign-off, ``make chip-lane-check`` and ``make handoff-check`` at 800 ps.
+   * - R23
+     - Values that depend on the playing symbol N, if registered after N changes, lag it by a cycle, so a packet classified in the strobe cycle would see the new lock with the old N.
+     - minor
+     - The precomputed values switch in the same cycle as N and the lock.
+     - Open: a directed run with a packet classified in the strobe cycle at both periods. The same-cycle sweep of ``test=lock`` samples 2 to 4 headers in the strobe cycle at each period (``make window-sweeps-periods``).
+   * - R24
+     - The interface specification's pass end (about 11 ns before the last pair) is about 12.5 core cycles at 941.2 ps and about 10 ns at 800 ps.
+     - minor
+     - The pass end is restated in core cycles.
+     - Window sweeps at 941.2, 870 and 800 ps, each reaching both sides of its boundary (``make window-sweeps-periods``). Pass end measured at both periods, 11 to 12 core cycles short of D slots (``runs/stress_800.rst``). The restatement in the specification is open.
+   * - R25
+     - The uplink is bound by the four lanes (491.5 M elements/s at most), not by the core clock.
+     - minor
+     - The uplink stays at about 469 M elements/s, and only the downlink burst scales.
+     - ``FIGURE ul_msps`` 469.6 and ``dl_msps`` 2,195.1 at 800 ps, against 469.4 and 1,866.2 at 941.2 ps (``make sim-periods``).
+   * - R26
+     - ``SYMBOL_LEN`` at 1.25 GHz is 17,536 tx_clk cycles times 1250/491.52, 44,596.
+     - minor
+     - 2248, 45247 and 44596.
+     - ``test=fullsize`` at 800 ps writes LEAD 2248, ``SYMBOL_LEN0`` 45247 and ``SYMBOL_LEN`` 44596 and passes. The integration notes are open.
+   * - R27
+     - The integration notes give the chip +11.0 ps of hold in every class, and a floor of +5 ps would halve it unannounced.
+     - minor
+     - The notes give the new margin of each class.
+     - Open: hold classes in the 1.2 sign-off run and the integration notes.
