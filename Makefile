@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/sennar_fhp.toml
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make ci         checks of every landing (sign-off function checks, flow to placement, equivalence, early sign-off)"
+	@echo "make ci         checks of every landing (sign-off function checks, the testbench and window sweeps at three core periods, flow to placement, equivalence, early sign-off)"
 	@echo "make synth      synthesized netlist"
 	@echo "make pnr        placed design with scan chains"
 	@echo "make route      routed design, GDS"
@@ -30,6 +30,7 @@ help:
 	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
 	@echo "make window-sweeps-periods  the window sweeps at each core period of WINDOW_PERIODS"
 	@echo "make sim-periods  the twelve testbench runs at each core period of SIM_PERIODS (0.9412, 0.87, 0.8 ns)"
+	@echo "make speed-survey CORE_PERIOD_PS=800.0  synthesis to global route at another core period, with its path families"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
 
@@ -70,7 +71,7 @@ check-early: $(PNR_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/detail_place.def --out build/signoff/early
 
 # CI
-ci: check-function pnr pnr-check pnr-check-cases check-early equiv-placed
+ci: check-function sim-periods window-sweeps-periods pnr pnr-check pnr-check-cases check-early equiv-placed
 	@echo "CI PASS"
 
 # SIGN-OFF
