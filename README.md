@@ -24,6 +24,23 @@ where tags are kept. Records: `runs/handoff_views.rst`, `runs/handoff_constraint
 `runs/chip_lane_check.rst` and `runs/signoff-08-release-04.rst`. Later commits change documents, run records
 and the rule of `make handoff-sdc-check`, which neither run uses.
 
+**Work toward a 1.25 GHz grade.** The main line is still release 1.1.1. Two steps toward a grade with
+core_clk at 800.0 ps have landed on the 1.1.1 RTL, with no change to the RTL, the released constraints or
+the layout:
+
+- The testbench runs at the core_clk period that sign-off gives it (`+period_ns`). LEAD and the symbol
+  lengths are times written as cycles at that period, and every check fixed in cycles stays literal. All
+  twelve runs pass at 941.2, 870 and 800 ps (`make sim-periods`), every window sweep reaches both sides of
+  its boundary at each (`make window-sweeps-periods`), and sign-off's function groups pass with the design
+  file at 941.2 ps and, in a scratch copy, at 0.8 ns, with the coverage and mutant figures of 1.1.1 (runs
+  function-941 and function-800, `runs/testbench_period.rst`). The crossing FIFO depths suffice at 800 ps
+  (runs stress-02 and stress-03, `runs/stress_800.rst`).
+- A speed survey takes the 1.1.1 RTL to global route at 800 ps with the released scripts (`make
+  speed-survey CORE_PERIOD_PS=800.0`): 8,607.3 um2 of cells against the 9,028.6 um2 that keeps the 270.0
+  um core, one core_clk family 0.3 ps short after the clock tree and none after global route, where the
+  MAC inputs keep +35.7 ps. It lists every family that the grade must answer, with a change for each
+  (run survey-800, `runs/speed_survey_800.rst`). These are the flow's estimates before detailed routing.
+
 Release 1.1 (commit b4e2455, tag v1.1) took back area and clock power from release 1.0 with the same
 function, ports, clocks, modes and targets: receive FIFOs at 16 entries, FIFO storage written through a
 clock gate per entry, and an outline derived from the netlist at 52% starting utilization. The whole
@@ -111,9 +128,10 @@ are those of its README (runs signoff-02 and release-01).
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst` with the size breakdown, the crossing FIFO depths
-  and the derived outline) and the design review table with findings R1 to R17 (`doc/design_review.rst`).
-- The whole RTL at full size with all ten macros, a reference model and the locked self-checking
-  testbench of twelve runs, all passing. Stress runs beside it: `make stress` (receive FIFOs at most 4 of
+  and the derived outline) and the design review table with findings R1 to R27 (`doc/design_review.rst`;
+  R18 to R27 are the 1.25 GHz grade's, and R19 and R20 are covered).
+- The whole RTL at full size with all ten macros, a reference model and the self-checking testbench of
+  twelve runs, all passing at 941.2, 870 and 800 ps. Stress runs beside it: `make stress` (receive FIFOs at most 4 of
   the 12 derived entries and never full at 16), `make stress-tx` (transmit credit loop at 16 and 8
   entries, no underflow slot at nominal clocks, and failing cases at 4 entries and with the spare slot
   used up), `make tx-depth-trial`, `make window-sweeps` (every sweep of `test=window` and `test=lock`
@@ -127,6 +145,7 @@ Closed:
   reserved M7 tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics,
   four-state reset runs and the scan flush with the gated storage in the chains.
 - Mutant survivors answered by tests or proofs, or listed (`runs/mutants.rst`).
+- Speed survey at 800 ps and the stress runs and depth derivations at 800 ps (above).
 - Hand-off views of release 1.1.1 in `views/`, compared with the built ones by sign-off, checked on every
   timed pin by `make handoff-check` with nine damaged views in `make handoff-check-cases`, and the
   integration notes (`doc/integration.rst`).
@@ -142,7 +161,7 @@ Open:
   does not fix (`runs/mutants.rst`).
 - The straddle sweep of `test=lock` never puts the lock before PRB 0 or PRB 1, so its first-PRB check
   cannot fail, and the packet "N+2 for playout" in the same run is only 3 core cycles clear of the lock
-  at 16 transmit entries (`runs/window_sweeps.rst`). The testbench is locked.
+  at 16 transmit entries (`runs/window_sweeps.rst`). The same holds at 870 and 800 ps.
 - `TX_UNDERFLOW` loses counts while core_clk is stopped or slower than one lane slot (16.28 ns), because
   the underflow pulses cross as a toggle. The specification does not say what the counter does then.
 - A gate-level run whose flops all start unknown, with the lane clocks started late, stays unknown in the
@@ -158,6 +177,18 @@ Open:
 - The clock pins' pulse widths and periods in the views are the writer's and are not compared. The chip
   sessions of the Liberty check run in the router's timer only. The hand-off SPEF files for SS and FF hold
   one extraction, since the platform's rules have one model.
+- The 1.25 GHz grade itself: findings R18 and R21 to R27 of the design review are open, and sign-off's
+  gate-level runs, power and IR at 800 ps need the grade's netlist and constraints. The survey's figures
+  are estimates at the clock tree and global route.
+- `make stress-check-cases` fails at 800 ps: with 4 receive entries only one of its three cases still
+  fills the FIFO, because the same stops in cycles are 15% shorter in time (`runs/stress_800.rst`). The
+  stress testbenches run core_clk in whole picoseconds (0.942 ns at the default), so their 100 and 300 ppm
+  offset cases move no edge, which the stress record of 1.1 did not say.
+- The same-cycle sweep of `test=lock` counts every packet early on both sides of the strobe cycle, so it
+  cannot show a classifier that pairs the new lock with the old symbol (finding R23). A directed run is
+  still to be written.
+- The GDS merge reruns in a fresh checkout, because its rule goes by dates. A checksum rule like the other
+  stages' made make rerun every layout stage over a released build folder, and was backed out.
 - DRC runs on the windows that the sign-off command draws (157 of 784), and the SRAMs are abstracts in the
   GDS with typical timing views only.
 
@@ -170,7 +201,8 @@ which make installs into `build/handshake`. The ASAP7 platform is read from `$FL
 `/opt/orfs/flow`).
 
 ```
-make ci          # what CI runs: function checks, flow to placement, layout checks, early sign-off, equivalence
+make ci          # what CI runs: function checks, the testbench and window sweeps at three core periods,
+                 # flow to placement, layout checks, early sign-off, equivalence
 make synth       # build/syn/sennar_fhp.synth.v
 make pnr         # build/pnr/detail_place.def
 make route       # build/route/final.def and final.gds
@@ -182,8 +214,11 @@ make views       # copy the built views into views/ for a release commit
 make chip-lane-check  # the lane table at a chip top through the views alone
 make layout-compare LAYOUT_REFERENCE=DIR  # a rebuilt layout against a released one
 make picture     # the routed layout picture
-make sim         # the testbench in the simulator
-make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop
+make sim         # the testbench in the simulator (SIM_PERIOD_NS=0.8 for another core period)
+make sim-periods # the twelve runs at 941.2, 870 and 800 ps
+make window-sweeps-periods  # the window sweeps at the same three periods
+make speed-survey CORE_PERIOD_PS=800.0  # synthesis to global route at another core period, and its path families
+make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop (STRESS_PERIOD_NS=0.8 for 800 ps)
 make tx-depth-trial   # the testbench with 8 transmit FIFO entries
 make window-sweeps    # both sides of each boundary of test=window and test=lock
 make lane-cells-check # every pin of a lane on the same cells in the routed layout
