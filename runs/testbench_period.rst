@@ -33,8 +33,9 @@ Every figure that stands for a time is now a time:
 Every figure fixed in cycles stays literal: the playout latency of 6 cycles, the initialisation pass of
 273 cycles, the reset values 1911, 38460 and 37907, field widths, the model self-check's cycle figures,
 the classifier's 30-cycle header window and 150-cycle write window, the pass figures of 8 cycles a PRB,
-the sweep offsets of ``test=window`` and ``test=lock`` (they probe cycle-exact boundaries), and the 40-cycle
-bound on ``dl_axis_tready`` held low under traffic. A new check fails a run whose times do not fit a
+the sweep offsets of ``test=window`` and ``test=lock`` (they probe cycle-exact boundaries), the gaps of 1 to 9
+cycles between the repeated reads of ``test=registers``, and the 40-cycle bound on ``dl_axis_tready`` held
+low under traffic. A new check fails a run whose times do not fit a
 16-bit register; ``+period_ns=0.5`` made ``test=fullsize`` fail on it (36,197.6 ns is 72,395 cycles).
 
 Checks and changed lines
