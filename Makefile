@@ -5,6 +5,9 @@ export FLOW_HOME PDK_ROOT
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sennar_fhp.toml
 
+# The core_clk period of the design file, which the simulator and stress runs take by default.
+CORE_PERIOD_NS := $(shell python3 scripts/core_period.py --ns)
+
 .DEFAULT_GOAL := help
 
 help:
@@ -70,8 +73,19 @@ $(PNR_DIR)/sennar_fhp.placed.v: $(PNR_DIR)/scan_stitch.odb
 check-early: $(PNR_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/detail_place.def --out build/signoff/early
 
+# CORE PERIOD
+# The design file and the functional constraints must give core_clk the same period; a copy of the
+# constraints at another period must fail.
+period-check:
+	python3 scripts/core_period.py
+	@mkdir -p build/period
+	@sed 's/^set core_period .*/set core_period 941.2/' constraints/sennar_fhp_func.sdc > build/period/other.sdc
+	@if python3 scripts/core_period.py --constraints build/period/other.sdc > /dev/null; then \
+	    echo "constraints at 941.2 ps: expected a failure"; exit 1; fi
+	@echo "period check: the constraints at 941.2 ps fail as they should"
+
 # CI
-ci: check-function sim-periods window-sweeps-periods pnr pnr-check pnr-check-cases check-early equiv-placed
+ci: period-check check-function sim-periods window-sweeps-periods pnr pnr-check pnr-check-cases check-early equiv-placed
 	@echo "CI PASS"
 
 # SIGN-OFF
@@ -91,4 +105,4 @@ signoff: route handoff
 signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
     handoff-check handoff-check-cases reference-check
 
-.PHONY: help check-function check-bench check-early ci signoff signoff-checks
+.PHONY: help period-check check-function check-bench check-early ci signoff signoff-checks

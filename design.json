@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9412,
-      "target_ns": 0.9412
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "tx_clk",

@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 941.2
+set core_period 800.0
 set lane_period 2034.6
 source [file join [file dirname [info script]] sennar_fhp_clocks.sdc]
 
@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # PORTS
-set scan_delay [expr {0.3 * $core_period}]
+set scan_delay 280.0
 source [file join [file dirname [info script]] sennar_fhp_ports.sdc]
 
 # RECEIVE LANES

@@ -9,6 +9,18 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# The core_clk period of the functional constraints, for the scripts that create their own clocks.
+proc functional_core_period {} {
+    set handle [open [file join $::project_dir constraints sennar_fhp_func.sdc]]
+    set text [read $handle]
+    close $handle
+    if {[regexp -all -lineanchor {^set core_period } $text] != 1
+        || ![regexp -lineanchor {^set core_period ([0-9.]+)\s*$} $text -> period]} {
+        error "the functional constraints set core_period other than once, or not to a number"
+    }
+    return $period
+}
+
 set platform_dir [setting_from_env PLATFORM_DIR [file join [setting_from_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set results_dir [setting_from_env RESULTS_DIR [file join $project_dir build pnr]]
 set reports_dir [setting_from_env REPORTS_DIR [file join $results_dir reports]]

@@ -1,6 +1,6 @@
 # RECEIVE FIFO STRESS
 # Runs at another core_clk period go to a folder of their own.
-STRESS_PERIOD_NS ?= 0.9412
+STRESS_PERIOD_NS ?= $(CORE_PERIOD_NS)
 STRESS_DIR ?= build/stress$(if $(filter-out 0.9412,$(STRESS_PERIOD_NS)),/p$(STRESS_PERIOD_NS))
 STRESS_PERIOD := $(shell printf '%.4f' $(STRESS_PERIOD_NS))
 

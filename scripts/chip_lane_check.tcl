@@ -26,7 +26,7 @@ read_verilog $top_file
 link_design sennar_fhp_chip
 
 # CLOCKS
-set core_period 941.2                  ;# the periods of the block's constraints
+set core_period [functional_core_period] ;# the periods of the block's constraints
 set lane_period 2034.6
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tx_clk -period $lane_period [get_ports tx_clk]

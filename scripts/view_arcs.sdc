@@ -5,7 +5,7 @@ if {$arcs_mode eq "shift"} {
     set core_period 10000.0
     set lane_period 10000.0
 } else {
-    set core_period 941.2
+    set core_period [functional_core_period]
     set lane_period 2034.6
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -48,7 +48,7 @@ load_ff = 4.0
 
 # SCAN PORTS AND SHIFT MODE
 # The tester budget in shift mode is 3 ns of the 10 ns period on every port; in functional mode the scan ports
-# get 0.28 ns, three tenths of the core period.
+# get a fixed 0.28 ns.
 
 [[timing.port]]
 name = "*"
