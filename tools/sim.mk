@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 SIM_DIR := build/sim
 SIM_TOP := sennar_fhp_tb
 SIM_THREADS ?= 4
-SIM_PERIOD_NS ?= 0.9412
+SIM_PERIOD_NS ?= $(CORE_PERIOD_NS)
 SIM_PERIOD := +period_ns=$(SIM_PERIOD_NS)
 SIM_SOURCES := -f rtl/files.f tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv \
     tb/models/fakeram_256x64.sv model/fhp_ref_pkg.sv tb/fhp_tb_pkg.sv tb/sennar_fhp_tb.sv
