@@ -11,11 +11,13 @@ CORE_PERIOD_NS := $(shell python3 scripts/core_period.py --ns)
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make ci         checks of every landing (sign-off function checks, the testbench and window sweeps at three core periods, flow to placement, equivalence, early sign-off)"
+	@echo "make ci         checks of every landing (core period, sign-off function checks, the testbench at 941.2 ps, window sweeps, flow to placement, equivalence, early sign-off)"
+	@echo "make period-check  the design file and the functional constraints give core_clk the same period"
 	@echo "make synth      synthesized netlist"
 	@echo "make pnr        placed design with scan chains"
 	@echo "make route      routed design, GDS"
-	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks"
+	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off run and the own checks (SIGNOFF_FLAGS=--record to renew runs/signoff.csv)"
+	@echo "make release    the release run of the sign-off command, with the views and block timing that its faults read"
 	@echo "make handoff    the views for the chip (after make route)"
 	@echo "make handoff-check  the abstract against the layout, and every timed pin of each Liberty view against the block"
 	@echo "make handoff-check-cases  damaged views, each of which the hand-off checks must fail"
@@ -85,24 +87,48 @@ period-check:
 	@echo "period check: the constraints at 941.2 ps fail as they should"
 
 # CI
-ci: period-check check-function sim-periods window-sweeps-periods pnr pnr-check pnr-check-cases check-early equiv-placed
+# Sign-off's bench runs the twelve at the design file's period; the testbench runs here add the released
+# 941.2 ps, and make signoff adds 870 ps and the window sweeps at every period.
+CI_SIM_PERIODS := 0.9412
+
+ci: period-check check-function ci-sim-periods window-sweeps pnr pnr-check pnr-check-cases check-early equiv-placed
 	@echo "CI PASS"
+
+ci-sim-periods:
+	$(MAKE) --no-print-directory sim-periods SIM_PERIODS="$(CI_SIM_PERIODS)"
 
 # SIGN-OFF
 # The whole run on the routed layout, then the own checks that the sign-off command does not make, with the
 # run's parasitics for the clock and lane checks. Only a SIGNOFF PASS verdict passes.
 SIGNOFF_OUT := build/signoff/sennar_fhp
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 # The run compares the committed views with the ones built here, so the views are made first.
 signoff: route handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
-signoff-checks: pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
-    handoff-check handoff-check-cases reference-check
+signoff-checks: period-check pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
+    handoff-check handoff-check-cases reference-check signoff-sim-periods window-sweeps-periods
 
-.PHONY: help period-check check-function check-bench check-early ci signoff signoff-checks
+# The testbench at the released 941.2 ps and at 870 ps, besides the design file's period that sign-off runs.
+signoff-sim-periods:
+	$(MAKE) --no-print-directory sim-periods SIM_PERIODS="0.9412 0.87"
+
+# RELEASE
+# The release bars on the routed layout, with the views and the block timing that the planted view faults
+# read made first.
+RELEASE_OUT := build/signoff/release
+
+release: route handoff handoff-check
+	@mkdir -p $(dir $(RELEASE_OUT))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT) 2>&1 | tee $(RELEASE_OUT).log; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(RELEASE_OUT).log | tail -1); \
+	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
+
+.PHONY: help period-check check-function check-bench check-early ci ci-sim-periods signoff signoff-checks \
+    signoff-sim-periods release
