@@ -9,6 +9,18 @@ stress_period_check = period=$$(sed -n 's/^STRESS core_clk period \([0-9.]*\) ns
     if [ "$$period" = "$(STRESS_PERIOD)" ]; then period_ok=yes; else period_ok=no; \
         echo "$(1): core_clk period $${period:-not reported}, expected $(STRESS_PERIOD) ns"; fi
 
+# Sets drift_ok to no when a case named for an offset (ppm_core_slow_100, ppm_tx_fast_300) did not report its named
+# clock drifting by that offset, to the nearest ppm.
+stress_drift_check = drift_ok=yes; \
+    named=$$(echo $(1) | awk -F_ '/^ppm_(core|tx)_(slow|fast)_[0-9]+$$/ { print $$2 "_clk", ($$3 == "fast" ? -$$4 : $$4) }'); \
+    if [ -n "$$named" ]; then \
+        clock=$$(echo $$named | cut -d' ' -f1); offset=$$(echo $$named | cut -d' ' -f2); \
+        drift=$$(sed -n "s/^STRESS $$clock drift .* cycles, \([-0-9.]*\) ppm.*/\1/p" $(2)); \
+        if ! awk -v drift="$$drift" -v offset=$$offset 'BEGIN { exit !(drift != "" && drift - offset < 0.5 && offset - drift < 0.5) }'; then \
+            drift_ok=no; echo "$(2): $$clock drift $${drift:-not reported} ppm, the case name gives $$offset ppm"; \
+        fi; \
+    fi
+
 STRESS_RTL ?= rtl/files.f
 STRESS_CASES ?= tests/stress/cases.txt
 STRESS_LIMIT ?= 12
@@ -47,7 +59,7 @@ stress:
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
 
 # The full flag check on receive FIFOs of four entries. Every case must fail, and each by a full flag, since
-# phase_b and step_2 lose no element and stay below the occupancy limit there.
+# none of them loses an element there. The cases hold at both 941.2 and 800 ps, so the check runs at either.
 STRESS_CHECK_DIR = $(STRESS_DIR)/check_rx4
 
 stress-check-cases:
@@ -91,14 +103,17 @@ define stress_tx_cases
 	        last=$$(grep -E '^STRESS (PASS|FAIL)$$' $$log | tail -1); \
 	        fill=$$(sed -n 's/^STRESS transmit FIFO minimum fill \([0-9]*\), depth [0-9]*$$/\1/p' $$log); \
 	        $(call stress_period_check,$$log); \
-	        if [ $$status -eq 0 ] && [ "$$last" = "STRESS PASS" ] && [ -n "$$fill" ] && [ $$period_ok = yes ]; then \
+	        $(call stress_drift_check,$$name,$$log); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "STRESS PASS" ] && [ -n "$$fill" ] && [ $$period_ok = yes ] \
+	                && [ $$drift_ok = yes ]; then \
 	            pass=$$((pass + 1)); verdict=pass; \
 	        else \
 	            fail=$$((fail + 1)); verdict=fail; \
 	        fi; \
 	        if [ -n "$$fill" ] && { [ "$$worst" = none ] || [ $$fill -lt $$worst ]; }; then worst=$$fill; fi; \
-	        echo "stress-tx depth $$depth $$name: $$verdict, exit $$status, core_clk $${period:-none} ns, minimum fill $${fill:-none}"; \
-	        grep -m 3 -E 'underflow slot in|lane [0-9] played|symbols short|FIFO [0-9] refused|no slot decision' $$log; \
+	        drifts=$$(sed -n 's/^STRESS \([a-z]*_clk\) drift .* cycles, \([-0-9.]*\) ppm.*/\1 \2 ppm/p' $$log | paste -sd, - | sed 's/,/, /'); \
+	        echo "stress-tx depth $$depth $$name: $$verdict, exit $$status, core_clk $${period:-none} ns, minimum fill $${fill:-none}, drift $${drifts:-none}"; \
+	        grep -m 3 -E 'underflow slot in|lane [0-9] played|symbols short|FIFO [0-9] refused|no slot decision|drift .* expected' $$log; \
 	    done 3< $(2); \
 	    echo "depth $$depth: worst minimum fill at a lane's slot decision $$worst"; \
 	done; \

@@ -69,9 +69,11 @@ module stress_tb #(
   real low_len = 0.0;
   real toggle_start = 1e12;
   real toggle_len = 0.0;
+  real toggle_step = 1.0;                 // ns a draw of the random ready level lasts
   int toggle_percent = 50;
   real lane_period [LANES];
   real lane_offset [LANES] = '{default: 0.0};
+  real lane_ppm [LANES] = '{default: 0.0};
   int lane_delay [LANES] = '{default: 0};
   bit case_ready = 1'b0;
   bit lanes_go = 1'b0;
@@ -91,11 +93,16 @@ module stress_tb #(
     void'($value$plusargs("toggle_start=%f", toggle_start));
     void'($value$plusargs("toggle_len=%f", toggle_len));
     void'($value$plusargs("toggle_percent=%d", toggle_percent));
+    void'($value$plusargs("toggle_step=%f", toggle_step));
+    if (toggle_step <= 0.0) $fatal(1, "ready toggle step %0.3f ns", toggle_step);
     for (int l = 0; l < LANES; l++) begin
       lane_period[l] = LANE_PERIOD;
       void'($value$plusargs($sformatf("offset%0d=%%f", l), lane_offset[l]));
       void'($value$plusargs($sformatf("delay%0d=%%d", l), lane_delay[l]));
-      if ($value$plusargs($sformatf("ppm%0d=%%f", l), ppm)) lane_period[l] = LANE_PERIOD * (1.0 + ppm * 1e-6);
+      if ($value$plusargs($sformatf("ppm%0d=%%f", l), ppm)) begin
+        lane_period[l] = LANE_PERIOD * (1.0 + ppm * 1e-6);
+        lane_ppm[l] = ppm;
+      end
     end
     case_ready = 1'b1;
   end
@@ -120,11 +127,45 @@ module stress_tb #(
     $display("STRESS measured over 1000 cycles: core_clk %0.4f ns", ($realtime - first) / 1000.0);
   end
 
+  // A lane's half period is a whole number of picoseconds, and its offset is kept as a remainder and paid
+  // out in 1 ps steps. A half period scaled by the offset alone would round back to the nominal one below
+  // about 500 ppm.
+  localparam int LANE_HALF_PS = int'(LANE_PERIOD * 500.0);
+  real lane_owed [LANES] = '{default: 0.0};
+
   for (genvar l = 0; l < LANES; l++) begin : g_clock
     initial begin
+      int step;
+
       wait (case_ready);
       #(lane_offset[l] - $floor(lane_offset[l] / lane_period[l]) * lane_period[l] + 0.1);
-      forever #(lane_period[l] / 2) rx_fclk[l] = ~rx_fclk[l];
+      forever begin
+        lane_owed[l] += LANE_HALF_PS * lane_ppm[l] * 1e-6;
+        step = int'(lane_owed[l]);
+        lane_owed[l] -= step;
+        #((LANE_HALF_PS + step) / 1000.0);
+        rx_fclk[l] = ~rx_fclk[l];
+      end
+    end
+  end
+
+  // LANE DRIFT
+  // Edges counted from the first rising one, against whole nominal periods.
+  realtime lane_first [LANES];
+  realtime lane_last [LANES];
+  int lane_cycles [LANES] = '{default: 0};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_drift
+    initial begin
+      wait (case_ready);
+      @(posedge rx_fclk[l]);
+      lane_first[l] = $realtime;
+      lane_last[l] = $realtime;
+      forever begin
+        @(posedge rx_fclk[l]);
+        lane_last[l] = $realtime;
+        lane_cycles[l]++;
+      end
     end
   end
 
@@ -157,17 +198,29 @@ module stress_tb #(
   end
 
   // MAC READY
+  // The random level is drawn on a grid of toggle_step ns from toggle_start, every slot of it drawn in order
+  // whether a core edge falls in it or not, so a case gives the same ready waveform at every core period.
   initial begin
     int state;
+    int slot;
+    int drawn;
+    logic level;
 
     wait (case_ready);
     state = seed;
+    drawn = 0;
+    level = 1'b1;
     forever begin
       @(negedge core_clk);
       if ($realtime >= low_start && $realtime < low_start + low_len) begin
         ul_axis_tready = 1'b0;
       end else if ($realtime >= toggle_start && $realtime < toggle_start + toggle_len) begin
-        ul_axis_tready = ($unsigned($random(state)) % 100 < toggle_percent);
+        slot = int'($floor(($realtime - toggle_start) / toggle_step));
+        while (drawn <= slot) begin
+          level = ($unsigned($random(state)) % 100 < toggle_percent);
+          drawn++;
+        end
+        ul_axis_tready = level;
       end else begin
         ul_axis_tready = 1'b1;
       end
@@ -260,6 +313,24 @@ module stress_tb #(
       end
       if (rx_full[l] != 0) begin
         $error("receive FIFO %0d full for %0d lane cycles", l, rx_full[l]);
+        failures++;
+      end
+    end
+
+    // Each edge lies within 0.5 ps of where the offset puts it, so the drift can be 1 ps off.
+    for (int l = 0; l < LANES; l++) begin
+      longint nominal_ps;
+      longint drift_ps;
+      real expected_ps;
+
+      nominal_ps = longint'(lane_cycles[l]) * 2 * LANE_HALF_PS;
+      drift_ps = longint'((lane_last[l] - lane_first[l]) * 1000.0) - nominal_ps;
+      expected_ps = nominal_ps * lane_ppm[l] * 1e-6;
+      $display("STRESS rx_fclk%0d drift %0.3f ns over %0d cycles, %0.2f ppm", l, drift_ps / 1000.0, lane_cycles[l],
+               nominal_ps > 0 ? 1e6 * drift_ps / nominal_ps : 0.0);
+      if (nominal_ps == 0 || drift_ps - expected_ps > 1.001 || expected_ps - drift_ps > 1.001) begin
+        $error("rx_fclk%0d drift %0.3f ns, expected %0.3f ns for %0.2f ppm", l, drift_ps / 1000.0,
+               expected_ps / 1000.0, lane_ppm[l]);
         failures++;
       end
     end

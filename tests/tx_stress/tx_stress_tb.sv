@@ -66,8 +66,8 @@ module tx_stress_tb #(
   real core_phase;
   real tx_phase;
   real core_jitter = 0.0;
-  real core_half;
-  real tx_half;
+  int core_half_ps;
+  int tx_half_ps;
   int state;
   bit case_ready = 1'b0;
 
@@ -98,34 +98,114 @@ module tx_stress_tb #(
       pointer_delay = int'(core_side_ns / core_period) - CORE_SIDE_CYCLES;
       if (pointer_delay < 0) $fatal(1, "core side of %0.2f ns shorter than %0d cycles", core_side_ns, CORE_SIDE_CYCLES);
     end
-    core_half = core_period * (1.0 + core_ppm * 1e-6) / 2.0;
-    tx_half = TX_PERIOD * (1.0 + tx_ppm * 1e-6) / 2.0;
+    core_half_ps = int'(core_period * 500.0);
+    tx_half_ps = int'(TX_PERIOD * 500.0);
     $display("STRESS depths receive %0d, transmit %0d; core_clk %0.6f ns from %0.3f ns, jitter %0.3f ns; tx_clk %0.6f ns from %0.3f ns; read pointer delay %0d",
-             RX_FIFO_DEPTH, TX_FIFO_DEPTH, 2.0 * core_half, core_phase, core_jitter, 2.0 * tx_half, tx_phase,
-             pointer_delay);
+             RX_FIFO_DEPTH, TX_FIFO_DEPTH, core_period * (1.0 + core_ppm * 1e-6), core_phase, core_jitter,
+             TX_PERIOD * (1.0 + tx_ppm * 1e-6), tx_phase, pointer_delay);
     case_ready = 1'b1;
   end
 
   // CLOCKS
-  // Jitter moves every core edge by up to half its peak-to-peak value, so the phase against tx_clk wanders
-  // on top of the drift that the ppm offsets give.
+  // Half periods are whole picoseconds. An offset is kept as a remainder and paid out in 1 ps steps, since
+  // a half period scaled by it would round back to the nominal one below about 500 ppm. Jitter moves every
+  // core edge by up to half its peak-to-peak value, rounded to 1 ps and summed, so the phase against tx_clk
+  // wanders on top of the drift and the drift check can take the wander out.
+  real core_owed = 0.0;
+  real tx_owed = 0.0;
+  longint core_wander_ps = 0;
+
   initial begin
-    real edge_shift;
+    int shift;
+    int step;
 
     wait (case_ready);
     #(core_phase + 0.05);
     forever begin
-      edge_shift = core_jitter * (($unsigned($random(state)) % 1001) / 1000.0 - 0.5);
-      #(core_half + edge_shift);
+      shift = int'(1000.0 * core_jitter * (($unsigned($random(state)) % 1001) / 1000.0 - 0.5));
+      core_owed += core_half_ps * core_ppm * 1e-6;
+      step = int'(core_owed);
+      core_owed -= step;
+      #((core_half_ps + step + shift) / 1000.0);
+      core_wander_ps += shift;
       core_clk = ~core_clk;
     end
   end
 
   initial begin
+    int step;
+
     wait (case_ready);
     #(tx_phase + 0.05);
-    forever #(tx_half) tx_clk = ~tx_clk;
+    forever begin
+      tx_owed += tx_half_ps * tx_ppm * 1e-6;
+      step = int'(tx_owed);
+      tx_owed -= step;
+      #((tx_half_ps + step) / 1000.0);
+      tx_clk = ~tx_clk;
+    end
   end
+
+  // DRIFT
+  // Rising edges counted from the first, against whole nominal periods.
+  realtime core_first;
+  realtime core_last;
+  longint core_first_wander;
+  longint core_last_wander;
+  int core_cycles = 0;
+  realtime tx_first;
+  realtime tx_last;
+  int tx_cycles = 0;
+
+  initial begin
+    wait (case_ready);
+    @(posedge core_clk);
+    core_first = $realtime;
+    core_last = $realtime;
+    core_first_wander = core_wander_ps;
+    core_last_wander = core_wander_ps;
+    forever begin
+      @(posedge core_clk);
+      core_last = $realtime;
+      core_last_wander = core_wander_ps;
+      core_cycles++;
+    end
+  end
+
+  initial begin
+    wait (case_ready);
+    @(posedge tx_clk);
+    tx_first = $realtime;
+    tx_last = $realtime;
+    forever begin
+      @(posedge tx_clk);
+      tx_last = $realtime;
+      tx_cycles++;
+    end
+  end
+
+  // Prints the drift of one clock and returns 1 when it is more than 1 ps from what its offset gives. Each
+  // edge lies within 0.5 ps of where the offset puts it.
+  function automatic int drift_check(string name, int cycles, int half_ps, realtime first, realtime last,
+                                     longint wander_ps, real ppm);
+    longint nominal_ps;
+    longint drift_ps;
+    real expected_ps;
+
+    nominal_ps = longint'(cycles) * 2 * half_ps;
+    drift_ps = longint'((last - first) * 1000.0) - nominal_ps - wander_ps;
+    expected_ps = nominal_ps * ppm * 1e-6;
+    if (wander_ps != 0) begin
+      $display("STRESS %s drift %0.3f ns over %0d cycles, %0.2f ppm, jitter wander of %0.3f ns taken out", name,
+               drift_ps / 1000.0, cycles, nominal_ps > 0 ? 1e6 * drift_ps / nominal_ps : 0.0, wander_ps / 1000.0);
+    end else begin
+      $display("STRESS %s drift %0.3f ns over %0d cycles, %0.2f ppm", name, drift_ps / 1000.0, cycles,
+               nominal_ps > 0 ? 1e6 * drift_ps / nominal_ps : 0.0);
+    end
+    if (nominal_ps > 0 && drift_ps - expected_ps <= 1.001 && expected_ps - drift_ps <= 1.001) return 0;
+    $error("%s drift %0.3f ns, expected %0.3f ns for %0.2f ppm", name, drift_ps / 1000.0, expected_ps / 1000.0, ppm);
+    return 1;
+  endfunction
 
   // Each half period is rounded to the 1 ps precision, so the periods that run can differ from those asked
   // for (0.942 ns and 2.034 ns at the defaults). They are measured to show which.
@@ -308,6 +388,9 @@ module tx_stress_tb #(
         failures++;
       end
     end
+    failures += drift_check("core_clk", core_cycles, core_half_ps, core_first, core_last,
+                            core_last_wander - core_first_wander, core_ppm);
+    failures += drift_check("tx_clk", tx_cycles, tx_half_ps, tx_first, tx_last, 0, tx_ppm);
     $display("TRANSMIT FILL seen at the decisions of lane 0: %0d at 1, %0d at 2, %0d at 3, %0d at 4",
              u_watch0.seen_count[1], u_watch0.seen_count[2], u_watch0.seen_count[3], u_watch0.seen_count[4]);
     if (worst_seen > TX_FIFO_DEPTH) $display("STRESS transmit FIFO minimum fill none, depth %0d", TX_FIFO_DEPTH);
