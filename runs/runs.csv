@@ -41,3 +41,7 @@ function-941,415435e,bench,,,,,,,,"signoff run --only lock,design,bench,coverage
 function-800,415435e,bench,,,,,,,,"the same groups on a scratch copy whose design file gives core_clk 0.8 ns: pass, runs applied 0.8 ns; coverage and mutants as at 941.2 ps; ul_msps 469.6, dl_msps 2195.1 (record: Testbench at the run's core_clk period)"
 sim-periods-01,b3c1768,bench,,,,,,,,"make sim-periods: twelve of twelve runs pass at 941.2, 870 and 800 ps, 15.0, 13.5 and 13.1 s; 941.2 ps logs equal the 1.1.1 testbench's apart from the period line (record: Testbench at the run's core_clk period)"
 window-periods-01,80b3b6e,bench,,,,,,,,"make window-sweeps-periods: all four sweeps cross their boundaries at 941.2, 870 and 800 ps; lock release boundary 15/16 cycles at 941.2 and 870, 14/15 at 800 (record: Testbench at the run's core_clk period)"
+stress-04,1a19d7f,bench,,,,,,,,"stress targets at 0.8 ns after the offsets moved to 1 ps steps: receive 20 of 20 at 16 entries, worst 4 of 12, never full; check cases step_2_stall, step_2_toggle, step_2_early full for 104, 108, 42 lane cycles at 4 entries; transmit 16 of 16 at 16 and 8, worst fill 11 and 3; ppm cases drift as named to 0.01 ppm (record: Stress runs at a core_clk of 800 ps)"
+stress-05,1a19d7f,bench,,,,,,,,"the same targets at STRESS_PERIOD_NS=0.9412: receive 20 of 20, worst 4 of 12, never full; check cases full for 801, 816, 801 lane cycles; transmit 16 of 16 at 16 and 8, worst fill 10 and 2 (jitter_600), 11 and 3 elsewhere (record: Stress runs at a core_clk of 800 ps)"
+stress-06,1a19d7f,bench,,,,,,,,"drift name check on bad inputs at 0.8 ns: ppm_core_slow_100 with +core_ppm=0 fails on the name; the 1a273dc bench fails all five ppm cases at both depths with no drift reported, and its other logs equal the new ones without the drift lines (record: Stress runs at a core_clk of 800 ps)"
+stress-sweep-01,1a19d7f,bench,,,,,,,,"tests/stress/sweep.py at 0.8 ns and 4 receive entries: 240 drawn cases, 9 fill 4 entries, all 2-PRB packets with lanes in step, and all 9 also fill at 0.9412 ns; none with 17 or 1-PRB packets or spread phases (record: Stress runs at a core_clk of 800 ps)"

@@ -260,6 +260,182 @@ Not run or not checked
 * The receive cases are the 17 of release 1.0, found by sweeps at 941.2 ps. No sweep was run at 800 ps.
 * Only the four-state simulator on the RTL. No gate-level run, and no timing at 800 ps.
 
+Offsets that move edges, and check cases for both periods
+---------------------------------------------------------
+
+After core_clk moved to 800 ps in the design file, ``make stress-check-cases`` still failed there, and
+the 100 and 300 ppm cases still ran with the nominal clocks. We changed the benches and the check
+cases at commit 1a19d7f and ran every stress target but the margin search at both periods, with four
+threads, one target at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - stress-05, 941.2 ps
+     - Time
+     - stress-04, 800 ps
+     - Time
+   * - ``make stress``
+     - 20 of 20 pass, worst 4 of 12 entries, never full
+     - 21 s
+     - 20 of 20 pass, worst 4 of 12 entries, never full
+     - 27 s
+   * - ``make stress-check-cases``
+     - every case fails on the full flag
+     - 4 s
+     - every case fails on the full flag
+     - 4 s
+   * - ``make stress-tx``
+     - 16 of 16 pass at 16 and at 8 entries
+     - 22 s
+     - 16 of 16 pass at 16 and at 8 entries
+     - 23 s
+   * - ``make stress-tx-check-cases``
+     - every case fails as it must
+     - 21 s
+     - every case fails as it must
+     - 21 s
+
+Logs are in ``build/stress_800/p0.9412`` and ``build/stress_800/p0.8``. ``make stress`` ran with its
+default limit of 12 entries.
+
+Clock offsets
+~~~~~~~~~~~~~
+
+The benches scaled the half period by the offset and left the rounding to the simulator, which rounds
+every delay to 1 ps. A half period of 400 ps at 100 ppm is 400.04 ps, so every offset below about
+500 ppm was lost. The half periods are now whole picoseconds (471 ps for 941.2 ps, 400 ps for 800 ps,
+1,017 ps for tx_clk and the lane clocks). The offset is kept as a remainder and paid out as 1 ps
+steps, so no edge is more than 0.5 ps from where the offset puts it. Each bench prints the drift of
+every clock over the run against whole nominal periods, and fails a case whose drift is more than
+1 ps from what its offset gives. The jitter of a core edge is rounded to 1 ps before it is applied, and
+its sum is taken out of the core_clk drift. The make targets also fail a case named
+``ppm_<clock>_<slow|fast>_N`` whose named clock did not drift by N ppm to the nearest ppm.
+
+======================  =============================  ===========  ============
+Case                    core_clk                       tx_clk       Offsets, ppm
+======================  =============================  ===========  ============
+``ppm_core_slow_100``   10.006 ns                      -10.008 ns   +100, -100
+``ppm_core_fast_100``   -10.010 ns                     10.008 ns    -100, +100
+``ppm_core_slow_300``   30.016 ns                      0            +300, 0
+``ppm_tx_fast_300``     0                              -30.025 ns   0, -300
+``ppm_core_slow_2000``  199.369 ns                     -200.166 ns  +2000, -2000
+``jitter_300``          5.006 ns (5.005 ns at 800 ps)  0            +50, 0
+``jitter_600``          0                              -5.004 ns    0, -50
+======================  =============================  ===========  ============
+
+The drifts are over the whole run, about 100 us, which is 106,223 core cycles at 941.2 ps and
+125,078 at 800 ps in ``ppm_core_slow_100``, and 49,204 tx_clk cycles. Every figure is the named offset
+to 0.01 ppm at both periods. At 941.2 ps the offset is against the 942 ps that runs. The lane offsets
+of the receive cases (16 to 88 ppm) now move their edges too, for example 6.523 ns on lane 2 of
+``packet_1_ppm`` (88.0 ppm), and are checked the same way.
+
+The name check was seen to fail twice (run stress-06). With ``ppm_core_slow_100 +core_ppm=0`` the bench
+passes, since core_clk drifts by the 0 ppm it was given, and make fails the case::
+
+    build/stress_800/bad/tx8/ppm_core_slow_100.log: core_clk drift 0.00 ppm, the case name gives 100 ppm
+    stress-tx depth 8 ppm_core_slow_100: fail, exit 0, core_clk 0.8000 ns, minimum fill 3, drift core_clk 0.00 ppm, tx_clk -100.00 ppm
+
+With the bench of commit 1a273dc, which prints no drift, all five ppm cases failed at both depths
+(``drift none``) and the other 22 runs passed. The logs of that bench equal the new ones line for line,
+once the drift lines are taken out, for every case with neither offset nor jitter: the nominal,
+phase and back-to-back transmit cases and the 14 receive cases without lane offsets. The jitter cases
+differ because the jitter is now rounded before it is applied.
+
+Receive check cases
+~~~~~~~~~~~~~~~~~~~
+
+The MAC stall and the window of random ready were already given in ns. The random ready level was
+drawn once a core cycle, and is now drawn on a grid of 1 ns (``+toggle_step``), so a case drives the
+same ready waveform at either period. This did not move the fill, however. Run with no MAC stall and
+no random ready at all (run stress-sweep-01), ``phase_b``, ``step_17`` and ``step_2`` still fill 4 entries
+at 941.2 ps (full for 32, 52 and 753 lane cycles, against 32, 45 and 753 with them), and ``phase_b`` and
+``step_17`` still stop at 3 at 800 ps. The stops that fill these FIFOs are set by the lanes' phases and
+the packet length, in core cycles, and not by the MAC.
+
+We therefore searched for new cases at 800 ps with ``tests/stress/sweep.py`` at 4 entries (run
+stress-sweep-01):
+
+==================================================  =====  =========================
+Cases drawn                                         Runs   Filled 4 entries at 800 ps
+==================================================  =====  =========================
+Lanes at spread phases, 17-PRB packets              60     0 (at most 3)
+Lanes at spread phases, 2-PRB packets               40     0 (at most 3)
+Lanes in step, 17-PRB packets                       60     0 (3 in every run)
+Lanes in step, 1-PRB packets                        40     0 (3 in every run)
+Lanes in step, 1, 2 or 17-PRB packets               40     9, all of them 2-PRB
+==================================================  =====  =========================
+
+Every one of the nine also filled 4 entries at 941.2 ps. We took three of them as the new check
+cases and added them to ``cases.txt``:
+
+=================  ===============================================  ==============  ============  ============
+Case               Lanes and MAC                                    Full, 941.2 ps  Full, 800 ps  Longest hold
+=================  ===============================================  ==============  ============  ============
+``step_2_stall``   lane 2 0.2 ns behind, 2.9 us stall               801 cycles      104 cycles    32 cycles
+``step_2_toggle``  lane 2 10 ps behind, stall, 7.2 us of 90% ready  816 cycles      108 cycles    32 cycles
+``step_2_early``   lane 2 0.2 ns ahead, 3.0 us stall                801 cycles      42 cycles     32 cycles
+=================  ===============================================  ==============  ============  ============
+
+The full cycles are those of stress-05 and stress-04. No element is lost in any of them at 4 entries,
+so only the full flag check catches them. A read hold of 32 core cycles lasts 25.6 ns at 800 ps, just
+over three elements of 8.14 ns, and 2-PRB packets with the lanes in step give it again and again. The
+old ``step_17`` held 35 cycles at 941.2 ps but only 29 at 800 ps, and lost one element at 4 entries at
+941.2 ps. None of the new cases loses an element, so a loss at 4 entries is no longer part of the check.
+
+At 16 entries every receive case passes at both periods. The worst occupancy as the lane sees it:
+
+====================================================================  ========  ======
+Cases                                                                 941.2 ps  800 ps
+====================================================================  ========  ======
+``stall_*`` (7), ``phase_a``                                          1         1
+``packet_17``                                                         2         2
+``phase_ppm``                                                         3         2
+``phase_b``, ``step_17``, ``step_1``, ``packet_2``, ``packet_*_ppm``  4         3
+``step_2``, ``step_2_stall``, ``step_2_toggle``, ``step_2_early``     4         4
+====================================================================  ========  ======
+
+Transmit FIFOs with the offsets in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transmit case passes at 16 and 8 entries at both periods. The worst fill at a slot decision is
+11 and 3 in every case but ``jitter_600`` at 941.2 ps, which now reaches 10 and 2:
+
+=================================================  ==========  ==========  ==========  ==========
+Cases                                              16, 941.2   8, 941.2    16, 800     8, 800
+=================================================  ==========  ==========  ==========  ==========
+nominal, phases, back to back, every ppm case      11          3           11          3
+``jitter_100``, ``jitter_300``                     11          3           11          3
+``jitter_600``                                     10          2           11          3
+=================================================  ==========  ==========  ==========  ==========
+
+The lower fill in ``jitter_600`` comes from the new rounding of its jitter, which gives another walk
+of the core phase. It stays above the bound of one entry. The pass ends against the last pair:
+
+========================  =======================  =======================
+Pass end, make stress-tx  941.2 ps (stress-05)     800 ps (stress-04)
+========================  =======================  =======================
+16 entries                248.2 to 250.4 ns        250.4 to 251.7 ns
+8 entries                 118.4 to 119.8 ns        119.6 to 121.5 ns
+D slots less, cycles      10.5 to 13.0             10.8 to 13.2
+========================  =======================  =======================
+
+These now cover all 16 cases, 220 pass ends a depth, where stress-02 and stress-03 took the 12 with
+nominal clocks.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make stress-tx-margin`` was not run after the change, so the margins above are still those of
+  stress-02 and stress-03. The ppm and jitter cases may now give other margins.
+* The mutant targets were not run.
+* No case was found at 800 ps that fills 4 entries with 17-PRB packets or with the lanes at spread
+  phases. The sweep is a draw of 240 cases, not a bound.
+* ``STRESS_LIMIT`` stayed at 12 at both periods, as asked. The 800 ps derivation gives 11, and no case
+  came near either.
+* The offsets move the edges of the clocks only. The 941.2 ps core_clk still runs at 942 ps.
+
 For the plan
 ------------
 
