@@ -37,6 +37,8 @@ help:
 	@echo "make sim-periods  the twelve testbench runs at each core period of SIM_PERIODS (0.9412, 0.87, 0.8 ns)"
 	@echo "make speed-survey CORE_PERIOD_PS=800.0  synthesis to global route at another core period, with its path families"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
+	@echo "make power-periods POWER_SIGNOFF=build/signoff/<run>  power at 941.2 and 800 ps on the routed layout with that run's parasitics, beside sign-off's figure"
+	@echo "make power-periods-check-cases  damaged power reports, each of which the power table must refuse"
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
 
 # TOOLS AND STAGES
@@ -55,6 +57,8 @@ include mk/stress.mk
 include tools/stress.mk
 include mk/gls.mk
 include tools/gls.mk
+include mk/power.mk
+include tools/power.mk
 include mk/model.mk
 include mk/survey.mk
 
