@@ -45,3 +45,4 @@ stress-04,1a19d7f,bench,,,,,,,,"stress targets at 0.8 ns after the offsets moved
 stress-05,1a19d7f,bench,,,,,,,,"the same targets at STRESS_PERIOD_NS=0.9412: receive 20 of 20, worst 4 of 12, never full; check cases full for 801, 816, 801 lane cycles; transmit 16 of 16 at 16 and 8, worst fill 10 and 2 (jitter_600), 11 and 3 elsewhere (record: Stress runs at a core_clk of 800 ps)"
 stress-06,1a19d7f,bench,,,,,,,,"drift name check on bad inputs at 0.8 ns: ppm_core_slow_100 with +core_ppm=0 fails on the name; the 1a273dc bench fails all five ppm cases at both depths with no drift reported, and its other logs equal the new ones without the drift lines (record: Stress runs at a core_clk of 800 ps)"
 stress-sweep-01,1a19d7f,bench,,,,,,,,"tests/stress/sweep.py at 0.8 ns and 4 receive entries: 240 drawn cases, 9 fill 4 entries, all 2-PRB packets with lanes in step, and all 9 also fill at 0.9412 ns; none with 17 or 1-PRB packets or spread phases (record: Stress runs at a core_clk of 800 ps)"
+power-periods-01,9e83363,power,,,,,,,,"make power-periods POWER_SIGNOFF=build/signoff/base800 on the trial layout (final.def d0cd3189c252), TT, workload seed 1 gate-level on the routed netlist: 69.84 mW at 941.2 ps with the clock network 4.54 mW (6.5%), 76.39 mW at 800 ps with 5.10 mW (6.7%) over the measured window; the whole run at 800 ps 76.17 mW against sign-off's 76.20 mW; macros include 27.0 mW of macro_mw; the table refuses a report without its Clock line (record: Power at 941.2 and 800 ps on the trial layout)"
