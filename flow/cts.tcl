@@ -122,6 +122,181 @@ detailed_placement
 # CLOCK TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# CORE CLOCK TRUNK
+# The tree builder splits core_clk by place, so paths between the downlink units part three buffers below the
+# port and pay the derates on most of their clock paths. Its core_clk tree is taken out again and rebuilt from
+# a root buffer at the port, which drives one tap for the downlink units and the register file and one for the
+# rest. The tx_clk and receive trees of the first build stay as they are.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tap_share 0.5                      ;# of the way from the root to the middle of the tap's registers
+
+proc clock_tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {[string match ICG* $master]} {
+            lappend cells {*}[clock_tree_cells [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match BUF* $master]} {
+            lappend cells $inst {*}[clock_tree_cells [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $cells
+}
+
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+foreach buffer [clock_tree_cells $core_clock_net] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            move_pin $iterm $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+proc sram_of {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+}
+
+# A clock gate weighs as much as the registers behind it.
+proc sinks_middle {iterms} {
+    set x_sum 0.0
+    set y_sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set weight 1
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set weight [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+        }
+        lassign [inst_center $inst] x y
+        set x_sum [expr {$x_sum + $weight * $x}]
+        set y_sum [expr {$y_sum + $weight * $y}]
+        incr count $weight
+    }
+    return [list [expr {int($x_sum / $count)}] [expr {int($y_sum / $count)}]]
+}
+
+set trunk_nets {}
+proc place_trunk_buffer {name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend ::trunk_nets $net
+    return $net
+}
+
+set downlink_sinks {}
+set other_sinks {}
+set sram_sinks {}
+foreach iterm [$core_clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match sram_clock_buf* $name]} {
+        set name [sram_of [$iterm getInst]]
+        if {[string match u_downlink.* $name]} {
+            lappend sram_sinks $iterm
+            continue
+        }
+    }
+    if {[string match u_downlink.* $name] || [string match u_regs.* $name]} {
+        lappend downlink_sinks $iterm
+    } else {
+        lappend other_sinks $iterm
+    }
+}
+
+set pin_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {[$pin_box xMin] - 6 * $dbu}]
+set root_y [$pin_box yMin]
+set root_net [place_trunk_buffer core_clock_root $core_clock_net $root_x $root_y]
+foreach {name sinks} [list core_clock_downlink $downlink_sinks core_clock_other $other_sinks] {
+    lassign [sinks_middle $sinks] x y
+    set tap_net [place_trunk_buffer $name $root_net [expr {$root_x + $tap_share * ($x - $root_x)}] \
+        [expr {$root_y + $tap_share * ($y - $root_y)}]]
+    foreach iterm $sinks {
+        move_pin $iterm $tap_net
+    }
+}
+
+# REORDER SRAM CLOCKS
+# The reorder SRAM buffers stand 20 to 165 um from their clock pins, and as sinks of the downlink tree they held
+# it back by about 90 ps. They hang on a branch of their own from the root instead, along the rows to those of
+# macros 0 and 1 and down the east strip to those of macros 2 to 7, each on the nearer end. That clocks the
+# SRAMs up to 80 ps before the reorder registers, where the tree builder took them 125 ps ahead.
+set sram_branches {                     ;# buffer places in um, on the macro row of the floorplan
+    west {{190 195} {110 185} {32 160}}
+    east {{255 100} {249 10}}
+}
+set sram_net [place_trunk_buffer core_clock_sram $root_net [expr {$root_x - 6 * $dbu}] $root_y]
+set branch_ends {}
+dict for {branch places} $sram_branches {
+    set net $sram_net
+    set index 0
+    foreach place $places {
+        lassign $place x y
+        set net [place_trunk_buffer core_clock_sram_$branch[incr index] $net [expr {$x * $dbu}] [expr {$y * $dbu}]]
+    }
+    lappend branch_ends [list $net [expr {$x * $dbu}] [expr {$y * $dbu}]]
+}
+foreach iterm $sram_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach end $branch_ends {
+        lassign $end net end_x end_y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    move_pin $iterm $nearest
+}
+foreach net $trunk_nets {
+    if {[$net getName] ni {core_clock_downlink core_clock_other}} {
+        $net setDoNotTouch 1
+    }
+}
+global_connect
+detailed_placement
+
+# The clock gates' trees come first, so that the taps' trees are balanced against them.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]
+        && [[[$inst findITerm CLK] getNet] getName] in {core_clock_downlink core_clock_other}} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -clk_nets $gated_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $tree_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -clk_nets {core_clock_downlink core_clock_other}
 report_cts -out_file [file join $route_reports cts_tree.rpt]
 
 # Every clock must have a buffer between its port and its registers, however few they are.
@@ -248,7 +423,9 @@ estimate_parasitics -placement
 report_stage cts_built
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0
+# Setup is repaired to 30 ps over the constraints, so that the repair keeps the slack that the trunk gives
+# and global route starts with about 40 ps on every core_clk family.
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

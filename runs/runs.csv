@@ -46,3 +46,8 @@ stress-05,1a19d7f,bench,,,,,,,,"the same targets at STRESS_PERIOD_NS=0.9412: rec
 stress-06,1a19d7f,bench,,,,,,,,"drift name check on bad inputs at 0.8 ns: ppm_core_slow_100 with +core_ppm=0 fails on the name; the 1a273dc bench fails all five ppm cases at both depths with no drift reported, and its other logs equal the new ones without the drift lines (record: Stress runs at a core_clk of 800 ps)"
 stress-sweep-01,1a19d7f,bench,,,,,,,,"tests/stress/sweep.py at 0.8 ns and 4 receive entries: 240 drawn cases, 9 fill 4 entries, all 2-PRB packets with lanes in step, and all 9 also fill at 0.9412 ns; none with 17 or 1-PRB packets or spread phases (record: Stress runs at a core_clk of 800 ps)"
 power-periods-01,9e83363,power,,,,,,,,"make power-periods POWER_SIGNOFF=build/signoff/base800 on the trial layout (final.def d0cd3189c252), TT, workload seed 1 gate-level on the routed netlist: 69.84 mW at 941.2 ps with the clock network 4.54 mW (6.5%), 76.39 mW at 800 ps with 5.10 mW (6.7%) over the measured window; the whole run at 800 ps 76.17 mW against sign-off's 76.20 mW; macros include 27.0 mW of macro_mw; the table refuses a report without its Clock line (record: Power at 941.2 and 800 ps on the trial layout)"
+route-800-01,1a273dc,final,2.5,,13.5,0,,,,"make route with the 1.1.1 RTL and core_clk at 800 ps, flow extraction: worst ul_axis_tready to ul_axis_stream[0] +2.5 ps, then the transmit pin window +10.8; clock tree stage -0.3 ps (reorder request to SRAM), global route +10.7 (record: Release 1.2)"
+signoff-base800,1a273dc,signoff,11.3,,12.8,,,,,"signoff run --only sdc,constrained,exceptions,corners,parasitics,slack,clocks,electrical,power,ir on route-800-01: all ten groups pass; setup +11.3 ps (transmit pin window), hold +12.8; core_clk worst ul_axis_tready +20.6, dl_axis_tvalid +28.3, classifier +62.7; power 76.2 mW; own clock check on its parasitics: core_clk 344.3 ps insertion and 27.0 skew at SS (record: Release 1.2)"
+cts-trial-base,9396a35,global_route,10.7,,5.6,,,,,"clock tree trial baseline: the main build's tree and global route databases (record: core_clk tree trial at 800 ps)"
+cts-trial-final,9396a35,final,-1.0,,13.0,,,,,"trunk tree with a downlink tap and an SRAM branch: global route setup +10.7, hold +5.4; routed -1.0 ps on dl_axis_tvalid to parser; clock check 302.5 ps insertion, 17.6 skew at SS (record: core_clk tree trial at 800 ps)"
+cts-trial-5,9396a35,final,6.1,,13.8,,,,,"cts-trial-final with the tree stage's setup repair at a 30 ps margin: global route setup +10.5, hold +5.3; routed +6.1 ps; clock check 303.2 ps insertion, 19.0 skew at SS (record: core_clk tree trial at 800 ps)"
