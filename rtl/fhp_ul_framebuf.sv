@@ -123,8 +123,12 @@ module fhp_ul_framebuf
   output_entry_t [OUTPUT_DEPTH-1:0] output_fifo;
   logic [OUTPUT_BITS-1:0] output_head;
   logic [OUTPUT_BITS-1:0] output_tail;
-  logic [OUTPUT_BITS:0]   output_count;
+  logic [OUTPUT_BITS:0]   output_count;   // includes the entry popped last cycle
+  logic              output_popped;
+  logic [OUTPUT_BITS-1:0] output_next;
+  logic              output_ready;
   logic              output_pop;
+  output_entry_t     output_front;
   logic [1:0]        ul_axis_stream;
 
   // INPUT AND SLOT ALLOCATION
@@ -292,7 +296,7 @@ module fhp_ul_framebuf
   assign reader_start = ~reader_active & ~done_empty;
   assign reader_issue = reader_active & ~write_urgent[reader_slot[2]]
                       & ((output_count + (OUTPUT_BITS+1)'(issue_valid) + (OUTPUT_BITS+1)'(access_valid))
-                         < (OUTPUT_BITS+1)'(OUTPUT_DEPTH));
+                         < ((OUTPUT_BITS+1)'(OUTPUT_DEPTH) + (OUTPUT_BITS+1)'(output_popped)));
   assign reader_final = (reader_word == reader_last_word);
   assign start_length = slot_length[done_queue[done_head[2:0]]];
   assign start_last_byte = start_length - 9'd1;
@@ -343,23 +347,27 @@ module fhp_ul_framebuf
   end
 
   // OUTPUT FIFO
-  // Reads are issued only while the FIFO has room for every word in flight, so ul_axis_tready reaches no
-  // further than the FIFO pop.
-  assign output_pop = (~ul_axis_tvalid | ul_axis_tready) & (output_count != '0);
+  // The pop is registered before it moves the head and count, to keep ul_axis_tready to the port register,
+  // the packet pulses and output_popped. For that cycle the popped entry is still counted, so the front is
+  // read one entry past the head and the issue check counts the entry as free.
+  assign output_next = output_head + OUTPUT_BITS'(output_popped);
+  assign output_ready = (output_count != (OUTPUT_BITS+1)'(output_popped));
+  assign output_front = output_fifo[output_next];
+  assign output_pop = output_ready & (~ul_axis_tvalid | ul_axis_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_head <= '0;
       output_tail <= '0;
       output_count <= '0;
+      output_popped <= 1'b0;
     end else begin
       if (access_valid) begin
         output_tail <= output_tail + 1'b1;
       end
-      if (output_pop) begin
-        output_head <= output_head + 1'b1;
-      end
-      output_count <= output_count + (OUTPUT_BITS+1)'(access_valid) - (OUTPUT_BITS+1)'(output_pop);
+      output_head <= output_next;
+      output_count <= output_count + (OUTPUT_BITS+1)'(access_valid) - (OUTPUT_BITS+1)'(output_popped);
+      output_popped <= output_pop;
     end
   end
 
@@ -396,15 +404,15 @@ module fhp_ul_framebuf
       ul_axis_tkeep <= '0;
       ul_axis_tlast <= 1'b0;
     end else if (output_pop) begin
-      ul_axis_tkeep <= output_fifo[output_head].keep;
-      ul_axis_tlast <= output_fifo[output_head].last;
+      ul_axis_tkeep <= output_front.keep;
+      ul_axis_tlast <= output_front.last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_pop) begin
-      ul_axis_tdata <= output_fifo[output_head].data;
-      ul_axis_stream <= output_fifo[output_head].stream;
+      ul_axis_tdata <= output_front.data;
+      ul_axis_stream <= output_front.stream;
     end
   end
 
