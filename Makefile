@@ -28,6 +28,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make sim        every testbench run in the simulator"
 	@echo "make stress     receive FIFO stress runs in the simulator"
+	@echo "make ul-stream-check  the frame buffer alone under every ul_axis_tready pattern, its port trace against the RTL before the registered pop"
 	@echo "make stress-tx  transmit credit loop stress runs at depths 16 and 8"
 	@echo "make tx-depth-trial  the twelve testbench runs with 8 transmit FIFO entries, and the pass end at 16 and 8"
 	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
@@ -55,6 +56,8 @@ include mk/gls.mk
 include tools/gls.mk
 include mk/model.mk
 include mk/survey.mk
+include mk/ul_stream.mk
+include tools/ul_stream.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.
