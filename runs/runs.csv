@@ -41,3 +41,8 @@ function-941,415435e,bench,,,,,,,,"signoff run --only lock,design,bench,coverage
 function-800,415435e,bench,,,,,,,,"the same groups on a scratch copy whose design file gives core_clk 0.8 ns: pass, runs applied 0.8 ns; coverage and mutants as at 941.2 ps; ul_msps 469.6, dl_msps 2195.1 (record: Testbench at the run's core_clk period)"
 sim-periods-01,b3c1768,bench,,,,,,,,"make sim-periods: twelve of twelve runs pass at 941.2, 870 and 800 ps, 15.0, 13.5 and 13.1 s; 941.2 ps logs equal the 1.1.1 testbench's apart from the period line (record: Testbench at the run's core_clk period)"
 window-periods-01,80b3b6e,bench,,,,,,,,"make window-sweeps-periods: all four sweeps cross their boundaries at 941.2, 870 and 800 ps; lock release boundary 15/16 cycles at 941.2 and 870, 14/15 at 800 (record: Testbench at the run's core_clk period)"
+ul-stream-01,25935d0,bench,,,,,,,,"make ul-stream-check: 9 of 9 cases pass on the frame buffers of 6fbfbc4 and 1a273dc with equal port traces in every cycle, tready high, toggling, random and in stalls of up to 872 cycles (142 begun on a last beat); make ul-stream-check-cases: a front read at the registered head and an issue check without the popped entry each fail all nine cases (record: Registered ul_axis pop in the frame buffer)"
+sim-periods-02,25935d0,bench,,,,,,,,"make sim-periods SIM_PERIODS=""0.9412 0.8"": 24 of 24 runs pass on the registered ul_axis pop (record: Registered ul_axis pop in the frame buffer)"
+function-ul,6fbfbc4,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 4: pass; coverage 99.825% lines, 99.067% branches (531 of 536, the five uncovered as before); mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Registered ul_axis pop in the frame buffer)"
+tready-netlist-01,6fbfbc4,synth,,,,,,8624,52093,"the router's timer on the synthesized netlists, ideal clocks, no wires, 380 ps input delay: worst path from ul_axis_tready 24.0 ps at output_count[2] on 1a273dc, 68.9 ps at ul_axis_tdata on 6fbfbc4; 85 and 81 endpoints (record: Registered ul_axis pop in the frame buffer)"
+survey-ul-800,6fbfbc4,global_route,11.0,0.0,7.0,1,,39523,52093,"make speed-survey CORE_PERIOD_PS=800.0 with 4 threads: cell area 8,623.6 um2 against the 9,028.6 um2 ceiling; port ul_axis_tready -> framebuf 14.6 ps after the tree and 29.7 ps after global route on 81 endpoints, 134 ps of hold buffers on the worst path; the same target on 1a273dc repeats survey-800 (record: Registered ul_axis pop in the frame buffer)"
