@@ -4,7 +4,8 @@ UL_STREAM_CASES ?= tests/ul_stream/cases.txt
 UL_STREAM_RTL ?= rtl/fhp_ul_framebuf.sv
 UL_STREAM_PARENT ?= 1a273dc
 UL_STREAM_REFERENCE := build/ul_stream/parent/fhp_ul_framebuf.sv
-ul_stream_sources = rtl/fhp_pkg.sv rtl/fhp_sram_256x64.sv $(1) tb/models/fakeram_256x64.sv tests/ul_stream/ul_stream_tb.sv
+ul_stream_sources = rtl/fhp_pkg.sv rtl/fhp_sram_256x64.sv rtl/fhp_clock_gate.sv $(1) tb/models/fakeram_256x64.sv \
+    tb/models/ICGx1_ASAP7_75t_R.sv tests/ul_stream/ul_stream_tb.sv
 
 # The frame buffer before the pop was registered, whose port trace every case must repeat.
 $(UL_STREAM_REFERENCE):

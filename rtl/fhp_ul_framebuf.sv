@@ -4,6 +4,7 @@ module fhp_ul_framebuf
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // FRAME WORDS FROM THE PACKETIZER
   input  logic         wr_valid,
@@ -399,21 +400,30 @@ module fhp_ul_framebuf
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The port register loads through a clock gate opened by the pop, so that ul_axis_tready reaches one gate
+  // enable instead of a hold multiplexer on every bit.
+  logic port_clk;
+
+  fhp_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (output_pop | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       ul_axis_tkeep <= '0;
       ul_axis_tlast <= 1'b0;
-    end else if (output_pop) begin
+    end else begin
       ul_axis_tkeep <= output_front.keep;
       ul_axis_tlast <= output_front.last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_pop) begin
-      ul_axis_tdata <= output_front.data;
-      ul_axis_stream <= output_front.stream;
-    end
+  always_ff @(posedge port_clk) begin
+    ul_axis_tdata <= output_front.data;
+    ul_axis_stream <= output_front.stream;
   end
 
 endmodule

@@ -406,6 +406,7 @@ module sennar_fhp #(
   fhp_ul_framebuf u_ul_framebuf (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .wr_valid       (frame_wr_valid),
     .wr_ready       (frame_wr_ready),
     .wr_stream      (frame_wr_stream),

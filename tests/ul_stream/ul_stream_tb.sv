@@ -24,13 +24,10 @@ module ul_stream_tb;
   logic ul_axis_tready = 1'b0;
   wire [3:0] ul_drop;
   wire [3:0] ul_packets;
+  logic scan_en = 1'b0;
 
-  fhp_ul_framebuf dut (
-    .clk, .rst_n,
-    .wr_valid, .wr_ready, .wr_stream, .wr_addr, .wr_data, .wr_open, .wr_close, .wr_length,
-    .ul_axis_tdata, .ul_axis_tkeep, .ul_axis_tlast, .ul_axis_tvalid, .ul_axis_tready,
-    .ul_drop, .ul_packets
-  );
+  // Connected by name, so that frame buffers with and without a scan enable port both fit.
+  fhp_ul_framebuf dut (.*);
 
   always #0.4 clk = ~clk;
 
