@@ -51,3 +51,8 @@ signoff-base800,1a273dc,signoff,11.3,,12.8,,,,,"signoff run --only sdc,constrain
 cts-trial-base,9396a35,global_route,10.7,,5.6,,,,,"clock tree trial baseline: the main build's tree and global route databases (record: core_clk tree trial at 800 ps)"
 cts-trial-final,9396a35,final,-1.0,,13.0,,,,,"trunk tree with a downlink tap and an SRAM branch: global route setup +10.7, hold +5.4; routed -1.0 ps on dl_axis_tvalid to parser; clock check 302.5 ps insertion, 17.6 skew at SS (record: core_clk tree trial at 800 ps)"
 cts-trial-5,9396a35,final,6.1,,13.8,,,,,"cts-trial-final with the tree stage's setup repair at a 30 ps margin: global route setup +10.5, hold +5.3; routed +6.1 ps; clock check 303.2 ps insertion, 19.0 skew at SS (record: core_clk tree trial at 800 ps)"
+ul-stream-01,25935d0,bench,,,,,,,,"make ul-stream-check: 9 of 9 cases pass on the frame buffers of 6fbfbc4 and 1a273dc with equal port traces in every cycle, tready high, toggling, random and in stalls of up to 872 cycles (142 begun on a last beat); make ul-stream-check-cases: a front read at the registered head and an issue check without the popped entry each fail all nine cases (record: Registered ul_axis pop in the frame buffer)"
+sim-periods-02,25935d0,bench,,,,,,,,"make sim-periods SIM_PERIODS=""0.9412 0.8"": 24 of 24 runs pass on the registered ul_axis pop (record: Registered ul_axis pop in the frame buffer)"
+function-ul,6fbfbc4,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 4: pass; coverage 99.825% lines, 99.067% branches (531 of 536, the five uncovered as before); mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Registered ul_axis pop in the frame buffer)"
+tready-netlist-01,6fbfbc4,synth,,,,,,8624,52093,"the router's timer on the synthesized netlists, ideal clocks, no wires, 380 ps input delay: worst path from ul_axis_tready 24.0 ps at output_count[2] on 1a273dc, 68.9 ps at ul_axis_tdata on 6fbfbc4; 85 and 81 endpoints (record: Registered ul_axis pop in the frame buffer)"
+survey-ul-800,6fbfbc4,global_route,11.0,0.0,7.0,1,,39523,52093,"make speed-survey CORE_PERIOD_PS=800.0 with 4 threads: cell area 8,623.6 um2 against the 9,028.6 um2 ceiling; port ul_axis_tready -> framebuf 14.6 ps after the tree and 29.7 ps after global route on 81 endpoints, 134 ps of hold buffers on the worst path; the same target on 1a273dc repeats survey-800 (record: Registered ul_axis pop in the frame buffer)"
