@@ -249,7 +249,8 @@ foreach {name sinks} [list core_clock_downlink $downlink_sinks core_clock_other 
 # it back by about 90 ps. They hang on a branch of their own from the root instead, along the rows to those of
 # macros 0 and 1 and down the east strip to those of macros 2 to 7, each on the nearer end. That clocks the
 # SRAMs up to 80 ps before the reorder registers, where the tree builder took them 125 ps ahead.
-set sram_branches {                     ;# buffer places in um, on the macro row of the floorplan
+# Buffer places in um, on the macro row of the floorplan.
+set sram_branches {
     west {{190 195} {110 185} {32 160}}
     east {{255 100} {249 10}}
 }
