@@ -56,3 +56,7 @@ sim-periods-02,25935d0,bench,,,,,,,,"make sim-periods SIM_PERIODS=""0.9412 0.8""
 function-ul,6fbfbc4,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 4: pass; coverage 99.825% lines, 99.067% branches (531 of 536, the five uncovered as before); mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Registered ul_axis pop in the frame buffer)"
 tready-netlist-01,6fbfbc4,synth,,,,,,8624,52093,"the router's timer on the synthesized netlists, ideal clocks, no wires, 380 ps input delay: worst path from ul_axis_tready 24.0 ps at output_count[2] on 1a273dc, 68.9 ps at ul_axis_tdata on 6fbfbc4; 85 and 81 endpoints (record: Registered ul_axis pop in the frame buffer)"
 survey-ul-800,6fbfbc4,global_route,11.0,0.0,7.0,1,,39523,52093,"make speed-survey CORE_PERIOD_PS=800.0 with 4 threads: cell area 8,623.6 um2 against the 9,028.6 um2 ceiling; port ul_axis_tready -> framebuf 14.6 ps after the tree and 29.7 ps after global route on 81 endpoints, 134 ps of hold buffers on the worst path; the same target on 1a273dc repeats survey-800 (record: Registered ul_axis pop in the frame buffer)"
+ul-stream-02,4666464,bench,,,,,,,,"make ul-stream-check and ul-stream-check-cases with the port register behind a clock gate: 9 of 9 cases pass with traces equal to 1a273dc, both bad copies fail every case (record: Registered ul_axis pop in the frame buffer)"
+function-ul2,4666464,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants: pass; lines 99.825%, branches 99.062%, mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Registered ul_axis pop in the frame buffer)"
+sim-941-ul2,4666464,bench,,,,,,,,"make sim-periods SIM_PERIODS=0.9412: 12 of 12 pass (record: Registered ul_axis pop in the frame buffer)"
+route-800-02,5eab6ad,final,10.6,,12.5,0,,,,"make route with the trunk clock tree and the frame buffer's port gate: core_clk worst ul_axis_tready to the port gate +63.8 after the tree, +28.2 at global route (dl_axis_tvalid +28.6), +45.4 routed; flow clock check core_clk 288.5 ps insertion, 37.4 skew at SS (record: Release 1.2)"

@@ -173,6 +173,30 @@ because the head update lost its condition, which removed covered branches. The 
 mutants in the frame buffer (10, 22, 94, 97 and 111, the last the pop as the load condition of
 ``ul_axis_tdata``), and the testbench caught all of them. No new survivor is in the changed logic.
 
+Port register clock gate
+------------------------
+
+The registered pop left the load select of the port register on ``ul_axis_tready``, and the hold repair
+padded that select net. Commit 4666464 therefore loads the port register (``ul_axis_tdata``,
+``ul_axis_tkeep``, ``ul_axis_tlast`` and the stream tag) through an ``fhp_clock_gate`` opened by the pop
+(or by the core reset, so that the reset values load), with the scan enable as its test enable, and the
+register takes the FIFO front on every edge of the gated clock. ``ul_axis_tready`` now reaches the gate's
+enable, ``ul_axis_tvalid``, ``output_popped`` and the four packet pulses, seven endpoints. The testbench
+instantiates the frame buffer by name, so that both frame buffers fit, and reads the gate's model.
+
+- ``make ul-stream-check`` (run ul-stream-02): 9 of 9 cases pass with port traces equal to the frame
+  buffer of 1a273dc, and both bad copies of ``make ul-stream-check-cases`` fail every case.
+- Sign-off's function groups (run function-ul2, 4666464): lines 99.825% (1,142 of 1,144), branches
+  99.062%, mutants 27 of 30 and 19 of 20 with survivors 12, 16, 19 and 110. The branch share is below the
+  99.071% of 1.1.1, with the same five branches uncovered, because the load condition and its branches
+  are gone.
+- The twelve testbench runs pass at 941.2 ps (run sim-941-ul2).
+- Layout with the trunk clock tree (run route-800-02, the flow's own timing): ``ul_axis_tready`` into
+  the gate's enable keeps 63.8 ps after the tree, 28.2 ps after global route and 45.4 ps routed. The
+  gate's clock arrives 115 ps before the reference register's and the gate asks 73 ps of setup, against
+  about 20 ps for a flop, so the clock gate does not reach the +40 ps aimed at global route. Routed, the
+  family is above it, where the 1.1.1 RTL read 2.5 ps on the same flow.
+
 Not checked
 -----------
 
