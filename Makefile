@@ -21,6 +21,7 @@ help:
 	@echo "make handoff    the views for the chip (after make route)"
 	@echo "make handoff-check  the abstract against the layout, and every timed pin of each Liberty view against the block"
 	@echo "make handoff-check-cases  damaged views, each of which the hand-off checks must fail"
+	@echo "make lef-compare  the built abstract against release 1.1.1's, outline and every pin shape"
 	@echo "make views      copy the built views into views/ for a release commit"
 	@echo "make handoff-sdc-check  the chip's constraint copies against the ports' slacks of the sign-off run (after make signoff)"
 	@echo "make reference-check  the committed reference registers against the sign-off run's"
@@ -120,7 +121,7 @@ signoff: route handoff
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 signoff-checks: period-check pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
-    handoff-check handoff-check-cases reference-check signoff-sim-periods window-sweeps-periods
+    handoff-check handoff-check-cases lef-compare reference-check signoff-sim-periods window-sweeps-periods
 
 # The testbench at the released 941.2 ps and at 870 ps, besides the design file's period that sign-off runs.
 signoff-sim-periods:

@@ -315,6 +315,20 @@ set east_mid_y [expr {$framebuf_low_y + 0.5 * $framebuf_height}]
 set_io_pin_constraint -region "right:$east_mid_y-$pin_region_y1" -group -order -pin_names [dict get $east_groups uplink]
 set_io_pin_constraint -region "right:$pin_region_y0-$east_mid_y" -group -order -pin_names [dict get $east_groups downlink]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north
+
+# RELEASED PIN PLACES
+# While the derived die is that of release 1.1.1, every signal pin goes back to its place in that release's
+# abstract, so that the chip's routing to the block is unchanged. A larger die keeps only the order above.
+source [file join [file dirname [info script]] pin_places.tcl]
+set die_side [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+if {abs($die_side - $pin_places_die) < 1e-6} {
+    foreach {pin layer x y} $pin_places {
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    puts "Pins: [expr {[llength $pin_places] / 4}] pins at their places of release 1.1.1"
+} else {
+    puts [format "Pins: die %.3f um against %.3f um of release 1.1.1, pins placed by order" $die_side $pin_places_die]
+}
 run_hook POST_PINS_TCL
 
 # MACRO CHECK

@@ -16,7 +16,7 @@ pnr_start_scan_swap := $(PNR_DIR)/pdn.odb
 pnr_start_place := $(PNR_DIR)/scan_swap.odb
 pnr_start_scan_stitch := $(PNR_DIR)/place.odb
 pnr_start_detail_place := $(PNR_DIR)/scan_stitch.odb
-pnr_extra_floorplan := flow/pin_order.tcl
+pnr_extra_floorplan := flow/pin_order.tcl flow/pin_places.tcl
 
 $(foreach stage,$(PNR_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $(pnr_start_$(stage))))
 

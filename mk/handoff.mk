@@ -206,3 +206,20 @@ handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/b
 	[ $$failed -eq 0 ] && echo "hand-off checks: both clean views pass and 9 damaged views fail"
 
 .PHONY: views handoff handoff-check handoff-check-cases handoff-check-lef handoff-check-liberty
+
+# OUTLINE AND PINS AGAINST RELEASE 1.1.1
+# The built abstract must keep the outline and every pin shape of the release 1.1.1 abstract; a copy with one
+# pin moved must fail.
+LEF_REFERENCE_COMMIT ?= 551bb2e
+LEF_COMPARE_DIR := build/lef_compare
+
+lef-compare: $(HANDOFF_NAME).lef
+	@mkdir -p $(LEF_COMPARE_DIR)
+	git show $(LEF_REFERENCE_COMMIT):views/sennar_fhp.lef > $(LEF_COMPARE_DIR)/reference.lef
+	python3 scripts/lef_compare.py $(LEF_COMPARE_DIR)/reference.lef $(HANDOFF_NAME).lef
+	@scripts/view_faults.sh pin_moved $(HANDOFF_NAME).lef $(LEF_COMPARE_DIR)/pin_moved.lef
+	@if python3 scripts/lef_compare.py $(LEF_COMPARE_DIR)/reference.lef $(LEF_COMPARE_DIR)/pin_moved.lef > /dev/null; then \
+	    echo "abstract with a pin moved: expected a failure"; exit 1; fi
+	@echo "LEF comparison: the abstract with a pin moved fails as it should"
+
+.PHONY: lef-compare
