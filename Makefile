@@ -36,6 +36,10 @@ help:
 	@echo "make speed-survey CORE_PERIOD_PS=800.0  synthesis to global route at another core period, with its path families"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
+	@echo "make classify-check  downlink classes decided around a strobe against the reference model"
+	@echo "make classify-check-cases  classifier copies with a late index of N, each of which must fail"
+	@echo "make dl-stream-check  dl_axis beats under stalls and back-pressure, and every cycle against the parent RTL"
+	@echo "make dl-stream-check-cases  parser copies that the stream check must fail"
 
 # TOOLS AND STAGES
 include tools/tools.mk
@@ -55,6 +59,7 @@ include mk/gls.mk
 include tools/gls.mk
 include mk/model.mk
 include mk/survey.mk
+include mk/classify.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.

@@ -36,8 +36,9 @@ module fhp_dl_classify
   endfunction
 
   // SYMBOL CONTEXT
-  // Every context figure comes from one sample of the symbol time and the locks, taken two
-  // cycles earlier, so a strobe never mixes two symbols into one classification.
+  // Every context figure comes from one sample of the symbol time and the locks, so a strobe
+  // never mixes two symbols into one classification. The wrapped indices of N are formed in the
+  // same stages as N's own index and switch with it and with its lock.
   logic [23:0] sample_sym;
   logic        sample_valid;
   logic [15:0] sample_elapsed;
@@ -63,6 +64,8 @@ module fhp_dl_classify
 
   logic [16:0]        now_frame;
   logic [10:0]        now_slot;
+  logic signed [18:0] now_slot_up;     // slot part less the symbol cycle
+  logic signed [18:0] now_slot_down;   // slot part plus the symbol cycle
   logic signed [18:0] remaining_one;
   logic signed [18:0] remaining_two;
   logic               context_valid;
@@ -79,12 +82,16 @@ module fhp_dl_classify
   always_ff @(posedge clk) begin
     now_frame <= frame_part(sample_sym[23:12]);
     now_slot <= slot_part(sample_sym[11:0]);
+    now_slot_up <= 19'(slot_part(sample_sym[11:0])) - 19'(SYMBOL_CYCLE);
+    now_slot_down <= 19'(slot_part(sample_sym[11:0])) + 19'(SYMBOL_CYCLE);
     remaining_one <= 19'(sample_len) - 19'(sample_elapsed);
     remaining_two <= 19'(sample_len) + 19'(sample_len_next) - 19'(sample_elapsed);
     context_lock <= sample_lock;
   end
 
-  logic [16:0] now_index;
+  logic [16:0]        now_index;
+  logic signed [18:0] now_up;     // now_index less the symbol cycle
+  logic signed [18:0] now_down;   // now_index plus the symbol cycle
   logic        late_one;
   logic        late_two;
   logic        now_valid;
@@ -100,23 +107,26 @@ module fhp_dl_classify
 
   always_ff @(posedge clk) begin
     now_index <= now_frame + 17'(now_slot);
+    now_up <= 19'(now_frame) + now_slot_up;
+    now_down <= 19'(now_frame) + now_slot_down;
     late_one <= remaining_one <= $signed(19'(lead));
     late_two <= remaining_two <= $signed(19'(lead));
     now_lock <= context_lock;
   end
 
   // PACKET SYMBOL
-  logic [16:0] packet_frame;
+  // The index is formed over the start cycle and the next, so the beat register feeds only the
+  // small sums. These stages load every cycle, and start_delay marks where the packet is.
+  logic [11:0] packet_subframe;   // frame x 10 + subframe
   logic [10:0] packet_slot;
   logic        packet_parity;
   logic [16:0] packet_index;
+  logic        index_parity;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      packet_frame <= frame_part(packet_time[23:12]);
-      packet_slot <= slot_part(packet_time[11:0]);
-      packet_parity <= packet_time[0];
-    end
+    packet_subframe <= 12'(packet_time[23:16] * 10 + packet_time[15:12]);
+    packet_slot <= slot_part(packet_time[11:0]);
+    packet_parity <= packet_time[0];
   end
 
   logic [3:1] start_delay;
@@ -130,7 +140,8 @@ module fhp_dl_classify
   end
 
   always_ff @(posedge clk) begin
-    packet_index <= packet_frame + 17'(packet_slot);
+    packet_index <= 17'(packet_subframe * 28) + 17'(packet_slot);
+    index_parity <= packet_parity;
   end
 
   // DISTANCE
@@ -145,12 +156,12 @@ module fhp_dl_classify
 
   always_ff @(posedge clk) begin
     distance_raw <= 19'(packet_index) - 19'(now_index);
-    distance_up <= 19'(packet_index) - 19'(now_index) + 19'(SYMBOL_CYCLE);
-    distance_down <= 19'(packet_index) - 19'(now_index) - 19'(SYMBOL_CYCLE);
+    distance_up <= 19'(packet_index) - now_up;
+    distance_down <= 19'(packet_index) - now_down;
     class_valid <= now_valid;
     class_late_one <= late_one;
     class_late_two <= late_two;
-    class_lock <= now_lock[packet_parity];
+    class_lock <= now_lock[index_parity];
   end
 
   logic signed [18:0] distance;

@@ -18,6 +18,8 @@ module fhp_dl_parser
   // CONFIGURATION
   input  logic             dl_enable,
   input  logic [8:0]       prbs_per_symbol,
+  input  logic [11:0]      range_limit,        // -1 - prbs_per_symbol
+  input  logic [15:0]      full_payload_size,  // 14 + 28 x prbs_per_symbol
   input  logic [15:0]      lead,
   input  logic [15:0]      symbol_len0,
   input  logic [15:0]      symbol_len,
@@ -70,12 +72,12 @@ module fhp_dl_parser
     end
   end
 
+  // The beat data loads every cycle without an enable, because every reader qualifies it with
+  // beat_valid. dl_axis_tvalid then reaches only beat_valid and the ready select.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_bytes <= dl_axis_tdata;
-      beat_keep <= dl_axis_tkeep;
-      beat_last <= dl_axis_tlast;
-    end
+    beat_bytes <= dl_axis_tdata;
+    beat_keep <= dl_axis_tkeep;
+    beat_last <= dl_axis_tlast;
   end
 
   // BYTE COUNT OF THE BEAT
@@ -164,13 +166,17 @@ module fhp_dl_parser
   logic [10:0] next_pair_addr;
   logic [10:0] next_tag_addr;
 
-  logic [9:0] start_prbu;
-  logic [7:0] num_prbu;
-  logic [8:0] prb_total;
+  logic [9:0]  start_prbu;
+  logic [7:0]  num_prbu;
+  logic        whole_symbol;     // numPrbu 0, the whole symbol
+  logic [8:0]  prb_total;
+  logic        range_over;       // start + N above prbs_per_symbol
 
   assign start_prbu = {beat_bytes[5][1:0], beat_bytes[6]};
   assign num_prbu = beat_bytes[7];
-  assign prb_total = (num_prbu == 8'd0) ? prbs_per_symbol : {1'b0, num_prbu};
+  assign whole_symbol = (num_prbu == 8'd0);
+  assign prb_total = whole_symbol ? prbs_per_symbol : {1'b0, num_prbu};
+  assign range_over = ($signed(12'(start_prbu) + 12'(num_prbu) + range_limit) >= 12'sd0);
 
   always_ff @(posedge parse_clk) begin
     if (at_beat0) begin
@@ -183,8 +189,13 @@ module fhp_dl_parser
     end
     if (at_beat1) begin
       bad_radio <= (beat_bytes[0][7] != 1'b1) | (beat_bytes[0][6:4] != 3'd1);
-      bad_range <= (prb_total == 9'd0) | (11'(start_prbu) + 11'(prb_total) > 11'(prbs_per_symbol));
-      bad_size <= (payload_size != 16'(14 + 28 * prb_total));
+      if (whole_symbol) begin
+        bad_range <= (range_limit == 12'hFFF) | (start_prbu != 10'd0);
+        bad_size <= (payload_size != full_payload_size);
+      end else begin
+        bad_range <= range_over;
+        bad_size <= (payload_size != 16'(14 + 28 * num_prbu));
+      end
       packet_prbs <= prb_total;
       packet_tag <= {beat_bytes[1], beat_bytes[2], beat_bytes[3]};
     end
@@ -422,12 +433,31 @@ module fhp_dl_parser
 
   // READY
   // A beat accepted now and one accepted next cycle can each push an entry before the
-  // registered ready falls, so ready needs room for both.
+  // registered ready falls, so ready needs room for both. The count is compared for every
+  // step of push, pop and accept ahead of them, so those three only select the result.
+  logic [3:0] room;          // room[k]: queue_count + k - 1 leaves an entry free
+  logic       ready_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room[k] = ((POINTER_BITS + 2)'(queue_count) + (POINTER_BITS + 2)'(k) <= (POINTER_BITS + 2)'(QUEUE_DEPTH));
+    end
+  end
+
+  always_comb begin
+    case ({push, pop, accept})
+      3'b010: ready_next = room[0];
+      3'b000, 3'b011, 3'b110: ready_next = room[1];
+      3'b001, 3'b100, 3'b111: ready_next = room[2];
+      default: ready_next = room[3];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dl_axis_tready <= 1'b0;
     end else begin
-      dl_axis_tready <= init_done & (queue_count_next + (POINTER_BITS + 1)'(accept) < (POINTER_BITS + 1)'(QUEUE_DEPTH));
+      dl_axis_tready <= init_done & ready_next;
     end
   end
 

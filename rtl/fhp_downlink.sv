@@ -24,6 +24,8 @@ module fhp_downlink
   // CONFIGURATION
   input  logic             dl_enable,
   input  logic [8:0]       prbs_per_symbol,
+  input  logic [11:0]      range_limit,
+  input  logic [15:0]      full_payload_size,
   input  logic [15:0]      lead,
   input  logic [15:0]      symbol_len0,
   input  logic [15:0]      symbol_len,
@@ -92,6 +94,8 @@ module fhp_downlink
     .dl_axis_tready(dl_axis_tready),
     .dl_enable(dl_enable),
     .prbs_per_symbol(prbs_per_symbol),
+    .range_limit(range_limit),
+    .full_payload_size(full_payload_size),
     .lead(lead),
     .symbol_len0(symbol_len0),
     .symbol_len(symbol_len),

@@ -17,6 +17,8 @@ module fhp_regs
   output logic        ul_enable,
   output logic        dl_enable,
   output logic [8:0]  prbs_per_symbol,
+  output logic [11:0] range_limit,        // -1 - PRBS_PER_SYMBOL
+  output logic [15:0] full_payload_size,  // 14 + 28 x PRBS_PER_SYMBOL
   output logic [4:0]  prbs_per_packet,
   output logic [3:0]  rx_latency,
   output logic [15:0] lead,
@@ -131,12 +133,16 @@ module fhp_regs
 
   // CONFIGURATION REGISTERS
   // Out-of-range sizes are compared over the whole written word, so a write
-  // with stray upper bits is ignored rather than truncated.
+  // with stray upper bits is ignored rather than truncated. The downlink's size
+  // and range terms are written with PRBS_PER_SYMBOL, so its header checks
+  // compare against registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ul_enable <= 1'b0;
       dl_enable <= 1'b0;
       prbs_per_symbol <= 9'(MAX_PRBS);
+      range_limit <= ~12'(MAX_PRBS);
+      full_payload_size <= 16'(14 + 28 * MAX_PRBS);
       prbs_per_packet <= 5'(MAX_PRBS_PER_PACKET);
       rx_latency <= 4'd0;
       lead <= LEAD_RESET;
@@ -155,6 +161,8 @@ module fhp_regs
         ADDR_PRBS_PER_SYMBOL: begin
           if (wdata_q != 32'd0 && wdata_q <= 32'(MAX_PRBS)) begin
             prbs_per_symbol <= wdata_q[8:0];
+            range_limit <= ~12'(wdata_q[8:0]);
+            full_payload_size <= 16'(14 + 28 * wdata_q[8:0]);
           end
         end
         ADDR_PRBS_PER_PACKET: begin

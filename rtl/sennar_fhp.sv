@@ -139,6 +139,8 @@ module sennar_fhp #(
   logic              ul_enable;
   logic              dl_enable;
   logic [8:0]        prbs_per_symbol;
+  logic [11:0]       range_limit;
+  logic [15:0]       full_payload_size;
   logic [4:0]        prbs_per_packet;
   logic [3:0]        rx_latency;
   logic [15:0]       lead;
@@ -455,6 +457,8 @@ module sennar_fhp #(
     .elapsed          (elapsed),
     .dl_enable        (dl_enable),
     .prbs_per_symbol  (prbs_per_symbol),
+    .range_limit      (range_limit),
+    .full_payload_size (full_payload_size),
     .lead             (lead),
     .symbol_len0      (symbol_len0),
     .symbol_len       (symbol_len),
@@ -675,6 +679,8 @@ module sennar_fhp #(
     .ul_enable           (ul_enable),
     .dl_enable           (dl_enable),
     .prbs_per_symbol     (prbs_per_symbol),
+    .range_limit         (range_limit),
+    .full_payload_size   (full_payload_size),
     .prbs_per_packet     (prbs_per_packet),
     .rx_latency          (rx_latency),
     .lead                (lead),
