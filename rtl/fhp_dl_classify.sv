@@ -26,9 +26,10 @@ module fhp_dl_classify
 
   localparam int HALF_CYCLE = SYMBOL_CYCLE / 2;
 
-  // Splits the symbol count ((frame * 10 + subframe) * 2 + slot) * 14 + symbol into two sums.
-  function automatic logic [16:0] frame_part(logic [11:0] frame_subframe);
-    return 17'(frame_subframe[11:4] * 280 + frame_subframe[3:0] * 28);
+  // The symbol count ((frame * 10 + subframe) * 2 + slot) * 14 + symbol is formed as
+  // (frame * 10 + subframe) * 28 + slot_part, over two stages.
+  function automatic logic [11:0] subframe_part(logic [11:0] frame_subframe);
+    return 12'(frame_subframe[11:4] * 10 + frame_subframe[3:0]);
   endfunction
 
   function automatic logic [10:0] slot_part(logic [11:0] slot_symbol);
@@ -39,12 +40,13 @@ module fhp_dl_classify
   // Every context figure comes from one sample of the symbol time and the locks, so a strobe
   // never mixes two symbols into one classification. The wrapped indices of N are formed in the
   // same stages as N's own index and switch with it and with its lock.
-  logic [23:0] sample_sym;
+  logic [11:0] sample_subframe;
+  logic [10:0] sample_slot;
   logic        sample_valid;
   logic [15:0] sample_elapsed;
   logic [1:0]  sample_lock;
   logic [15:0] sample_len;
-  logic [15:0] sample_len_next;
+  logic [16:0] sample_len_two;    // len(N) + len(N+1)
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,17 +57,16 @@ module fhp_dl_classify
   end
 
   always_ff @(posedge clk) begin
-    sample_sym <= cur_sym;
+    sample_subframe <= subframe_part(cur_sym[23:12]);
+    sample_slot <= slot_part(cur_sym[11:0]);
     sample_elapsed <= elapsed;
     sample_lock <= lock;
     sample_len <= (cur_sym[5:0] == 6'd0) ? symbol_len0 : symbol_len;
-    sample_len_next <= (cur_sym[5:0] == 6'd13) ? symbol_len0 : symbol_len;
+    sample_len_two <= (cur_sym[5:0] == 6'd0 || cur_sym[5:0] == 6'd13) ? 17'(symbol_len0) + 17'(symbol_len)
+                                                                       : 17'(symbol_len) + 17'(symbol_len);
   end
 
-  logic [16:0]        now_frame;
-  logic [10:0]        now_slot;
-  logic signed [18:0] now_slot_up;     // slot part less the symbol cycle
-  logic signed [18:0] now_slot_down;   // slot part plus the symbol cycle
+  logic [16:0]        context_index;
   logic signed [18:0] remaining_one;
   logic signed [18:0] remaining_two;
   logic               context_valid;
@@ -80,12 +81,9 @@ module fhp_dl_classify
   end
 
   always_ff @(posedge clk) begin
-    now_frame <= frame_part(sample_sym[23:12]);
-    now_slot <= slot_part(sample_sym[11:0]);
-    now_slot_up <= 19'(slot_part(sample_sym[11:0])) - 19'(SYMBOL_CYCLE);
-    now_slot_down <= 19'(slot_part(sample_sym[11:0])) + 19'(SYMBOL_CYCLE);
+    context_index <= 17'(sample_subframe * 28) + 17'(sample_slot);
     remaining_one <= 19'(sample_len) - 19'(sample_elapsed);
-    remaining_two <= 19'(sample_len) + 19'(sample_len_next) - 19'(sample_elapsed);
+    remaining_two <= 19'(sample_len_two) - 19'(sample_elapsed);
     context_lock <= sample_lock;
   end
 
@@ -106,17 +104,17 @@ module fhp_dl_classify
   end
 
   always_ff @(posedge clk) begin
-    now_index <= now_frame + 17'(now_slot);
-    now_up <= 19'(now_frame) + now_slot_up;
-    now_down <= 19'(now_frame) + now_slot_down;
+    now_index <= context_index;
+    now_up <= 19'(context_index) - 19'(SYMBOL_CYCLE);
+    now_down <= 19'(context_index) + 19'(SYMBOL_CYCLE);
     late_one <= remaining_one <= $signed(19'(lead));
     late_two <= remaining_two <= $signed(19'(lead));
     now_lock <= context_lock;
   end
 
   // PACKET SYMBOL
-  // The index is formed over the start cycle and the next, so the beat register feeds only the
-  // small sums. These stages load every cycle, and start_delay marks where the packet is.
+  // The index is formed over the start cycle and the next, as N's is, so the beat register feeds
+  // only the small sums. These stages load every cycle, and start_delay marks where the packet is.
   logic [11:0] packet_subframe;   // frame x 10 + subframe
   logic [10:0] packet_slot;
   logic        packet_parity;
@@ -124,7 +122,7 @@ module fhp_dl_classify
   logic        index_parity;
 
   always_ff @(posedge clk) begin
-    packet_subframe <= 12'(packet_time[23:16] * 10 + packet_time[15:12]);
+    packet_subframe <= subframe_part(packet_time[23:12]);
     packet_slot <= slot_part(packet_time[11:0]);
     packet_parity <= packet_time[0];
   end

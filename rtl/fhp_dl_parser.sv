@@ -433,9 +433,10 @@ module fhp_dl_parser
 
   // READY
   // A beat accepted now and one accepted next cycle can each push an entry before the
-  // registered ready falls, so ready needs room for both. The count is compared for every
-  // step of push, pop and accept ahead of them, so those three only select the result.
-  logic [3:0] room;          // room[k]: queue_count + k - 1 leaves an entry free
+  // registered ready falls, so ready needs room for both. The count is compared ahead for
+  // every step, and the late signals only select: accept, then pop last.
+  logic [3:0] room;           // room[k]: queue_count + k - 1 leaves an entry free
+  logic [1:0] ready_popped;   // ready_popped[p]: the next ready when pop is p
   logic       ready_next;
 
   always_comb begin
@@ -445,13 +446,16 @@ module fhp_dl_parser
   end
 
   always_comb begin
-    case ({push, pop, accept})
-      3'b010: ready_next = room[0];
-      3'b000, 3'b011, 3'b110: ready_next = room[1];
-      3'b001, 3'b100, 3'b111: ready_next = room[2];
-      default: ready_next = room[3];
-    endcase
+    for (int p = 0; p < 2; p++) begin
+      if (push) begin
+        ready_popped[p] = accept ? room[3 - p] : room[2 - p];
+      end else begin
+        ready_popped[p] = accept ? room[2 - p] : room[1 - p];
+      end
+    end
   end
+
+  assign ready_next = ready_popped[pop];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
