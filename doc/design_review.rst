@@ -278,7 +278,7 @@ work, which has not started.
      - Values that depend on the playing symbol N, if registered after N changes, lag it by a cycle, so a packet classified in the strobe cycle would see the new lock with the old N.
      - minor
      - The precomputed values switch in the same cycle as N and the lock.
-     - Open: a directed run with a packet classified in the strobe cycle at both periods. The same-cycle sweep of ``test=lock`` samples 2 to 4 headers in the strobe cycle at each period (``make window-sweeps-periods``).
+     - Covered: the indices of N, the wrapped ones included, are formed from one sample with the lock and switch with it. ``make classify-check`` decides 105 packets in strobe cycles and 210 in the cycles either side against the reference model at 800 and 941.2 ps, and ``make classify-check-cases`` fails two copies whose indices of N arrive a cycle late (run dl-classify-01, record "Downlink MAC port, size check and classifier at core_clk 800 ps").
    * - R24
      - The interface specification's pass end (about 11 ns before the last pair) is about 12.5 core cycles at 941.2 ps and about 10 ns at 800 ps.
      - minor

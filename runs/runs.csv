@@ -41,3 +41,10 @@ function-941,415435e,bench,,,,,,,,"signoff run --only lock,design,bench,coverage
 function-800,415435e,bench,,,,,,,,"the same groups on a scratch copy whose design file gives core_clk 0.8 ns: pass, runs applied 0.8 ns; coverage and mutants as at 941.2 ps; ul_msps 469.6, dl_msps 2195.1 (record: Testbench at the run's core_clk period)"
 sim-periods-01,b3c1768,bench,,,,,,,,"make sim-periods: twelve of twelve runs pass at 941.2, 870 and 800 ps, 15.0, 13.5 and 13.1 s; 941.2 ps logs equal the 1.1.1 testbench's apart from the period line (record: Testbench at the run's core_clk period)"
 window-periods-01,80b3b6e,bench,,,,,,,,"make window-sweeps-periods: all four sweeps cross their boundaries at 941.2, 870 and 800 ps; lock release boundary 15/16 cycles at 941.2 and 870, 14/15 at 800 (record: Testbench at the run's core_clk period)"
+dl-classify-01,5c288bc,bench,,,,,,,,"make classify-check: 315 cases pass at 800 and 941.2 ps, 105 of them decided in the strobe cycle; make classify-check-cases fails lag_all (31 classes wrong) and lag_wrap (2) at both periods, all in the strobe cycle (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+dl-stream-01,5c288bc,bench,,,,,,,,"make dl-stream-check: 940 packets, 13,973 beats and 1,905 PRB records checked under held, toggled, random and stalled tvalid, 73,618 cycles of outputs and dl_axis_tready equal to 1a273dc; make dl-stream-check-cases fails end_ungated (records) and ready_lowered (from cycle 291) (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+sim-periods-02,5c288bc,bench,,,,,,,,"make sim-periods SIM_PERIODS=""0.9412 0.8"": 24 of 24 pass, ul_msps 469.4 and 469.6, dl_msps 1866.2 and 2195.1; make sim at 800 ps logs equal to 1a273dc (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+window-periods-02,5c288bc,bench,,,,,,,,"make window-sweeps-periods WINDOW_PERIODS=""0.9412 0.8"": all four sweeps cross at both periods, every probe line equal to 1a273dc (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+function-dl,5c288bc,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants: pass; coverage 99.828% lines, 99.077% branches, mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+synth-dl,5c288bc,synth,,,,,,8668.962,51584,"make synth at 800 ps: 17,660 registers, 359.7 um2 below the 270 um core ceiling; 1a273dc 8,607.347 um2 in the same flow (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+dl-survey-800,5c288bc,global_route,22.1,,8.3,,,8668.962,51584,"make speed-survey CORE_PERIOD_PS=800.0 PNR_THREADS=4: 3.4 ps setup after the tree, 22.1 after global route, both on ul_axis_tready -> framebuf; dl_axis_tvalid -> parser 93.2 and 87.0, parser -> classifier 150.0 and 126.7, classifier -> classifier 73.2 and 74.8; 1a273dc at four threads reproduces survey-800 (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"

@@ -129,7 +129,7 @@ Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst` with the size breakdown, the crossing FIFO depths
   and the derived outline) and the design review table with findings R1 to R27 (`doc/design_review.rst`;
-  R18 to R27 are the 1.25 GHz grade's, and R19 and R20 are covered).
+  R18 to R27 are the 1.25 GHz grade's, and R19, R20 and R23 are covered).
 - The whole RTL at full size with all ten macros, a reference model and the self-checking testbench of
   twelve runs, all passing at 941.2, 870 and 800 ps. Stress runs beside it: `make stress` (receive FIFOs at most 4 of
   the 12 derived entries and never full at 16), `make stress-tx` (transmit credit loop at 16 and 8
@@ -177,7 +177,7 @@ Open:
 - The clock pins' pulse widths and periods in the views are the writer's and are not compared. The chip
   sessions of the Liberty check run in the router's timer only. The hand-off SPEF files for SS and FF hold
   one extraction, since the platform's rules have one model.
-- The 1.25 GHz grade itself: findings R18 and R21 to R27 of the design review are open, and sign-off's
+- The 1.25 GHz grade itself: findings R18, R21, R22 and R24 to R27 of the design review are open, and sign-off's
   gate-level runs, power and IR at 800 ps need the grade's netlist and constraints. The survey's figures
   are estimates at the clock tree and global route.
 - `make stress-check-cases` fails at 800 ps: with 4 receive entries only one of its three cases still
@@ -185,8 +185,9 @@ Open:
   stress testbenches run core_clk in whole picoseconds (0.942 ns at the default), so their 100 and 300 ppm
   offset cases move no edge, which the stress record of 1.1 did not say.
 - The same-cycle sweep of `test=lock` counts every packet early on both sides of the strobe cycle, so it
-  cannot show a classifier that pairs the new lock with the old symbol (finding R23). A directed run is
-  still to be written.
+  cannot show a classifier that pairs the new lock with the old symbol (finding R23). `make classify-check`
+  does, on the downlink unit, and `make dl-stream-check` holds the downlink to the parent RTL cycle for
+  cycle under dl_axis stalls. Neither runs in CI.
 - The GDS merge reruns in a fresh checkout, because its rule goes by dates. A checksum rule like the other
   stages' made make rerun every layout stage over a released build folder, and was backed out.
 - DRC runs on the windows that the sign-off command draws (157 of 784), and the SRAMs are abstracts in the
@@ -221,6 +222,8 @@ make speed-survey CORE_PERIOD_PS=800.0  # synthesis to global route at another c
 make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop (STRESS_PERIOD_NS=0.8 for 800 ps)
 make tx-depth-trial   # the testbench with 8 transmit FIFO entries
 make window-sweeps    # both sides of each boundary of test=window and test=lock
+make classify-check  # downlink classes decided around a strobe, against the reference model
+make dl-stream-check # dl_axis stalls and back-pressure, every cycle against the parent RTL
 make lane-cells-check # every pin of a lane on the same cells in the routed layout
 make gls         # four-state reset runs and the scan flush
 make model       # reorder protocol models
