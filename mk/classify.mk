@@ -108,7 +108,7 @@ $(DL_STREAM_DIR)/parent/files.f: FORCE
 	@git show $(DL_STREAM_PARENT):rtl/files.f | sed 's#^rtl/#$(@D)/rtl/#' > $@
 
 dl-stream-parent: $(DL_STREAM_DIR)/parent/files.f
-	@$(call dl_stream_run,$<,$(DL_STREAM_DIR)/parent,parent $(DL_STREAM_PARENT),-DPARENT_RTL); \
+	@$(call dl_stream_run,$<,$(DL_STREAM_DIR)/parent,parent $(DL_STREAM_PARENT),$(call downlink_define,PARENT_RTL)); \
 	[ $$verdict = pass ]
 
 dl-stream-check: dl-stream-parent
