@@ -42,6 +42,10 @@ help:
 	@echo "make power-periods POWER_SIGNOFF=build/signoff/<run>  power at 941.2 and 800 ps on the routed layout with that run's parasitics, beside sign-off's figure"
 	@echo "make power-periods-check-cases  damaged power reports, each of which the power table must refuse"
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
+	@echo "make classify-check  downlink classes decided around a strobe against the reference model"
+	@echo "make classify-check-cases  classifier copies with a late index of N, each of which must fail"
+	@echo "make dl-stream-check  dl_axis beats under stalls and back-pressure, and every cycle against the parent RTL"
+	@echo "make dl-stream-check-cases  parser copies that the stream check must fail"
 
 # TOOLS AND STAGES
 include tools/tools.mk
@@ -65,6 +69,7 @@ include mk/model.mk
 include mk/survey.mk
 include mk/ul_stream.mk
 include tools/ul_stream.mk
+include mk/classify.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.
