@@ -28,7 +28,7 @@ All ports are on the top module ``sennar_fhp``. Parameters are ``EPC`` (elements
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, up to 1.25 GHz (1.0625 GHz with the reset values of the symbol registers)
    * - ``core_rst_n``
      - in
      - 1
@@ -389,9 +389,9 @@ written into the lane FIFO, counting both, is 6 core cycles. ``PLAYOUT_LAT_LAST`
 
 A pass ends, and releases its lock, when playout writes back the last invalid tag. Playout runs ahead of
 the lanes by the transmit FIFO depth D, 16 pairs, and holds a PRB until every linked lane has room
-for its six pairs. With core_clk at its period, a pass of more than D pairs a lane therefore ends
-D x 16.28 ns less about 11 ns before its lanes send the last pair of the symbol, 249 to 250 ns at
-D = 16. A shorter pass is not held by credit and ends once its PRBs are read (18 core cycles after
+for its six pairs. A pass of more than D pairs a lane therefore ends D x 16.28 ns less 11 to 12 core
+cycles before its lanes send the last pair of the symbol: 249 to 250 ns at D = 16 with core_clk at
+941.2 ps, and 251.0 to 251.5 ns at 800 ps. A shorter pass is not held by credit and ends once its PRBs are read (18 core cycles after
 the strobe for two PRBs). Underflow slots or a slow core_clk move the end later by the slots lost.
 A packet for N+2 that is classified before the end of N's pass counts early, and one classified
 after it counts on time.
@@ -534,6 +534,9 @@ or unknown addresses are ignored, and reads of unknown addresses return 0.
 The range rules of ``PRBS_PER_SYMBOL`` and ``PRBS_PER_PACKET`` apply to the whole 32-bit word, so a
 write of 0x10001 is ignored rather than cut to 1. A request raised while the core is in reset is
 served after the reset ends.
+
+The reset values of ``LEAD``, ``SYMBOL_LEN0`` and ``SYMBOL_LEN`` count core cycles at 1.0625 GHz. With
+core_clk at 1.25 GHz, software writes the same times in cycles of that clock: 2248, 45247 and 44596.
 
 Counters are 32 bits, wrap, and are cleared only by core reset. A read returns a value sampled in
 one cycle. ``PRBS_PER_SYMBOL`` reaches the receive lanes as a static value, so it may be changed
