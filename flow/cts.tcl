@@ -212,6 +212,10 @@ proc place_trunk_buffer {name input x y} {
     return $net
 }
 
+# The parser's registers behind the MAC input pins join the other tap, with the registers near the mean
+# arrival that the port budgets count from. On the downlink tap they were clocked up to 67 ps after it at FF
+# on the global-route estimate, and hold repair padded their pin paths by up to 290 ps at SS.
+set port_registers {^u_downlink\.u_parser\.(beat_|dl_axis_tready)}
 set downlink_sinks {}
 set other_sinks {}
 set sram_sinks {}
@@ -224,7 +228,7 @@ foreach iterm [$core_clock_net getITerms] {
             continue
         }
     }
-    if {[string match u_downlink.* $name] || [string match u_regs.* $name]} {
+    if {([string match u_downlink.* $name] || [string match u_regs.* $name]) && ![regexp $port_registers $name]} {
         lappend downlink_sinks $iterm
     } else {
         lappend other_sinks $iterm

@@ -10,10 +10,12 @@ read_spef $spef_file
 report_stage eco_before
 
 # REPAIR
-# Hold is repaired to 10 ps over the SDC on the extracted wires, at the SRAM inputs too. The chip times this
-# block flat, where hold inside a block reads a few ps worse than alone, and 5 ps of that must be left after
-# sign-off.
+# Hold is repaired to 10 ps over the SDC on the extracted wires. The chip times this block flat, where hold
+# inside a block reads a few ps worse than alone, and 5 ps of that must be left after sign-off. The SRAM
+# inputs keep the extra margin of the earlier repairs: with the reorder SRAMs on their own clock branch,
+# sign-off read their clock pins about 20 ps later at FF than this extraction and found an input 8 ps short.
 set eco_hold_margin 10.0
+add_sram_hold_margin
 
 # Only new and resized cells may move: the others are locked around the legalizer.
 set block [ord::get_db_block]
@@ -46,6 +48,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 read_sdc [file join $project_dir constraints sennar_fhp_shift.sdc]
+add_sram_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach net $kept_nets {
     $net setDoNotTouch 0
