@@ -37,7 +37,7 @@ help:
 	@echo "make window-sweeps   both sides of each classification and lock boundary in test=window and test=lock"
 	@echo "make window-sweeps-periods  the window sweeps at each core period of WINDOW_PERIODS"
 	@echo "make sim-periods  the twelve testbench runs at each core period of SIM_PERIODS (0.9412, 0.87, 0.8 ns)"
-	@echo "make speed-survey CORE_PERIOD_PS=800.0  synthesis to global route at another core period, with its path families"
+	@echo "make speed-survey CORE_PERIOD_PS=941.2  synthesis to global route at another core period, with its path families"
 	@echo "make lane-cells-check  every pin of a lane on the same cells in the routed layout"
 	@echo "make power-periods POWER_SIGNOFF=build/signoff/<run>  power at 941.2 and 800 ps on the routed layout with that run's parasitics, beside sign-off's figure"
 	@echo "make power-periods-check-cases  damaged power reports, each of which the power table must refuse"

@@ -5,8 +5,8 @@
 # released scripts, settings and checksums. Only the tree's functional constraints differ. At the released
 # period they equal constraints/sennar_fhp_func.sdc, and at any other period core_period is set and the scan
 # port delay is SURVEY_SCAN_DELAY_PS.
-CORE_PERIOD_PS ?= 941.2
-RELEASED_PERIOD_PS := 941.2
+RELEASED_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9.]*\) *$$/\1/p' constraints/sennar_fhp_func.sdc)
+CORE_PERIOD_PS ?= $(RELEASED_PERIOD_PS)
 SURVEY_SCAN_DELAY_PS ?= 280.0
 SURVEY_DIR := build/survey/$(CORE_PERIOD_PS)
 SURVEY_TREE := $(SURVEY_DIR)/tree
