@@ -237,6 +237,16 @@ def merge(args):
         (pin_start, pin_end), = blocks(text, r'\bpin\("%s"\)\s*\{' % re.escape(name))
         holder.port = name
         capacitance = float(pins[name].attributes.get('capacitance', '0'))
+        # An output's load index counts the pin's capacitance once, so the rise and fall figures and their
+        # ranges are written as that same value. With the writer's range, a chip's early timing took the
+        # range's low end and read the early clock-to-output up to 1.1 ps short of the block's.
+        if re.search(r'\bdirection\s*:\s*output\s*;', text[pin_start:pin_end]):
+            for found in re.finditer(r'\b(rise|fall)_capacitance(_range)?\s*(:\s*[^;]+|\([^)]*\))\s*;',
+                                     text[pin_start:pin_end]):
+                value = '%.6f' % capacitance
+                line = ('%s_capacitance_range (%s, %s);' % (found.group(1), value, value) if found.group(2)
+                        else '%s_capacitance : %s;' % (found.group(1), value))
+                pieces.append((pin_start + found.start(), pin_start + found.end(), line))
         for start, end in blocks(text, r'\btiming\(\)\s*\{', pin_start, pin_end):
             line_start = text.rfind('\n', 0, start) + 1
             indent = text[line_start:start]
