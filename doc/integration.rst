@@ -2,7 +2,8 @@ Sennar-FHP integration notes
 ============================
 
 Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, with ten SRAM macros and about 72,000 cells in
-release 1.0 (51,000 in release 1.1), and its outline is given under Physical. These notes give what the
+release 1.0 (51,000 in release 1.1, 53,000 in release 1.2), and its outline is given under Physical.
+Release 1.2 runs core_clk at up to 1.25 GHz with the outline and pins of release 1.1. These notes give what the
 SoC top must provide and what it can rely on. Ports and registers are in the interface specification,
 and the floorplan and clocking in the plan. Figures name the run that made them (``runs/runs.csv``).
 
@@ -62,7 +63,7 @@ Clocks
    * - Port
      - The top provides
    * - ``core_clk``
-     - 1.0625 GHz from the SoC PLL, on the east edge
+     - up to 1.25 GHz from the SoC PLL, on the east edge (release 1.2; 1.0625 GHz for release 1.1)
    * - ``tx_clk``
      - 491.52 MHz from the radio PLL, on the west edge between the lane groups
    * - ``rx_fclk0`` .. ``rx_fclk3``
@@ -72,23 +73,27 @@ The clocks are asynchronous to each other, and every crossing inside the block i
 ``set_max_delay`` of at most the faster clock's period. The top must not put clock groups between them.
 The block's trees meet 80 ps of skew and 350 ps of insertion on core_clk and tx_clk at every corner.
 The insertion that the chip sees at the registers behind the ports is their mean clock arrival, which
-sign-off run signoff-05 gives per corner (figures ``clock_arrival_*``):
+sign-off run signoff-09 gives per corner for release 1.2 (figures ``clock_arrival_*``, the same in both
+modes):
 
 ========  ========  ========  ========
 Clock     SS (ps)   TT (ps)   FF (ps)
 ========  ========  ========  ========
-core_clk  300.0     233.4     198.5
-tx_clk    120.5     91.0      76.3
-rx_fclk0  163.2     126.2     107.1
-rx_fclk1  164.6     125.1     104.5
-rx_fclk2  183.9     142.9     121.4
-rx_fclk3  174.6     135.2     115.2
+core_clk  245.0     192.4     165.3
+tx_clk    123.6     95.1      80.7
+rx_fclk0  144.7     106.2     86.0
+rx_fclk1  168.0     127.8     106.6
+rx_fclk2  175.5     134.3     112.9
+rx_fclk3  152.8     115.9     96.3
 ========  ========  ========  ========
+
+Release 1.1 read core_clk 300.0, 233.4 and 198.5 ps (run signoff-05), so a top built for 1.1 must
+balance its core_clk registers to the new figures.
 
 The block's constraints count the MAC, symbol-time and scan budgets from a register near that mean, which
 sign-off's helper chooses for each clock, mode and corner. The chip's copies in ``views/constraints``, one
 self-contained file a mode and corner (``sennar_fhp_func_SS.sdc`` to ``sennar_fhp_shift_FF.sdc``), name
-the register that the helper chose in run signoff-05 (``constraints/reference_registers.tsv``), so the
+the register that the helper chose in run signoff-part-04 on the 1.2 layout (``constraints/reference_registers.tsv``), so the
 chip reads the file of the corner that it times. Read in sign-off's timer with the hand-off parasitics,
 the copies give sign-off's port slacks (``runs/handoff_constraints.rst``). The router's timer takes an
 output delay's reference register as a capturing clock and reads the MAC and scan outputs up to 38.4 ps
@@ -99,8 +104,24 @@ kit's libraries as installed the registers behind the gates, and with them the M
 The top balances its own registers on ``core_clk`` and ``tx_clk`` to these figures. ``tx_fclk0`` to
 ``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR,
 like the lane's data pins, and the path from the ``tx_clk`` port through the tree and the output stage
-is at most 300 ps at SS (220.0 ps on the worst lane, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
+is at most 300 ps at SS (233.0 ps on the worst lane in release 1.2, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
 and creates each forwarded clock as a generated clock of ``tx_clk`` on its pin.
+
+Symbol registers
+----------------
+
+``LEAD``, ``SYMBOL_LEN0`` and ``SYMBOL_LEN`` count core cycles, so software writes them for the core_clk
+that the chip runs. The reset values are those of 1.0625 GHz.
+
+==========================  ==============  ============
+Register                    1.0625 GHz      1.25 GHz
+==========================  ==============  ============
+``LEAD``                    1911 (reset)    2248
+``SYMBOL_LEN0``             38460 (reset)   45247
+``SYMBOL_LEN``              37907 (reset)   44596
+==========================  ==============  ============
+
+The 1.25 GHz values run in sign-off's bench (``test=fullsize`` at 800 ps, run signoff-09).
 
 Resets
 ------
@@ -165,7 +186,7 @@ FF on the sign-off parasitics.
 Lane hand-off table
 -------------------
 
-Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-05 extracted and
+Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-09 extracted and
 judged, each corner in a session of its own (``make lane-table``, ``runs/lane_table.rst``). Slack, skew and
 margin are in ps. The receive columns are the capture flops' setup and hold slack against the 260 ps
 window on each ``rx_fclk`` edge, and the transmit columns the worst pin's skew against its ``tx_fclk`` pin
@@ -174,23 +195,38 @@ on each edge, against 100 ps.
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
 Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
-0     SS      212.8          180.9         193.0          171.1         260.0      171.1      26.3          28.4          100.0      71.6
-0     FF      233.4          182.3         230.5          180.1         260.0      180.1      14.1          15.3          100.0      84.7
-1     SS      222.5          165.5         216.0          154.2         260.0      154.2      26.4          28.3          100.0      71.7
-1     FF      233.9          180.9         234.0          178.4         260.0      178.4      13.8          15.3          100.0      84.7
-2     SS      210.9          178.9         203.6          161.5         260.0      161.5      26.3          29.1          100.0      70.9
-2     FF      231.1          183.6         230.5          180.9         260.0      180.9      13.8          15.6          100.0      84.4
-3     SS      228.2          161.6         210.2          157.0         260.0      157.0      26.7          28.1          100.0      71.9
-3     FF      238.3          177.1         234.5          177.3         260.0      177.1      14.2          15.1          100.0      84.9
+0     SS      223.8          172.5         245.0          147.0         260.0      147.0      26.8          28.2          100.0      71.8
+0     FF      222.4          199.2         233.5          189.3         260.0      189.3      14.4          15.2          100.0      84.8
+1     SS      234.8          156.3         226.6          146.4         260.0      146.4      26.6          28.0          100.0      72.0
+1     FF      236.6          179.8         237.0          176.8         260.0      176.8      14.2          15.1          100.0      84.9
+2     SS      210.0          179.8         228.6          142.8         260.0      142.8      26.1          28.5          100.0      71.5
+2     FF      227.4          187.9         239.5          174.5         260.0      174.5      14.0          15.3          100.0      84.7
+3     SS      198.4          193.2         214.8          158.5         260.0      158.5      26.8          27.8          100.0      72.2
+3     FF      220.2          194.6         233.7          179.2         260.0      179.2      14.3          15.0          100.0      85.0
 ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+
+Release 1.1 left at least 154.2 ps of receive margin and at most 29.1 ps of transmit skew (run signoff-05).
 
 Hold margin for flat timing
 ---------------------------
 
 The chip times this block flat, where hold inside a block reads a few picoseconds worse than alone. The
 block's routing ends with a repair of hold to 10 ps over its constraints in both modes, on extracted
-wires, and sign-off run signoff-05 gives at least +11.0 ps of hold slack at every corner in both modes,
-in every path class (``scripts/hold_classes.py`` on its timing tables, ``runs/signoff-05.rst``). That is the margin that flat timing at the top may use up inside the block.
+wires. The margin that flat timing at the top may use up inside the block is the worst hold slack of
+each path class at FF in sign-off run signoff-09 (``scripts/hold_classes.py`` on its timing tables).
+Every class is worst at FF, except the lane stages in func, which keep 65.2 ps at SS. Release 1.1 gave at
+least +11.0 ps in every class (run signoff-05), and the floor for flat timing is +5 ps.
+
+==========================  =========  ==========  ===============================================
+Class                       func (ps)  shift (ps)  Worst path in release 1.2
+==========================  =========  ==========  ===============================================
+SRAM inputs                 24.9       24.9        reorder request to SRAM 3 ``wd_in[35]``
+scan input ports            19.0       19.0        ``scan_in[10]`` to the lane 0 output stage
+scan shift                  11.9       11.9        transmit FIFO 2 storage to storage
+lane stages                 77.7       17.0        ``rx_d1[1]`` to its capture flop (shift)
+MAC and symbol-time ports   19.5       19.5        ``sym_time[0]`` to ``u_symtime.time_in[0]``
+register to register        19.5       19.5        receive lane 0 capture to pair register
+==========================  =========  ==========  ===============================================
 
 Test
 ----
@@ -204,6 +240,8 @@ flush of every chain is simulated on the placed netlist (``make gls``).
 Physical
 --------
 
+* Release 1.2 keeps the outline and every pin shape of release 1.1 (``make lef-compare`` against the
+  1.1.1 abstract), so a top built for 1.1 takes its abstract unchanged.
 * Release 1.1 changes the outline, so the top takes its new abstract. The die is 274.32 um a side
   (280.8 um in release 1.0), with the core at 2.16 um from each edge (plan, section Floorplan). Every
   pin keeps its edge, layer and its place in the order along the edge, and every coordinate moves.
@@ -229,15 +267,17 @@ Physical
 * M8 and M9 carry the supply straps. The supply pins are the 13 VDD and 13 VSS straps of 1 um on M9,
   where the top feeds them.
 * Pins are on M4 on the west and east edges and on M5 on the north edge.
-* The block's static IR drop is 1.09% on VSS and 0.90% on VDD of the 3% allowed to a rail, fed over its
-  M9 pins (run signoff-05). The top's grid may take the rest, 1.91% on VSS and 2.10% on VDD. The SRAM power in that figure is 3 mW for each
-  2048x39 macro and 1.5 mW for each 256x64 macro, and the SRAM views are abstract, so it is an estimate.
+* At 1.25 GHz the block's static IR drop is 1.67% on VSS and 1.38% on VDD of the 3% allowed to a rail,
+  fed over its M9 pins, at 77.1 mW on the workload (run signoff-09). The top's grid may take the rest,
+  1.33% on VSS and 1.62% on VDD. Release 1.1 at 1.0625 GHz read 1.09% and 0.90% (run signoff-05). The
+  SRAM power in these figures is 3 mW for each 2048x39 macro and 1.5 mW for each 256x64 macro, and the
+  SRAM views are abstract, so they are estimates.
 
 Spare cells
 -----------
 
-70 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
-area (85 in release 1.0, whose cell area was larger). Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
+71 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
+area (70 in release 1.1, and 85 in release 1.0, whose cell area was larger). Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
 flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_nand2``, ``_nor2``,
 ``_inv0``, ``_inv1``, ``_buf``, ``_flop`` and ``_tie``, and the tie net ``spare_g<N>_low``, so a change
 finds them with ``get_cells spare_g*``. The gates are marked dont_touch; the flop is not, because a

@@ -1,10 +1,10 @@
 Lane hand-off table
 ===================
 
-Made by ``scripts/lane_table.tcl`` (``make lane-table``) on the routed layout of release 1.1 (commit
-625a2a4), with the parasitics that sign-off run signoff-05 extracted and judged (``SS.spef`` and
-``FF.spef`` of its ``parasitics`` folder), each corner timed in a session of its own. Slack and skew are
-in ps.
+Made by ``scripts/lane_table.tcl`` (``make lane-table`` in ``make signoff``) on the routed layout of
+release 1.2 (commit d57954c, final.def sha256 cfd1c890f7c2), with the parasitics that sign-off run
+signoff-09 extracted and judged (``SS.spef`` and ``FF.spef`` of its ``parasitics`` folder), each corner
+timed in a session of its own. Slack and skew are in ps.
 
 The receive budget is data stable 260 ps either side of each ``rx_fclk<i>`` edge at the pins. The four
 receive columns are the setup and hold slack of the capture flops against that window, on the rising and
@@ -12,6 +12,81 @@ the falling edge, and the margin is the least of them. The transmit budget is th
 pin switches within 100 ps of its ``tx_fclk<i>`` pin. The skew columns are the worst pin of the lane
 against its forwarded clock on each edge, derates included, and the margin is what is left of the
 100 ps. Both tables carry the constraints' 60 ps of setup uncertainty on top.
+
+::
+
+    Lane hand-off, slack and pin skew in ps (final.def, parasitics of run signoff-09)
+
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    Lane  Corner  Rx setup rise  Rx hold rise  Rx setup fall  Rx hold fall  Rx window  Rx margin  Tx skew rise  Tx skew fall  Tx budget  Tx margin
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    0     SS      223.8          172.5         245.0          147.0         260.0      147.0      26.8          28.2          100.0      71.8
+    0     FF      222.4          199.2         233.5          189.3         260.0      189.3      14.4          15.2          100.0      84.8
+    1     SS      234.8          156.3         226.6          146.4         260.0      146.4      26.6          28.0          100.0      72.0
+    1     FF      236.6          179.8         237.0          176.8         260.0      176.8      14.2          15.1          100.0      84.9
+    2     SS      210.0          179.8         228.6          142.8         260.0      142.8      26.1          28.5          100.0      71.5
+    2     FF      227.4          187.9         239.5          174.5         260.0      174.5      14.0          15.3          100.0      84.7
+    3     SS      198.4          193.2         214.8          158.5         260.0      158.5      26.8          27.8          100.0      72.2
+    3     FF      220.2          194.6         233.7          179.2         260.0      179.2      14.3          15.0          100.0      85.0
+    ====  ======  =============  ============  =============  ============  =========  =========  ============  ============  =========  =========
+    Lane table: pass
+
+Every lane meets its budget at SS and FF. The least receive margin is 142.8 ps (lane 2, falling-edge
+hold at SS) and the largest transmit pin skew 28.5 ps (lane 2, falling edge at SS). Release 1.1 had
+154.2 ps and 29.1 ps (below). The lane cells are those of 1.1 (``make lane-cells-check``), but the tree
+builder rebuilt the tx_clk tree and the receive sub-trees on the new placement with the same scripts, so
+the receive columns move by up to 52 ps and the margin is 11.4 ps smaller. The transmit columns stay
+within 0.6 ps.
+
+Clock trees (``make clock-check``, same layout and parasitics)
+-------------------------------------------------------------
+
+::
+
+    Clock trees in ps (final.def, parasitics of run signoff-09)
+
+    ======  ========  ============  =======  =====  ======
+    Corner  Clock     Figure        Value    Limit  Result
+    ======  ========  ============  =======  =====  ======
+    slow    core_clk  skew          40.4     80     pass
+    slow    core_clk  insertion     279.3    350    pass
+    slow    tx_clk    skew          28.0     80     pass
+    slow    tx_clk    insertion     138.1    350    pass
+    slow    core_clk  direct sinks  0        0      pass
+    slow    tx_clk    direct sinks  0        0      pass
+    slow    rx_fclk0  direct sinks  0        0      pass
+    slow    rx_fclk1  direct sinks  0        0      pass
+    slow    rx_fclk2  direct sinks  0        0      pass
+    slow    rx_fclk3  direct sinks  0        0      pass
+    slow    tx_fclk0  output stage  233.0    300    pass
+    slow    tx_fclk1  output stage  232.4    300    pass
+    slow    tx_fclk2  output stage  230.2    300    pass
+    slow    tx_fclk3  output stage  230.0    300    pass
+    fast    core_clk  skew          35.4     80     pass
+    fast    core_clk  insertion     193.5    350    pass
+    fast    tx_clk    skew          19.1     80     pass
+    fast    tx_clk    insertion     91.5     350    pass
+    ======  ========  ============  =======  =====  ======
+    Clock tree check: pass
+
+The output stage figure is the path from the ``tx_clk`` port through the tree and the output flops to
+each ``tx_fclk<i>`` pin, against the 300 ps of the plan. The clock check names its corners slow and fast
+(SS and FF). core_clk skew at SS is 40.4 ps, 0.4 ps over the 40 ps (5% of the period) aimed at for the
+1.25 GHz tree and within the 80 ps limit.
+
+=======================================  ===========  ===========  ===========
+Figure at SS (ps)                        Release 1.0  Release 1.1  Release 1.2
+=======================================  ===========  ===========  ===========
+core_clk skew and insertion              23.1, 325.8  19.9, 335.8  40.4, 279.3
+tx_clk skew and insertion                35.0, 182.0  41.0, 138.8  28.0, 138.1
+Transmit sub-tree and output stage       271.5        220.0        233.0
+=======================================  ===========  ===========  ===========
+
+Release 1.1
+-----------
+
+The same table and clock check on the routed layout of release 1.1 (commit 625a2a4), with the parasitics
+of sign-off run signoff-05:
 
 ::
 
@@ -35,8 +110,7 @@ Every lane meets its budget at SS and FF. The least receive margin is 154.2 ps (
 hold at SS) and the largest transmit pin skew 29.1 ps (lane 2, falling edge at SS). Release 1.0 (layout
 of f80082c, parasitics of signoff-02) had 155.1 ps and 28.8 ps.
 
-Clock trees (``make clock-check``, same layout and parasitics)
--------------------------------------------------------------
+Clock trees, same layout and parasitics:
 
 ::
 
@@ -65,20 +139,3 @@ Clock trees (``make clock-check``, same layout and parasitics)
     fast    tx_clk    insertion     89.4     350    pass
     ======  ========  ============  =======  =====  ======
     Clock tree check: pass
-
-The output stage figure is the path from the ``tx_clk`` port through the tree and the output flops to
-each ``tx_fclk<i>`` pin, against the 300 ps of the plan. The clock check names its corners slow and fast
-(SS and FF).
-
-=======================================  ===========  ===========
-Figure at SS (ps)                        Release 1.0  Release 1.1
-=======================================  ===========  ===========
-core_clk skew and insertion              23.1, 325.8  19.9, 335.8
-tx_clk skew and insertion                35.0, 182.0  41.0, 138.8
-Transmit sub-tree and output stage       271.5        220.0
-=======================================  ===========  ===========
-
-core_clk insertion grew by 10 ps. The gating trial's layout, with the pins in the order that the pin
-placer chose, had 321.2 ps on the flow's own extraction; holding the pin order of release 1.0 puts
-core_clk at another place on the east edge, and the released layout has 335.8 ps on sign-off's
-parasitics, 14.2 ps under the limit.

@@ -1,18 +1,39 @@
-Power at 941.2 and 800 ps on the trial layout
-=============================================
+Power at 941.2 and 800 ps
+=========================
 
-The block is signed off with core_clk at 800 ps, and release 1.2 must also give its power at the released
-941.2 ps (1.0625 GHz) on the same layout and parasitics. Sign-off measures power only at the period of the
+The block is signed off with core_clk at 800 ps, and release 1.2 must also give its power at 941.2 ps
+(1.0625 GHz) on the same layout and parasitics. Sign-off measures power only at the period of the
 constraints, so we time the layout ourselves at both periods with activity from our own runs of the
 workload.
 
+Release 1.2
+-----------
+
+Run power-periods-02 is ``make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp`` in the clean
+checkout of sign-off run signoff-09 (commit 1edfe1e, layout of d57954c, final.def sha256 cfd1c890f7c2),
+with that run's TT parasitics. Power figures are in mW::
+
+    core_clk ps  activity   length us  total mW  clock mW  clock share  registers mW  comb. mW  macros mW  sign-off total mW  sign-off clock mW
+    941.2        measured   26.78      70.65     5.30      7.5 %        7.36          1.09      56.89
+    800.0        measured   26.75      77.30     5.97      7.7 %        8.29          1.10      61.93      77.09              5.92
+    800.0        whole run  28.64      77.06     5.92      7.7 %        8.16          1.04      61.93      77.09              5.92
+
+At 1.0625 GHz the block takes 70.65 mW, of which the clock network takes 5.30 mW (7.5%). At 1.25 GHz
+sign-off gives 77.09 mW with 5.92 mW of clock (7.7%), and our run of the whole workload at 800 ps gives
+77.06 mW, 0.04% under it. The clock network reads about 0.8 mW more than on the trial layout below at
+both periods. The 1.2 tree has the trunk and larger drivers on its top levels, and we did not split the
+increase by cell. Release
+1.1 read 69.5 mW with 4.35 mW of clock at 1.0625 GHz (run signoff-05) on its own layout.
+
+Trial layout
+------------
+
 These figures are from a trial layout: ``build/route`` with final.def of checksum ``d0cd3189c252``, the one
-that sign-off run ``build/signoff/base800`` read (verdict PARTIAL, power check passed). The final layout
-will come later, and then ``make power-periods POWER_SIGNOFF=build/signoff/<run>`` is simply run again.
-Run row power-periods-01, made by commit 9e83363.
+that sign-off run ``build/signoff/base800`` read (verdict PARTIAL, power check passed), with the 1.1.1 RTL
+and tree at 800 ps. Run row power-periods-01, made by commit 9e83363.
 
 Method
-------
+~~~~~~
 
 - Activity comes from the workload (``+test=workload``, seed 1) at ``+period_ns=0.9412`` and ``0.8``, run
   four-state on the routed netlist (``final.v``) with the kit's cell models and no cell delays. We chose
@@ -34,7 +55,7 @@ Method
   of the register clock pins counts under registers.
 
 Results
--------
+~~~~~~~
 
 Power figures are in mW.
 
@@ -74,8 +95,8 @@ The table check was seen to fail on bad inputs (``make power-periods-check-cases
     power case total_not_sum: refused as it should be (power table: Total: columns add up to 0.04916947553, not 0.0540864)
     power case no_macro_count: refused as it should be (power table: no macro counts)
 
-Not measured
-------------
+Not measured on either layout
+-----------------------------
 
 - Glitch power. The runs have no cell delays, as sign-off's, so every net toggles at most once an edge.
 - Other corners, seeds and tests. Only the workload at TT, seed 1, was run.
@@ -88,4 +109,5 @@ Not measured
   cell outputs, and the unused ``reg_addr[0]`` and ``reg_addr[1]`` inputs).
 - Separate TT parasitics. The kit has one RC model, and TT.spef, SS.spef and FF.spef of the sign-off run
   are the same file byte for byte. A run folder without TT.spef is read at SS only when SS and FF are equal.
-- IR drop at 941.2 ps, which was not run.
+- IR drop at 941.2 ps, which was not run. We expect it below sign-off's figure at 800 ps, since every
+  power group is lower there.

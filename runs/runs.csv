@@ -67,3 +67,12 @@ window-periods-02,5c288bc,bench,,,,,,,,"make window-sweeps-periods WINDOW_PERIOD
 function-dl,5c288bc,bench,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants: pass; coverage 99.828% lines, 99.077% branches, mutants 27 of 30 and 19 of 20, survivors 12 16 19 110 (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
 synth-dl,5c288bc,synth,,,,,,8668.962,51584,"make synth at 800 ps: 17,660 registers, 359.7 um2 below the 270 um core ceiling; 1a273dc 8,607.347 um2 in the same flow (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
 dl-survey-800,5c288bc,global_route,22.1,,8.3,,,8668.962,51584,"make speed-survey CORE_PERIOD_PS=800.0 PNR_THREADS=4: 3.4 ps setup after the tree, 22.1 after global route, both on ul_axis_tready -> framebuf; dl_axis_tvalid -> parser 93.2 and 87.0, parser -> classifier 150.0 and 126.7, classifier -> classifier 73.2 and 74.8; 1a273dc at four threads reproduces survey-800 (record: Downlink MAC port, size check and classifier at core_clk 800 ps)"
+signoff-tree800,5eab6ad,signoff,,,-8.0,,,,,"signoff run --only corners,parasitics,slack,clocks,electrical,sdc on route-800-02: slack fails on one hold path at FF in func and shift, reorder req_wd[56] to the wd_in pin of reorder SRAM 1 by 8.0 ps, the SRAM clock pin read about 20 ps later than the flow's extraction; every other group passes (record: Release 1.2)"
+route-800-03,919c239,final,4.2,,13.9,0,,,,"make route with both MAC port changes, the downlink size and classifier changes and the trunk tree, in a clean clone: worst core_clk dl_axis_tdata[41] to beat_bytes[41] +4.2 ps behind eight hold buffers (290 ps at SS), dl_axis_tvalid to dl_axis_tready +17.8; global route +24.2; flow clock check 282.5 ps and 27.4 ps at SS (record: Release 1.2)"
+route-800-04,d57954c,final,11.3,,12.1,0,,,,"make route with the parser's pin registers on the east tap and the SRAM hold margin in the routed round, in a clean clone: core_clk worst +31.2 after the tree (reorder request to SRAM 0), ul_axis_tready to the frame buffer's port gate +19.3 at global route and +25.8 routed, every other core_clk family at least +52.6 at global route and +66.3 routed; hold +12.1; flow clock check 283.5 ps and 40.5 ps at SS, 197.8 and 36.2 at FF; cells 52,892, cell area 8,697.7 um2, core 270.0 um (record: Release 1.2)"
+route-800-04b,d57954c,final,10.7,,13.4,0,,,,"route-800-04 with the frame buffer of 6fbfbc4 (registered pop, port register behind hold multiplexers) in place of the port gate: ul_axis_tready +19.7 at global route and +24.9 routed, the same as the gate, so the gate was kept (record: Release 1.2)"
+signoff-part-04,d57954c,signoff,11.5,,11.9,,,,,"signoff run --only corners,parasitics,slack,clocks,electrical on route-800-04: all five groups pass; setup +11.5 ps (transmit pin window), core_clk worst ul_axis_tready to the port gate +28.8, then +68.8; hold +11.9; its timing tables give the reference registers of the hand-off constraint copies (record: Release 1.2)"
+survey-final-04,d57954c,global_route,19.2,,8.7,,,,,"make survey-timing on the tree and global-route databases of route-800-04 (a clean clone's build linked in): 224 families, every core_clk family at least +40 ps at global route except ul_axis_tready to the frame buffer's port gate (+19.2); tree stage worst +31.2 (reorder to SRAM); hold worst +5.6 and +8.7 at FF (record: Release 1.2)"
+ci-13,1edfe1e,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in about 20 minutes (period check, function groups at 800 ps, the twelve runs at 941.2 ps, window sweeps, flow to placement, layout checks, early sign-off, equivalence), with signoff-09 running beside it"
+signoff-09,1edfe1e,final,11.5,0.0,11.9,0,0,39913,52882,"make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty home: SIGNOFF PASS, 29 groups, core_clk 800 ps; layout equal to route-800-04 (final.def cfd1c890f7c2); core_clk worst +28.8 (ul_axis_tready to the port gate), hold +11.9 (every class at least +11.9), 77.09 mW (clock 5.92), IR 1.38% VDD and 1.67% VSS, clock skew 40.5 ps, coverage 99.828% and 99.069%, mutants 27 of 30 and 19 of 20; own checks pass, hold classes by hand (record: Release 1.2)"
+power-periods-02,1edfe1e,power,,,,,,,,"make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp in the clean checkout of signoff-09 (layout cfd1c890f7c2), TT parasitics of that run, workload seed 1 gate-level on the routed netlist: 70.65 mW at 941.2 ps (clock 5.30, 7.5%), 77.30 at 800 ps over the measured window, 77.06 over the whole run against sign-off's 77.09 (clock 5.92 both, 7.7%) (runs/power_periods.rst)"
