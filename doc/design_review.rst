@@ -237,8 +237,8 @@ The change plan of release 1.2 (core_clk at 1.25 GHz, 800.0 ps, with the same fu
 was reviewed once by reading, against the requirements, the earlier plans, the interface specification,
 the constraints, the RTL of the stream ports, the testbench and the sign-off command's help. Five serious
 and five minor findings were fixed in the plan. The review had no path report of the SRAM read cycle or
-of the crossing data paths, so the speed survey supplies them. Rows marked open are covered by the 1.2
-work, which has not started.
+of the crossing data paths, so the speed survey supplies them. Each row names the run or test of release 1.2
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -253,27 +253,27 @@ work, which has not started.
      - ``ul_axis_tready`` is the load enable of the stream output register and of the output FIFO's pop, and ASAP7 flops have no enable, so the pin drives a hold multiplexer on every bit. A registered-ready stage alone still loads the port register on ``tready``. ``dl_axis_tvalid`` enables 73 bits of the parser's beat register in the same way.
      - serious
      - The pin drives only the output register's load, through a buffer tree at the pins or a clock gate timed against its own clock, and the pop's bookkeeping takes a registered copy with one skid entry. The same for ``dl_axis_tvalid``.
-     - Open. First figures in the speed survey (``runs/speed_survey_800.rst``, run survey-800): ``ul_axis_tready`` to the frame buffer +40.9 ps after the clock tree and +35.7 ps after global route at 800 ps, ``dl_axis_tvalid`` to the parser +82.3 and +46.7 ps, both losing about 37 ps of derate with no CRPR credit. To come: MAC port slacks in the sign-off run, the stream runs at 800 ps, a run with ``tready`` toggling every cycle through a burst.
+     - Covered. ``ul_axis_tready`` reaches a clock gate on the port register, ``ul_axis_tvalid``, the registered pop and the packet pulses, and ``dl_axis_tvalid`` reaches ``beat_valid`` and the ready select. ``make ul-stream-check`` and ``make dl-stream-check`` drive each stream with ready or valid high, toggling every cycle, random and in long stalls, check every beat once and in order, and hold the port traces equal to the 1.1.1 RTL (runs ul-stream-02, dl-stream-01). MAC port slacks at sign-off: ``ul_axis_tready`` +28.8 ps and ``dl_axis_tvalid`` +103.5 ps at SS, against +20.6 and +28.3 on the 1.1.1 RTL at 800 ps (runs signoff-part-04 and signoff-base800, ``runs/release_1_2.rst``). ``ul_axis_tready`` keeps +19.3 ps at global route, under the +40 ps aimed at there, because the gate's clock arrives about 115 ps early and the gate asks 73 ps of setup.
    * - R19
      - Sign-off runs the power workload at the constraints' period and every run at the design file's period, while the testbench fixed core_clk at 941.2 ps and ignored ``+period_ns``.
      - serious
      - The testbench takes core_clk's period from ``+period_ns`` and is shown at both periods before the grade work. The design file then carries 800 ps.
-     - Covered for the testbench: the twelve runs pass at 941.2, 870 and 800 ps (``make sim-periods``), and sign-off's lock, design, bench, coverage and mutants groups pass with the design file at 941.2 ps and, in a scratch copy, at 0.8 ns (runs function-941 and function-800, ``runs/testbench_period.rst``). Power and IR at 800 ps are open.
+     - Covered. The twelve runs pass at 941.2, 870 and 800 ps (``make sim-periods``), and with the design file at 0.8 ns sign-off runs the bench, the power workload and IR at 800 ps (run signoff-09, ``runs/release_1_2.rst``).
    * - R20
      - A copy of the testbench with the core period and three register values changed fails by construction: the reset-value checks see the unchanged RTL, the full-size lead case is modelled late, and the workload's 2,836-cycle symbols last 2,269 ns at 800 ps against 2,344 ns of playout.
      - serious
      - No copy. The testbench derives LEAD and the symbol lengths from time at the run's period and keeps the checks fixed in cycles literal (reset values, playout latency, initialisation pass).
-     - Covered on the 1.1.1 RTL: every run passes at 941.2, 870 and 800 ps with none excused, no check removed or loosened, the 941.2 ps logs equal those of the 1.1.1 testbench (``runs/testbench_period.rst``). The same on the 1.2 RTL is open.
+     - Covered on the 1.1.1 RTL: every run passes at 941.2, 870 and 800 ps with none excused, no check removed or loosened, the 941.2 ps logs equal those of the 1.1.1 testbench (``runs/testbench_period.rst``). On the 1.2 RTL the twelve pass at 800 ps in sign-off's bench and at 941.2 and 870 ps in ``make signoff`` (run signoff-09).
    * - R21
      - The floorplan derives the core from the netlist at 52%. About 440 um2 of cell growth moves the core to 272.16 um and every pin.
      - serious
      - A synthesized cell-area ceiling, checked at the first 800 ps synthesis. Above it the outline is derived again, the pins keep their order, and the hand-off states the change.
-     - First figure: ceiling 9,028.6 um2 from the floorplan's derivation, 8,607.3 um2 synthesized at 800 ps on the 1.1.1 RTL, 8,586.2 um2 at 941.2 ps (``make speed-survey``, run survey-800). Open on the 1.2 RTL, with the LEF outline and pin comparison.
+     - Covered. The 1.2 netlist has 8,697.7 um2 of cells against the ceiling of 9,028.6 um2, so the floorplan derives the 270.0 um core of 1.1.1 (run route-800-04). Every signal pin takes its 1.1.1 place (``flow/pin_places.tcl``), and ``make lef-compare`` finds the outline and every pin shape of the built abstract equal to 1.1.1's, and fails on a copy with one pin moved.
    * - R22
      - The functional constraints set the scan port delay to 0.3 of the core period, 240 ps at 800 ps, while the sign-off configuration holds the scan ports to 280 ps. The chip lane check and the view constraints carry their own 941.2 ps.
      - serious
      - Scan port delay a fixed 280 ps, and every place that sets the core period listed and set from one figure.
-     - The survey's constraints already use 280 ps (``make speed-survey``). Open: the sdc group of sign-off, ``make chip-lane-check`` and ``make handoff-check`` at 800 ps.
+     - Covered. Scan ports a fixed 280 ps; the design file and the functional constraints carry the period, every other place reads it from them, and ``make period-check`` fails on constraints at 941.2 ps. Sign-off's sdc group passes (run signoff-09); ``make handoff-check`` and ``make chip-lane-check`` run at 800 ps (``runs/release_1_2.rst``).
    * - R23
      - Values that depend on the playing symbol N, if registered after N changes, lag it by a cycle, so a packet classified in the strobe cycle would see the new lock with the old N.
      - minor
@@ -283,19 +283,19 @@ work, which has not started.
      - The interface specification's pass end (about 11 ns before the last pair) is about 12.5 core cycles at 941.2 ps and about 10 ns at 800 ps.
      - minor
      - The pass end is restated in core cycles.
-     - Window sweeps at 941.2, 870 and 800 ps, each reaching both sides of its boundary (``make window-sweeps-periods``). Pass end measured at both periods, 11 to 12 core cycles short of D slots (``runs/stress_800.rst``). The restatement in the specification is open.
+     - Covered. Window sweeps at 941.2, 870 and 800 ps, each reaching both sides of its boundary (``make window-sweeps-periods``). Pass end measured at both periods, 11 to 12 core cycles short of D slots (``runs/stress_800.rst``), as the interface specification now states it (section Reorder buffer and playout).
    * - R25
      - The uplink is bound by the four lanes (491.5 M elements/s at most), not by the core clock.
      - minor
      - The uplink stays at about 469 M elements/s, and only the downlink burst scales.
-     - ``FIGURE ul_msps`` 469.6 and ``dl_msps`` 2,195.1 at 800 ps, against 469.4 and 1,866.2 at 941.2 ps (``make sim-periods``).
+     - Covered. ``FIGURE ul_msps`` 469.6 and ``dl_msps`` 2,195.1 at 800 ps in sign-off's bench (run signoff-09), against 469.4 and 1,866.2 at 941.2 ps (``make sim-periods``).
    * - R26
      - ``SYMBOL_LEN`` at 1.25 GHz is 17,536 tx_clk cycles times 1250/491.52, 44,596.
      - minor
      - 2248, 45247 and 44596.
-     - ``test=fullsize`` at 800 ps writes LEAD 2248, ``SYMBOL_LEN0`` 45247 and ``SYMBOL_LEN`` 44596 and passes. The integration notes are open.
+     - Covered. ``test=fullsize`` at 800 ps writes LEAD 2248, ``SYMBOL_LEN0`` 45247 and ``SYMBOL_LEN`` 44596 and passes in sign-off's bench (run signoff-09). The interface specification (section Registers) and the integration notes give the values.
    * - R27
      - The integration notes give the chip +11.0 ps of hold in every class, and a floor of +5 ps would halve it unannounced.
      - minor
      - The notes give the new margin of each class.
-     - Open: hold classes in the 1.2 sign-off run and the integration notes.
+     - Covered. The integration notes give the hold margin of each class from run signoff-09 (section Hold margin for flat timing).

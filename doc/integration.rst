@@ -47,12 +47,16 @@ pulse widths and periods.
 
 The views define no generated clocks, so the chip creates ``tx_fclk0`` to ``tx_fclk3`` on the block's
 output pins from ``tx_clk``, as the block's constraints do. A view has no common clock path, so the chip
-reads the transmit pin skew 8.0 to 14.4 ps above the block's own figure, whose derates stop at the branch of
-the ``tx_clk`` tree (``runs/chip_lane_check.rst``). The receive figures agree within 1 ps.
+reads the transmit pin skew 10.3 to 16.7 ps above the block's own figure in release 1.2, whose derates stop
+at the branch of the ``tx_clk`` tree (``runs/chip_lane_check.rst``). The receive figures of lanes 1 to 3
+agree within 0.6 ps. Lane 0's clock pin drives 8.4 fF of wire to the first buffer of its tree, which the
+view gives as a lumped load, and the chip reads that lane's falling-edge hold up to 2.5 ps below the
+block's figure.
 
 ``make handoff-check`` holds the abstract to the routed DEF (outline, pin shapes, supply pins on M9, no
 obstruction on a reserved M7 track) and every arc of each timing model, timed in a chip top, to the
-block's own timing of the same corner within 1 ps (``runs/handoff_views.rst``).
+block's own timing of the same corner within 1 ps (``runs/handoff_views.rst``). On the views of release
+1.2 every arc lies within 0.03 ps (run signoff-09).
 
 Clocks
 ------

@@ -302,6 +302,100 @@ views' receive figures were 3 to 7 ps off. ``make chip-lane-check-cases`` on the
 
 with ``clean_own`` passing. The target still exits with 1 on the clean case against the block's table.
 
+Release 1.2 views
+-----------------
+
+Run chip-lane-03 checked the views that ``make handoff`` wrote in the clean checkout of sign-off run
+signoff-09 (layout of d57954c, the same files as ``views/``) against the 1.2 lane table, with ``make
+chip-lane-check CHIP_TABLE=runs/lane_table.rst``. The hand-off parasitics equal sign-off's there (604,123
+resistors, 22.48 Mohm in both). The transmit skew reads 10.3 to 16.7 ps above the block's table, the
+reconvergence credit as before, and the falling-edge hold of lane 0, with its margin, now misses the
+2.0 ps bound at SS and FF, so the check fails::
+
+    ====  ======  =============  =====  =========  ==========  ======
+    Lane  Corner  Column         Chip   Reference  Difference  Result
+    ====  ======  =============  =====  =========  ==========  ======
+    0     SS      Rx setup rise  225.1  223.8      +1.3        pass
+    0     SS      Rx hold rise   170.9  172.5      -1.6        pass
+    0     SS      Rx setup fall  246.7  245.0      +1.7        pass
+    0     SS      Rx hold fall   144.8  147.0      -2.2        fail
+    0     SS      Rx margin      144.8  147.0      -2.2        fail
+    0     SS      Tx skew rise   42.4   26.8       +15.6       fail
+    0     SS      Tx skew fall   44.9   28.2       +16.7       fail
+    0     SS      Tx margin      55.1   71.8       -16.7       fail
+    1     SS      Rx setup rise  235.2  234.8      +0.4        pass
+    1     SS      Rx hold rise   155.9  156.3      -0.4        pass
+    1     SS      Rx setup fall  227.1  226.6      +0.5        pass
+    1     SS      Rx hold fall   145.8  146.4      -0.6        pass
+    1     SS      Rx margin      145.8  146.4      -0.6        pass
+    1     SS      Tx skew rise   42.2   26.6       +15.6       fail
+    1     SS      Tx skew fall   44.5   28.0       +16.5       fail
+    1     SS      Tx margin      55.5   72.0       -16.5       fail
+    2     SS      Rx setup rise  210.4  210.0      +0.4        pass
+    2     SS      Rx hold rise   179.4  179.8      -0.4        pass
+    2     SS      Rx setup fall  229.1  228.6      +0.5        pass
+    2     SS      Rx hold fall   142.3  142.8      -0.5        pass
+    2     SS      Rx margin      142.3  142.8      -0.5        pass
+    2     SS      Tx skew rise   41.2   26.1       +15.1       fail
+    2     SS      Tx skew fall   44.6   28.5       +16.1       fail
+    2     SS      Tx margin      55.4   71.5       -16.1       fail
+    3     SS      Rx setup rise  198.8  198.4      +0.4        pass
+    3     SS      Rx hold rise   192.8  193.2      -0.4        pass
+    3     SS      Rx setup fall  215.2  214.8      +0.4        pass
+    3     SS      Rx hold fall   158.0  158.5      -0.5        pass
+    3     SS      Rx margin      158.0  158.5      -0.5        pass
+    3     SS      Tx skew rise   42.0   26.8       +15.2       fail
+    3     SS      Tx skew fall   43.9   27.8       +16.1       fail
+    3     SS      Tx margin      56.1   72.2       -16.1       fail
+    0     FF      Rx setup rise  223.9  222.4      +1.5        pass
+    0     FF      Rx hold rise   197.3  199.2      -1.9        pass
+    0     FF      Rx setup fall  235.5  233.5      +2.0        pass
+    0     FF      Rx hold fall   186.8  189.3      -2.5        fail
+    0     FF      Rx margin      186.8  189.3      -2.5        fail
+    0     FF      Tx skew rise   24.7   14.4       +10.3       fail
+    0     FF      Tx skew fall   26.9   15.2       +11.7       fail
+    0     FF      Tx margin      73.1   84.8       -11.7       fail
+    1     FF      Rx setup rise  236.9  236.6      +0.3        pass
+    1     FF      Rx hold rise   179.5  179.8      -0.3        pass
+    1     FF      Rx setup fall  237.4  237.0      +0.4        pass
+    1     FF      Rx hold fall   176.3  176.8      -0.5        pass
+    1     FF      Rx margin      176.3  176.8      -0.5        pass
+    1     FF      Tx skew rise   24.5   14.2       +10.3       fail
+    1     FF      Tx skew fall   26.7   15.1       +11.6       fail
+    1     FF      Tx margin      73.3   84.9       -11.6       fail
+    2     FF      Rx setup rise  227.7  227.4      +0.3        pass
+    2     FF      Rx hold rise   187.5  187.9      -0.4        pass
+    2     FF      Rx setup fall  239.9  239.5      +0.4        pass
+    2     FF      Rx hold fall   173.9  174.5      -0.6        pass
+    2     FF      Rx margin      173.9  174.5      -0.6        pass
+    2     FF      Tx skew rise   23.9   14.0       +9.9        fail
+    2     FF      Tx skew fall   26.5   15.3       +11.2       fail
+    2     FF      Tx margin      73.5   84.7       -11.2       fail
+    3     FF      Rx setup rise  220.5  220.2      +0.3        pass
+    3     FF      Rx hold rise   194.2  194.6      -0.4        pass
+    3     FF      Rx setup fall  234.0  233.7      +0.3        pass
+    3     FF      Rx hold fall   178.7  179.2      -0.5        pass
+    3     FF      Rx margin      178.7  179.2      -0.5        pass
+    3     FF      Tx skew rise   24.2   14.3       +9.9        fail
+    3     FF      Tx skew fall   26.1   15.0       +11.1       fail
+    3     FF      Tx margin      73.9   85.0       -11.1       fail
+    ====  ======  =============  =====  =========  ==========  ======
+    FAIL: 28 of 80 figures differ by more than 2.0 ps (worst +16.7 ps, lane 0 at SS, Tx skew fall)
+
+The window and budget columns agree and are left out above. Lanes 1 to 3 agree within 0.6 ps on every
+receive figure. Lane 0 reads 1.3 to 2.5 ps apart, because its receive tree changed: the tree builder placed
+the tree's root buffer ``clkbuf_0_rx_fclk0`` 78.8 um from the west edge (the other lanes' roots lie 2.3 to
+16.1 um from it), so the pin drives 8.4 fF of wire. The view gives the pin a lumped 10.74 fF (2.51 fF in
+1.1.1, 3.6 to 4.2 fF on the other lanes now), and the chip's driver sees that load without the wire's
+resistance. We take this to be the cause, but did not time the block with a lumped load on the pin to
+confirm it. The lane table itself meets every budget (``runs/lane_table.rst``).
+
+A trial (run trial-lane-roots, not released) moved the first buffer of tx_clk and of each lane clock beside
+its pin after the tree was built, and legalised it. On the flow's own extraction the least receive margin
+rose from 143.2 to 148.5 ps and the transmit output stage fell from 234.8 to 198.9 ps at SS, but tx_clk
+skew rose from 29.4 to 58.1 ps, because the tree had been balanced from the old place. The roots must be
+placed before the tree is built, which is left for a later release.
+
 Not covered
 -----------
 

@@ -83,6 +83,7 @@ signoff-part-04     d57954c   timing groups on route-800-04 pass: setup +11.5, h
 survey-final-04     d57954c   the survey's families on route-800-04's tree and global-route databases (below)
 signoff-09          1edfe1e   ``make signoff`` with ``--record`` from a clean checkout: SIGNOFF PASS, own checks
                               pass (below)
+release-05          a955e69   ``make release`` from a clean checkout: SIGNOFF PASS on 31 groups (below)
 ==================  ========  ================================================================================
 
 SRAM input hold at FF (signoff-tree800). The new SRAM branch drives each reorder SRAM clock buffer from a
@@ -154,6 +155,21 @@ The hold classes were run by hand on the run's timing tables, since ``make signo
 
 With ``--min-slack 15`` the same tables fail on the scan shift class, as they should.
 
+Release run
+-----------
+
+Run release-05 is ``make release SIGNOFF_JOBS=6 PNR_THREADS=6`` in a clean checkout of a955e69, the commit
+that adds signoff-09's ``runs/signoff.csv``, with an empty home folder. It built the layout, the views and
+the hand-off check's block timing, then ran the sign-off command with ``--release``, in 78 minutes in all::
+
+    PASS  rebuilt      12 of 12 items passed
+    PASS  faults       9 of 9 items passed, 56 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sennar_fhp: 31 passed; not applicable: frozen, antenna, levels
+
+Each of the nine damaged views failed its check (``FAIL M7``, ``FAIL pins`` or ``differ by more than 1.0
+ps``), and every recorded figure matched signoff-09's.
+
 Timing views
 ------------
 
@@ -195,9 +211,25 @@ In signoff-base800 the worst path into every beat register started at ``dl_axis_
 paths are bounded by that figure only.
 
 ``ul_axis_tready`` stays the worst core_clk family. Its path is four cells from the pin to the enable of
-the port gate, whose clock arrives about 115 ps before the reference register's, and the gate asks 73 ps of
-setup against about 20 ps for a flop. The hold multiplexer version (route-800-04b) read the same. It is the
-one family under the +40 ps aimed at global route (+19.3).
+the port gate, whose clock arrives about 110 ps before the reference register's, and the gate asks 66 to
+73 ps of setup against about 20 ps for a flop. The hold multiplexer version (route-800-04b) read the same. It
+is the one family under the +40 ps aimed at global route (+19.2 in survey-final-04).
+
+Sign-off's path (signoff-09, func SS) shows a second cause. Hold repair put three buffers, 102 ps in all,
+between the pin and its input buffer, where they delay every load of the pin, the gate's enable included::
+
+     0.3800    0.6460 ^ input external delay
+     0.0275    0.6752 ^ hold11374/Y (BUFx2_ASAP7_75t_R)
+     0.0371    0.7124 ^ hold11375/Y (BUFx4_ASAP7_75t_R)
+     0.0378    0.7502 ^ hold28847/Y (BUFx4_ASAP7_75t_R)
+     0.0186    0.7688 ^ input170/Y (BUFx6f_ASAP7_75t_SL)
+     0.0010    0.8324 ^ u_ul_framebuf.u_port_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+     0.0288   slack (MET)
+
+At FF the pin's hold slack is +34.1 ps at ``ul_axis_tvalid``, +36.4 at the packet pulses, +37.5 at the
+registered pop and +105.8 at the gate's enable. The padding that those registers need would serve as well
+on their own branch, which would give the gate's enable back most of the 102 ps. We did not try it in 1.2,
+because it changes the layout that was signed off, and the family passes sign-off with +28.8 ps.
 
 Families after the tree and global route
 -----------------------------------------

@@ -76,3 +76,7 @@ survey-final-04,d57954c,global_route,19.2,,8.7,,,,,"make survey-timing on the tr
 ci-13,1edfe1e,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in about 20 minutes (period check, function groups at 800 ps, the twelve runs at 941.2 ps, window sweeps, flow to placement, layout checks, early sign-off, equivalence), with signoff-09 running beside it"
 signoff-09,1edfe1e,final,11.5,0.0,11.9,0,0,39913,52882,"make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty home: SIGNOFF PASS, 29 groups, core_clk 800 ps; layout equal to route-800-04 (final.def cfd1c890f7c2); core_clk worst +28.8 (ul_axis_tready to the port gate), hold +11.9 (every class at least +11.9), 77.09 mW (clock 5.92), IR 1.38% VDD and 1.67% VSS, clock skew 40.5 ps, coverage 99.828% and 99.069%, mutants 27 of 30 and 19 of 20; own checks pass, hold classes by hand (record: Release 1.2)"
 power-periods-02,1edfe1e,power,,,,,,,,"make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp in the clean checkout of signoff-09 (layout cfd1c890f7c2), TT parasitics of that run, workload seed 1 gate-level on the routed netlist: 70.65 mW at 941.2 ps (clock 5.30, 7.5%), 77.30 at 800 ps over the measured window, 77.06 over the whole run against sign-off's 77.09 (clock 5.92 both, 7.7%) (runs/power_periods.rst)"
+chip-lane-03,1edfe1e,handoff,,,,,,,,"make chip-lane-check CHIP_TABLE=runs/lane_table.rst on the views of the signoff-09 checkout (layout d57954c): FAIL, 28 of 80 figures over 2.0 ps; transmit skew 10.3 to 16.7 ps above the block (no reconvergence credit in a view); receive lanes 1 to 3 within 0.6 ps, lane 0 within 2.5 ps with its falling-edge hold 2.2 (SS) and 2.5 ps (FF) off, its tree root 78.8 um from the pin (runs/chip_lane_check.rst)"
+sdc-check-02,1edfe1e,handoff,,,,,,,,"make handoff-sdc-check in the signoff-09 checkout: the chip's constraint copies in sign-off's timer with the hand-off parasitics against sign-off run signoff-09, 1656 port slacks of MAC, symbol-time and scan ports at SS and FF in both modes, all equal (0.000 ps)"
+trial-lane-roots,1edfe1e,final,,,,,,,,"scratch change to the clock tree stage (not committed): the first buffer of tx_clk and each rx_fclk moved beside its pin after the tree and legalised; make route, make clock-check and make lane-table on the flow extraction against the same on signoff-09's layout: least receive margin 148.5 ps (143.2), output stage at most 198.9 ps (234.8), tx_clk skew 58.1 ps (29.4) at SS, core_clk skew 41.0 (40.5); global route setup 10.9 ps; not released (runs/chip_lane_check.rst)"
+release-05,a955e69,final,11.5,0.0,11.9,0,0,39913,52882,"make release from a clean checkout with an empty home: route, views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9, record 19 of 19 against signoff-09; release 1.2, tagged v1.2 where tags are kept (record: Release 1.2)"

@@ -5,86 +5,110 @@ Four receive lanes bring frequency-domain IQ from the low-PHY chiplet, and the u
 resource block to 9-bit block floating point and sends eCPRI packets to the Ethernet MAC. The downlink
 checks and classifies eCPRI packets from the MAC, keeps their PRBs in a reorder buffer of eight SRAMs,
 and plays each symbol out at its strobe on four transmit lanes. It is one flat ASAP7 block,
-`sennar_fhp`, at 1.0625 GHz, with ten SRAM macros.
+`sennar_fhp`, with ten SRAM macros, and release 1.2 runs its core clock at up to 1.25 GHz.
 
-![Routed layout of release 1.1: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
+![Routed layout of release 1.2: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
 
-**Release 1.1.1 is the hand-off of release 1.1.** The RTL, the layout and the sign-off figures are those
-of release 1.1, whose layout comes from commit 625a2a4. A layout rebuilt from later commits equals it: the
-DEF byte for byte and the GDS record by record apart from its dates (`make layout-compare`). Release 1.1.1
-changes the chip's views and their checks. The views are committed in `views/`, every data pin's tables
-come from the block's own timing as a chip reads them, shift views join the functional ones, and the
-chip's constraint copies count each port budget from the register that sign-off chose. From clean
-checkouts of commit 551bb2e, `make signoff` gave SIGNOFF PASS with every own check passing (run
-signoff-08), and `signoff run --release` after `make route`, `make handoff` and the hand-off check's block
-timing gave SIGNOFF PASS with the committed views compared and the damaged views caught (run release-04). A
-first release run (release-03) failed its faults group, because that checkout held no block timing for the
-Liberty check to compare with. Commit 551bb2e is tagged v1.1.1
-where tags are kept. Records: `runs/handoff_views.rst`, `runs/handoff_constraints.rst`,
-`runs/chip_lane_check.rst` and `runs/signoff-08-release-04.rst`. Later commits change documents, run records
-and the rule of `make handoff-sdc-check`, which neither run uses.
+**Release 1.2 is the 1.25 GHz grade** of release 1.1.1: core_clk at 800.0 ps, the same function, ports,
+outline, pins and other clocks, signed off at every corner in both modes. A chip that runs core_clk at
+1.0625 GHz uses it too, with the reset values of the symbol registers. From a clean checkout of commit
+1edfe1e, `make signoff` gave SIGNOFF PASS on 29 groups with every own check of the target passing, and
+recorded `runs/signoff.csv` (run signoff-09). From a clean checkout of commit a955e69, which adds that
+record, `make release` gave SIGNOFF PASS on 31 groups, with the committed views equal to the rebuilt
+ones, all nine planted faults caught and the 19 recorded figures matched (run release-05). Release 1.2 is
+commit a955e69, tagged v1.2 where tags are kept. Its layout comes from commit d57954c, and later commits
+change only documents and run records. What changed is listed under Release 1.2 changes, the path from
+the first route at 800 ps to this layout is in `runs/release_1_2.rst`, and the aims that 1.2 misses are
+listed under Open.
 
-**Work toward a 1.25 GHz grade.** The main line is still release 1.1.1. Two steps toward a grade with
-core_clk at 800.0 ps have landed on the 1.1.1 RTL, with no change to the RTL, the released constraints or
-the layout:
-
-- The testbench runs at the core_clk period that sign-off gives it (`+period_ns`). LEAD and the symbol
-  lengths are times written as cycles at that period, and every check fixed in cycles stays literal. All
-  twelve runs pass at 941.2, 870 and 800 ps (`make sim-periods`), every window sweep reaches both sides of
-  its boundary at each (`make window-sweeps-periods`), and sign-off's function groups pass with the design
-  file at 941.2 ps and, in a scratch copy, at 0.8 ns, with the coverage and mutant figures of 1.1.1 (runs
-  function-941 and function-800, `runs/testbench_period.rst`). The crossing FIFO depths suffice at 800 ps
-  (runs stress-02 and stress-03, `runs/stress_800.rst`).
-- A speed survey takes the 1.1.1 RTL to global route at 800 ps with the released scripts (`make
-  speed-survey CORE_PERIOD_PS=800.0`): 8,607.3 um2 of cells against the 9,028.6 um2 that keeps the 270.0
-  um core, one core_clk family 0.3 ps short after the clock tree and none after global route, where the
-  MAC inputs keep +35.7 ps. It lists every family that the grade must answer, with a change for each
-  (run survey-800, `runs/speed_survey_800.rst`). These are the flow's estimates before detailed routing.
+Release 1.1.1 (commit 551bb2e, tag v1.1.1 where tags are kept) is the hand-off of release 1.1 at 1.0625
+GHz: the RTL, layout and sign-off figures of release 1.1 with new views and their checks. From clean
+checkouts of 551bb2e, `make signoff` gave SIGNOFF PASS with every own check passing (run signoff-08) and
+the release run passed with the damaged views caught (run release-04, `runs/signoff-08-release-04.rst`).
+It stays buildable from its commit.
 
 Release 1.1 (commit b4e2455, tag v1.1) took back area and clock power from release 1.0 with the same
 function, ports, clocks, modes and targets: receive FIFOs at 16 entries, FIFO storage written through a
-clock gate per entry, and an outline derived from the netlist at 52% starting utilization. The whole
-sign-off run signoff-05 from a clean checkout of 625a2a4 recorded `runs/signoff.csv`, and the 1.1 figures
-below are signoff-05's unless the row says otherwise (records `runs/signoff-05.rst` and
-`runs/signoff-06-release-02.rst`).
+clock gate per entry, and an outline derived from the netlist at 52% starting utilization (records
+`runs/signoff-05.rst` and `runs/signoff-06-release-02.rst`).
 
 Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept): check it out and run
-`make route`, `make signoff` or `make handoff` there. The gating trial of 1.1 rebuilt it from that commit
-to the clock tree stage on this machine (`runs/clock_gating_trial.rst`).
+`make route`, `make signoff` or `make handoff` there.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | From |
-|---|---|---|---|---|
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | run signoff-05 |
-| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | `runs/signoff-05.rst` |
-| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | pass (DRC on 157 of 784 windows) | run signoff-05 |
-| Power on the workload | | 80.0 mW | 69.5 mW (clock 4.35 mW, from 7.48) | run signoff-05 |
-| Static IR drop | 3% a rail | 0.97% VDD, 1.21% VSS | 0.90% VDD, 1.09% VSS | run signoff-05 |
-| Die area | at most 78,850 um2; 75,252 um2 for 1.1 | 78,849 um2 (280.8 um square, 51.9%) | 75,251 um2 (274.32 um square, 51.4%) | run signoff-05 |
-| Cell area, standard cells | | 13,025 um2 | 11,062 um2 | run signoff-05 |
-| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | core_clk 19.9 ps and 335.8 ps at SS, tx_clk 41.0 ps and 138.8 ps; FF 23.2 and 229.9, 27.0 and 89.4 | `runs/lane_table.rst`, signoff-05 parasitics |
-| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps | 220.0 ps | `runs/lane_table.rst` |
-| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | margin at least 154.2 ps | `runs/lane_table.rst`, signoff-05 parasitics |
-| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps | at most 29.1 ps | `runs/lane_table.rst`, signoff-05 parasitics |
-| Lane cells, every pin of a lane | the same output or capture cells | | pass, 8 lane groups | `make lane-cells-check`, layout of 625a2a4 |
-| SLVT share | at most 32% of cells | 3.7% | 5.3% of routed cells | `make slvt-check`, layout of 625a2a4 |
-| Size | ceiling 100,000 cells, planned about 50,000 | 72,541 cells | 51,186 cells | run signoff-05; by unit in the plan |
-| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | 469.4 | `FIGURE ul_msps`, run signoff-05 |
-| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | 1,866.2 | `FIGURE dl_msps`, run signoff-05 |
-| Playout latency | at most 7 core cycles | 6 | 6 | `FIGURE playout_latency_cycles`, run signoff-05 |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | 99.8% and 99.1% | run signoff-05 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | run signoff-05, `runs/mutants.rst` |
-| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | run signoff-05 |
-| Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | `make gls` in `make signoff` |
-| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps on 15 pins | 1.1: Liberty up to 2.49 ps off on `dl_axis_tdata[0]`. 1.1.1: every timed pin of func and shift views, 0.69 ps worst on 1,456 arcs, block within 0.23 ps of sign-off's timer | `runs/handoff_views.rst`, run handoff-02 |
-| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | `runs/handoff_constraints.rst`, run sdc-check-01 |
-| Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | `make layout-compare`, runs layout-compare-01 and signoff-08 |
-| Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | `runs/chip_lane_check.rst`, run chip-lane-02 |
+| Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | Release 1.2 (1.25 GHz) | From |
+|---|---|---|---|---|---|
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | setup +11.5 ps, hold +11.9 ps; core_clk worst +28.8 ps (`ul_axis_tready`) | 1.2: run signoff-09; 1.1: signoff-05 |
+| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | at least +11.9 ps | `scripts/hold_classes.py` on runs signoff-09 and signoff-05 |
+| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | pass (DRC on 157 of 784 windows) | pass (DRC on 157 of 784 windows) | runs signoff-09 and signoff-05 |
+| Power on the workload | | 80.0 mW | 69.5 mW (clock 4.35 mW, from 7.48) | 77.1 mW at 1.25 GHz (clock 5.92 mW, 7.7%); 70.7 mW at 1.0625 GHz on the same layout and parasitics (clock 5.30 mW, 7.5%) | 1.2: run signoff-09 and power-periods-02; 1.1: signoff-05 |
+| Static IR drop at the power above | 3% a rail | 0.97% VDD, 1.21% VSS | 0.90% VDD, 1.09% VSS | 1.38% VDD, 1.67% VSS | runs signoff-09 and signoff-05 |
+| Die area | at most 78,850 um2; 75,252 um2 for 1.1 | 78,849 um2 (280.8 um square, 51.9%) | 75,251 um2 (274.32 um square, 51.4%) | 75,251 um2, the 1.1 outline and pins | runs signoff-09 and signoff-05, `make lef-compare` |
+| Cell area, standard cells | | 13,025 um2 | 11,062 um2 | 11,413 um2 (8,697.7 synthesized, ceiling 9,028.6 for the 270.0 um core) | runs signoff-09, route-800-04 and signoff-05 |
+| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | core_clk 19.9 ps and 335.8 ps at SS, tx_clk 41.0 ps and 138.8 ps; FF 23.2 and 229.9, 27.0 and 89.4 | core_clk 40.4 ps and 279.3 ps at SS, tx_clk 28.0 ps and 138.1 ps; FF 35.4 and 193.5, 19.1 and 91.5 | `make clock-check` on the parasitics of signoff-09 and signoff-05 |
+| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps | 220.0 ps | 233.0 ps | `runs/lane_table.rst` |
+| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | margin at least 154.2 ps | margin at least 142.8 ps | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
+| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps | at most 29.1 ps | at most 28.5 ps | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
+| Lane cells, every pin of a lane | the same output or capture cells | | pass, 8 lane groups | pass, 8 lane groups | `make lane-cells-check` in `make signoff`, runs signoff-09 and signoff-08 |
+| SLVT share | at most 32% of cells | 3.7% | 5.3% of routed cells | 6.7% of routed cells | `make slvt-check` in runs signoff-09 and signoff-08 |
+| Size | ceiling 100,000 cells, planned about 50,000 | 72,541 cells | 51,186 cells | 52,882 cells | runs signoff-09 and signoff-05; by unit in the plan |
+| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | 469.4 | 469.6 | `FIGURE ul_msps`, runs signoff-09 and signoff-05 |
+| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | 1,866.2 | 2,195.1 | `FIGURE dl_msps`, runs signoff-09 and signoff-05 |
+| Playout latency | at most 7 core cycles | 6 | 6 | 6 | `FIGURE playout_latency_cycles`, runs signoff-09 and signoff-05 |
+| Coverage | 90% of lines and branches | 99.8% and 99.1% | 99.8% and 99.1% (99.071% of branches) | 99.8% and 99.069% of branches, the same five uncovered | runs signoff-09 and signoff-05 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20, survivors 12, 16, 19 and 110 | runs signoff-09 and signoff-05, `runs/mutants.rst` |
+| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | pass | runs signoff-09 and signoff-05 |
+| Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | pass on the 1.2 netlist | `make gls` in `make signoff`, runs signoff-09 and signoff-08 |
+| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps on 15 pins | 1.1: Liberty up to 2.49 ps off on `dl_axis_tdata[0]`. 1.1.1: every timed pin of func and shift views, 0.69 ps worst on 1,456 arcs, block within 0.23 ps of sign-off's timer | every timed pin, 0.03 ps worst on 1,456 (func) and 1,480 (shift) arcs | `make handoff-check` in run signoff-09; `runs/handoff_views.rst`, run handoff-02 |
+| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | `make handoff-sdc-check`, runs sdc-check-02 and sdc-check-01 |
+| Abstract against release 1.1.1's | outline and pins equal | | | equal, 346 pins | `make lef-compare` in run signoff-09 |
+| Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | | `make layout-compare`, runs layout-compare-01 and signoff-08 |
+| Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | receive lanes 1 to 3 within 0.6 ps, lane 0 within 2.5 ps (its falling-edge hold over the bound); transmit skew 10.3 to 16.7 ps above (open) | `runs/chip_lane_check.rst`, runs chip-lane-03 and chip-lane-02 |
 
-Run names refer to `runs/runs.csv` and the records beside it. The SRAMs have typical, abstract views
-only, so every figure on a path through them, and the power and IR figures, are estimates. 1.0 figures
-are those of its README (runs signoff-02 and release-01).
+Run names refer to `runs/runs.csv` and the records beside it. The 1.2 figures come from run signoff-09,
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 1edfe1e, whose layout is that of
+d57954c (final.def sha256 cfd1c890f7c2, the same in every clean checkout since). The SRAMs have typical,
+abstract views only, so every figure on a path through them, and the power and IR figures, are
+estimates. 1.0 figures are those of its README (runs signoff-02 and release-01).
+
+## Release 1.2 changes
+
+- Constraints and settings. The functional constraints set `core_period` 800.0 and the design file gives
+  core_clk 0.8 ns; `make period-check` holds the two equal. The simulator and stress runs take the
+  design file's period, and the chip lane check and the view constraints read the constraints' period.
+  The scan ports keep a fixed 280 ps in func. The crossing, register port and core reset bounds follow
+  the period. Every other clock, budget, uncertainty and derate is that of 1.1.1.
+- CI runs the twelve runs at 800 ps in sign-off's bench and at 941.2 ps in `make sim-periods`, and `make
+  signoff` adds 941.2 and 870 ps. `.ci/run` took about 20 minutes on a clean clone of 1edfe1e beside a
+  sign-off run (run ci-13), where it took 30 at 0c90576.
+- MAC ports (finding R18). `ul_axis_tready` reaches a clock gate on the port register, `ul_axis_tvalid`,
+  a registered pop and the packet pulses, and no longer the output FIFO's count (`runs/ul_stream.rst`).
+  `dl_axis_tvalid` reaches `beat_valid` and the ready select: the beat register loads on every edge,
+  since its readers qualify it. No cycle at the ports moves, which `make ul-stream-check` and `make
+  dl-stream-check` show against the 1.1.1 RTL under toggling and stalled handshakes.
+- Downlink classification and size check. The size and range terms are registers written with
+  `PRBS_PER_SYMBOL`, and the classifier forms the symbol indices and distances over its header stages,
+  with every term of the playing symbol switching with it and its lock (finding R23, `make
+  classify-check`, record `runs/dl_classify.rst`).
+- core_clk tree. A trunk from a root buffer at the port to a tap for the downlink units and the register
+  file and one for the rest, the reorder SRAM clocks on a branch of their own, and setup repaired to a 30
+  ps margin in the tree stage (`runs/clock_tree_800.rst`). The parser's registers behind the MAC input
+  pins hang on the second tap, near the mean arrival that the port budgets count from. The tx_clk and
+  lane trees come from the scripts of 1.1.1, rebuilt on the new placement.
+- The routed hold round keeps 20 ps of extra margin at the SRAM clock pins, as the earlier repairs do.
+- Floorplan. The synthesized cells (8,697.7 um2) keep the 270.0 um core, and every signal pin takes its
+  place in the 1.1.1 abstract (`flow/pin_places.tcl`), so the outline and pins are those of 1.1.1 (`make
+  lef-compare`).
+- Timing views. An output pin's capacitance is written as the value that its load index counts, which took
+  the Liberty check's worst arc from 1.10 ps to 0.03 ps. The chip's constraint copies name the reference
+  registers that sign-off chose on the 1.2 layout (runs signoff-part-04 and signoff-09 chose the same 36).
+- The power at both frequencies (`make power-periods POWER_SIGNOFF=...`, `runs/power_periods.rst`) times
+  a sign-off run's layout and parasitics with activity from our own workload runs at each period.
+- The interface specification gives the symbol registers' values at 1.25 GHz (2248, 45247 and 44596) and
+  states the pass end in core cycles (finding R24).
+- The stress benches pay out their clock offsets in 1 ps steps, so the ppm cases drift as named, and the
+  receive check cases fill a 4-entry FIFO at 941.2 and 800 ps (`runs/stress_800.rst`).
 
 ## Release 1.1.1 changes
 
@@ -125,37 +149,62 @@ are those of its README (runs signoff-02 and release-01).
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.2:
 
-- Specification (`doc/interface.rst`, `doc/plan.rst` with the size breakdown, the crossing FIFO depths
-  and the derived outline) and the design review table with findings R1 to R27 (`doc/design_review.rst`;
-  R18 to R27 are the 1.25 GHz grade's, and R19, R20 and R23 are covered).
-- The whole RTL at full size with all ten macros, a reference model and the self-checking testbench of
-  twelve runs, all passing at 941.2, 870 and 800 ps. Stress runs beside it: `make stress` (receive FIFOs at most 4 of
-  the 12 derived entries and never full at 16), `make stress-tx` (transmit credit loop at 16 and 8
-  entries, no underflow slot at nominal clocks, and failing cases at 4 entries and with the spare slot
-  used up), `make tx-depth-trial`, `make window-sweeps` (every sweep of `test=window` and `test=lock`
-  reaches both sides of its boundary at 16 and 8 transmit entries).
-- Protocol models of the reorder buffer (`make model`) and the crossing handshake model from every
-  start state at depths 16 and 8 (`make model-handshake`, `runs/handshake_model.rst`), outside CI.
-- Constraints for `func` and `shift`, synthesis, derived floorplan, power grid, scan insertion and
-  stitching (16 chains), placement, clock trees, spare cells, routing, the hold and design-rule round on
-  extracted wires in both modes, fill and the GDS merge, all from `make route`.
-- Own checks after the sign-off command in `make signoff`: floorplan, pin order and scan settings,
-  reserved M7 tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics,
-  four-state reset runs and the scan flush with the gated storage in the chains.
-- Mutant survivors answered by tests or proofs, or listed (`runs/mutants.rst`).
-- Speed survey at 800 ps and the stress runs and depth derivations at 800 ps (above).
-- Hand-off views of release 1.1.1 in `views/`, compared with the built ones by sign-off, checked on every
-  timed pin by `make handoff-check` with nine damaged views in `make handoff-check-cases`, and the
-  integration notes (`doc/integration.rst`).
+- core_clk at 800.0 ps from one figure in the constraints and the design file, with every other place
+  reading it (`make period-check`), and scan ports at a fixed 280 ps.
+- Sign-off at every corner in both modes: SIGNOFF PASS on 29 groups in run signoff-09, with the own
+  checks of `make signoff` passing on that run: floorplan, pin order and scan settings, reserved M7
+  tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics, the four-state
+  reset runs and the scan flush on the 1.2 netlist, the hand-off checks with nine damaged views, the
+  abstract against 1.1.1's, the reference registers, and the twelve runs and window sweeps at 941.2 and
+  870 ps. The hold classes (`scripts/hold_classes.py`, at least +11.9 ps against the +5 ps kept for
+  flat timing) were run by hand on the run's tables, since `make signoff` does not call them.
+- MAC ports (finding R18), the downlink classifier and size check (R23), the core_clk trunk tree and the
+  SRAM hold margin, each with its own directed check and record (`runs/release_1_2.rst`).
+- The outline, macro places and pins of 1.1.1 (R21), and the hand-off views rebuilt in `views/` with
+  every arc within 0.03 ps of the block.
+- Power at 1.25 GHz from sign-off and at 1.0625 GHz from our own run on the same layout and parasitics,
+  both with their clock share (`runs/power_periods.rst`); static IR within 3% a rail.
+- The release run from a clean checkout with one target (`make release`, run release-05): SIGNOFF PASS
+  with the nine damaged views caught and the record matched.
+- The design review table marks R18 to R27 with the run or test that covers each.
 
-Open:
+Open and listed in release 1.2:
 
-- Through the views the chip reads transmit pin skew 8.0 to 14.4 ps above the block's lane table (at most
-  42.8 ps against the 100 ps budget), because a view has no common clock path on which to take the
-  derates off. `make chip-lane-check` fails on those columns and stays listed; the receive columns agree
-  within 0.8 ps (`runs/chip_lane_check.rst`).
+- `ul_axis_tready` into the frame buffer's port gate keeps +19.2 ps at global route (run
+  survey-final-04), under the +40 ps aimed at for every core_clk family before detailed routing; it ends
+  at +28.8 ps at sign-off. The gate's clock arrives about 110 ps before the reference register's, the
+  gate asks 66 to 73 ps of setup, and hold repair put 102 ps of buffers between the pin and its input
+  buffer, ahead of every load, where only three registers need hold padding. A hold multiplexer in place
+  of the gate read the same (route-800-04b). Padding the registers' own branch is the next step
+  (`runs/release_1_2.rst`).
+- core_clk skew at SS is 40.4 ps on the sign-off parasitics (`make clock-check`) and sign-off's own
+  figure 40.5 ps, against the 40 ps aimed at for the 1.25 GHz tree (the limit is 80 ps).
+- The tx_clk tree and the lane sub-trees come from the 1.1.1 scripts, but the tree builder rebuilt them on
+  the new placement. The transmit output stage reads 233.0 ps (220.0 in 1.1) and the least receive
+  margin 142.8 ps (154.2), within their budgets. The transmit skew columns moved by 0.6 ps at most.
+- Through the views, lane 0's falling-edge receive hold reads 2.2 ps (SS) and 2.5 ps (FF) below the
+  block's table, over the 2.0 ps bound of `make chip-lane-check` (lanes 1 to 3 agree within 0.6 ps). The
+  tree builder placed rx_fclk0's first buffer 78.8 um from its pin, so the pin drives 8.4 fF of wire that
+  the view gives as a lumped 10.74 fF. Moving the lane roots after the tree raised tx_clk skew to 58.1 ps
+  (run trial-lane-roots), so they must be placed before the tree is built.
+- Branch coverage is 99.069% (532 of 537) against 99.071% in 1.1.1, with the same five branches
+  uncovered; the share moved because changed logic removed covered branches. Lines 99.828%.
+- The derate lost between the downlink units was measured on the trial tree only
+  (`runs/clock_tree_800.rst`); the final layout's global route credits 15 ps of common path to most of
+  those families.
+- `make stress-check-cases` has three new cases that fill the 4-entry FIFO at both periods, because the
+  1.1 cases no longer filled it at 800 ps (`runs/stress_800.rst`).
+- `dl_axis_tready` stays high with one parser entry free when no beat is taken, which the interface
+  specification does not state in those words. `make classify-check` always releases the old lock before
+  the strobe, so it does not classify against a lock that changes in the strobe cycle without a release.
+
+Carried from 1.1.1, unchanged by 1.2:
+
+- Through the views the chip reads transmit pin skew above the block's lane table, because a view has
+  no common clock path on which to take the derates off (10.3 to 16.7 ps above in 1.2). `make
+  chip-lane-check` fails on those columns and stays listed (`runs/chip_lane_check.rst`).
 - Mutant 19 (core_clk inverted at one transmit storage clock gate) is listed as timing only, and 110 (the
   first stage of a receive reset synchroniser) as a release moved by one cycle that the specification
   does not fix (`runs/mutants.rst`).
@@ -169,29 +218,23 @@ Open:
   pessimism. The model leaves out glitches, settling time, the data and traffic during recovery.
 - Two crossings are listed with a reason and not verified by the sign-off command: the static
   `PRBS_PER_SYMBOL` into the receive lanes, and the reset ports beyond their synchronisers.
-- The router's timer reads the chip's constraint copies otherwise than sign-off's on the outputs: it takes an
-  output delay's reference register as a capturing clock, and reads the MAC and scan outputs up to 38.4 ps
-  worse (`make handoff-sdc-router`, tools notes). In sign-off's timer the copies give every port slack of
-  the run (`make handoff-sdc-check`). In shift, a chip whose libraries pass no clock through a clock gate
-  with its test enable held high leaves the MAC ports untimed (integration notes, section Clocks).
+- The router's timer reads the chip's constraint copies otherwise than sign-off's on the outputs: it takes
+  an output delay's reference register as a capturing clock (`make handoff-sdc-router`, tools notes). In
+  sign-off's timer the copies give the run's port slacks (`make handoff-sdc-check`). In shift, a chip
+  whose libraries pass no clock through a clock gate with its test enable held high leaves the MAC ports
+  untimed (integration notes, section Clocks).
 - The clock pins' pulse widths and periods in the views are the writer's and are not compared. The chip
   sessions of the Liberty check run in the router's timer only. The hand-off SPEF files for SS and FF hold
   one extraction, since the platform's rules have one model.
-- The 1.25 GHz grade itself: findings R18, R21, R22 and R24 to R27 of the design review are open, and sign-off's
-  gate-level runs, power and IR at 800 ps need the grade's netlist and constraints. The survey's figures
-  are estimates at the clock tree and global route.
-- `make stress-check-cases` fails at 800 ps: with 4 receive entries only one of its three cases still
-  fills the FIFO, because the same stops in cycles are 15% shorter in time (`runs/stress_800.rst`). The
-  stress testbenches run core_clk in whole picoseconds (0.942 ns at the default), so their 100 and 300 ppm
-  offset cases move no edge, which the stress record of 1.1 did not say.
-- The same-cycle sweep of `test=lock` counts every packet early on both sides of the strobe cycle, so it
-  cannot show a classifier that pairs the new lock with the old symbol (finding R23). `make classify-check`
-  does, on the downlink unit, and `make dl-stream-check` holds the downlink to the parent RTL cycle for
-  cycle under dl_axis stalls. Neither runs in CI.
-- The GDS merge reruns in a fresh checkout, because its rule goes by dates. A checksum rule like the other
-  stages' made make rerun every layout stage over a released build folder, and was backed out.
+- The GDS merge reruns in a fresh checkout, because its rule goes by dates.
 - DRC runs on the windows that the sign-off command draws (157 of 784), and the SRAMs are abstracts in the
   GDS with typical timing views only.
+
+Closed in earlier releases and kept: the specification (`doc/interface.rst`, `doc/plan.rst`), the whole
+RTL with all ten macros, the reference model and the twelve-run testbench, the stress runs (`make
+stress`, `make stress-tx`, `make tx-depth-trial`, `make window-sweeps`), the protocol models (`make model`,
+`make model-handshake`, outside CI), the constraints for `func` and `shift`, and the whole flow from
+synthesis to the GDS in `make route`.
 
 ## Use
 
@@ -202,12 +245,16 @@ which make installs into `build/handshake`. The ASAP7 platform is read from `$FL
 `/opt/orfs/flow`).
 
 ```
-make ci          # what CI runs: function checks, the testbench and window sweeps at three core periods,
-                 # flow to placement, layout checks, early sign-off, equivalence
+make ci          # what CI runs: the period check, sign-off's function groups at 800 ps, the testbench at
+                 # 941.2 ps, the window sweeps, flow to placement, layout checks, early sign-off, equivalence
 make synth       # build/syn/sennar_fhp.synth.v
 make pnr         # build/pnr/detail_place.def
 make route       # build/route/final.def and final.gds
 make signoff     # route, the whole sign-off run (only SIGNOFF PASS passes), then the own checks
+make release     # route, views and the hand-off check, then the release run of the sign-off command
+make period-check  # the core period of the constraints against the design file
+make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp  # power at 941.2 and 800 ps on a sign-off run's parasitics
+make lef-compare # the built abstract against release 1.1.1's outline and pins
 make handoff     # GDS, LEF, Liberty of func and shift, netlist, SPEF and SDC in build/handoff (after make route)
 make handoff-check  # the abstract, and every timed pin of each Liberty view against the block
 make handoff-check-cases  # damaged views that the hand-off checks must fail
@@ -215,22 +262,24 @@ make views       # copy the built views into views/ for a release commit
 make chip-lane-check  # the lane table at a chip top through the views alone
 make layout-compare LAYOUT_REFERENCE=DIR  # a rebuilt layout against a released one
 make picture     # the routed layout picture
-make sim         # the testbench in the simulator (SIM_PERIOD_NS=0.8 for another core period)
+make sim         # the testbench in the simulator at the design file's period (SIM_PERIOD_NS=0.9412 for another)
 make sim-periods # the twelve runs at 941.2, 870 and 800 ps
 make window-sweeps-periods  # the window sweeps at the same three periods
-make speed-survey CORE_PERIOD_PS=800.0  # synthesis to global route at another core period, and its path families
-make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop (STRESS_PERIOD_NS=0.8 for 800 ps)
+make speed-survey CORE_PERIOD_PS=941.2  # synthesis to global route at another core period, and its path families
+make stress      # receive FIFO stress runs; make stress-tx for the transmit credit loop (STRESS_PERIOD_NS=0.9412 for 941.2 ps)
 make tx-depth-trial   # the testbench with 8 transmit FIFO entries
 make window-sweeps    # both sides of each boundary of test=window and test=lock
 make classify-check  # downlink classes decided around a strobe, against the reference model
+make ul-stream-check # ul_axis back-pressure, every cycle against the 1.1.1 frame buffer
 make dl-stream-check # dl_axis stalls and back-pressure, every cycle against the parent RTL
 make lane-cells-check # every pin of a lane on the same cells in the routed layout
 make gls         # four-state reset runs and the scan flush
 make model       # reorder protocol models
 ```
 
-A release run is `make route`, `make handoff` and `make handoff-check`, then `signoff run
-signoff/sennar_fhp.toml --release`: its faults time damaged views against the block timing that the
-hand-off check leaves in `build/handoff/check`.
+A release run is `make release` from a clean checkout: `make route`, `make handoff` and `make
+handoff-check`, then `signoff run signoff/sennar_fhp.toml --release`, whose faults time damaged views
+against the block timing that the hand-off check leaves in `build/handoff/check`, and whose record check
+compares the run with `runs/signoff.csv`.
 
 CI runs `.ci/run`, which calls `make ci`. Every stage reruns when the content of its inputs changes.
