@@ -126,7 +126,15 @@ signoff: route handoff
 	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 signoff-checks: period-check pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
-    handoff-check handoff-check-cases lef-compare reference-check signoff-sim-periods window-sweeps-periods
+    hold-classes handoff-check handoff-check-cases lef-compare reference-check signoff-sim-periods window-sweeps-periods
+
+# Hold by path class in the sign-off run's timing tables, at least the 5 ps that flat timing at the chip may
+# use up. The same tables against a floor of 1 ns must fail.
+hold-classes:
+	python3 scripts/hold_classes.py signoff=$(SIGNOFF_OUT)
+	@if python3 scripts/hold_classes.py --min-slack 1000 signoff=$(SIGNOFF_OUT) > /dev/null; then \
+	    echo "hold classes at a 1 ns floor: expected a failure"; exit 1; fi
+	@echo "hold classes: a 1 ns floor fails as it should"
 
 # The testbench at the released 941.2 ps and at 870 ps, besides the design file's period that sign-off runs.
 signoff-sim-periods:
@@ -143,5 +151,5 @@ release: route handoff handoff-check
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(RELEASE_OUT).log | tail -1); \
 	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-.PHONY: help period-check check-function check-bench check-early ci ci-sim-periods signoff signoff-checks \
+.PHONY: help period-check check-function check-bench check-early ci ci-sim-periods signoff signoff-checks hold-classes \
     signoff-sim-periods release

@@ -143,7 +143,8 @@ four-state reset runs and the scan flush of all 16 chains, the hand-off check wi
 views, the abstract against 1.1.1's, the reference registers (36 rows, none differ) and the twelve runs
 and window sweeps at 941.2 and 870 ps. The figures are in the README and in ``runs/lane_table.rst``.
 
-The hold classes were run by hand on the run's timing tables, since ``make signoff`` does not call them::
+The hold classes ran afterwards on the run's timing tables (``make hold-classes``, which ``make signoff``
+calls from a later commit on)::
 
     SRAM inputs: 24.9 ps, func FF
     scan input ports: 19.0 ps, func FF, scan_in[10] to u_tx_lane0.u_out.rise_q[4]$_DFF_P_/SI
@@ -153,7 +154,9 @@ The hold classes were run by hand on the run's timing tables, since ``make signo
     register to register: 19.5 ps, func FF
     PASS every hold class keeps 5.0 ps in 1.2
 
-With ``--min-slack 15`` the same tables fail on the scan shift class, as they should.
+With ``--min-slack 15`` the same tables fail on the scan shift class, as they should, and ``make
+hold-classes`` fails on a folder without timing tables and on a copy of the func FF table without its SRAM
+paths.
 
 Release run
 -----------

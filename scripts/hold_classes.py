@@ -73,8 +73,13 @@ def main():
                 for label in labels:
                     entry = tables[(label, mode, corner)].get(name)
                     values.append('%.1f' % entry[0] if entry else '-')
-                    if entry and label == labels[-1] and entry[0] < args.min_slack:
-                        failed.append('%s %s %s %.1f ps (%s to %s)' % (name, mode, corner, entry[0], entry[1], entry[2]))
+                    if label != labels[-1]:
+                        continue
+                    if entry is None:
+                        failed.append('%s %s %s: no hold path in the table' % (name, mode, corner))
+                    elif entry[0] < args.min_slack:
+                        failed.append('hold under %.1f ps: %s %s %s %.1f ps (%s to %s)'
+                                      % (args.min_slack, name, mode, corner, entry[0], entry[1], entry[2]))
                 rows.append([name, mode, corner] + values)
 
     widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
@@ -96,7 +101,7 @@ def main():
             print('  %s: %.1f ps, %s %s, %s to %s' % (name, slack_ps, mode, corner, start, end))
     if failed:
         for line in failed:
-            print('FAIL hold under %.1f ps: %s' % (args.min_slack, line))
+            print('FAIL %s' % line)
         return 1
     print('PASS every hold class keeps %.1f ps in %s' % (args.min_slack, labels[-1]))
     return 0

@@ -158,8 +158,9 @@ Closed in release 1.2:
   tracks, SLVT share, clock trees, lane table and lane cells on the sign-off parasitics, the four-state
   reset runs and the scan flush on the 1.2 netlist, the hand-off checks with nine damaged views, the
   abstract against 1.1.1's, the reference registers, and the twelve runs and window sweeps at 941.2 and
-  870 ps. The hold classes (`scripts/hold_classes.py`, at least +11.9 ps against the +5 ps kept for
-  flat timing) were run by hand on the run's tables, since `make signoff` does not call them.
+  870 ps. The hold classes (at least +11.9 ps against the +5 ps kept for flat timing) were run on the
+  run's tables afterwards, since `make signoff` called them only from a later commit on (`make
+  hold-classes`, which also fails on a missing table, a class without a path and a 1 ns floor).
 - MAC ports (finding R18), the downlink classifier and size check (R23), the core_clk trunk tree and the
   SRAM hold margin, each with its own directed check and record (`runs/release_1_2.rst`).
 - The outline, macro places and pins of 1.1.1 (R21), and the hand-off views rebuilt in `views/` with
@@ -255,6 +256,7 @@ make release     # route, views and the hand-off check, then the release run of 
 make period-check  # the core period of the constraints against the design file
 make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp  # power at 941.2 and 800 ps on a sign-off run's parasitics
 make lef-compare # the built abstract against release 1.1.1's outline and pins
+make hold-classes  # worst hold of each path class in the sign-off run's tables, at least 5 ps (after make signoff)
 make handoff     # GDS, LEF, Liberty of func and shift, netlist, SPEF and SDC in build/handoff (after make route)
 make handoff-check  # the abstract, and every timed pin of each Liberty view against the block
 make handoff-check-cases  # damaged views that the hand-off checks must fail
