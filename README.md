@@ -16,8 +16,8 @@ outline, pins and other clocks, signed off at every corner in both modes. A chip
 recorded `runs/signoff.csv` (run signoff-09). From a clean checkout of commit a955e69, which adds that
 record, `make release` gave SIGNOFF PASS on 31 groups, with the committed views equal to the rebuilt
 ones, all nine planted faults caught and the 19 recorded figures matched (run release-05). Release 1.2 is
-commit a955e69, tagged v1.2 where tags are kept. Its layout comes from commit d57954c, and later commits
-change only documents and run records. What changed is listed under Release 1.2 changes, the path from
+commit a955e69, tagged v1.2 where tags are kept. Its layout comes from commit d57954c. Later commits
+change documents and run records, and add `make hold-classes` to the own checks of `make signoff`. What changed is listed under Release 1.2 changes, the path from
 the first route at 800 ps to this layout is in `runs/release_1_2.rst`, and the aims that 1.2 misses are
 listed under Open.
 
