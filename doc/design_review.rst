@@ -253,7 +253,7 @@ that covers it.
      - ``ul_axis_tready`` is the load enable of the stream output register and of the output FIFO's pop, and ASAP7 flops have no enable, so the pin drives a hold multiplexer on every bit. A registered-ready stage alone still loads the port register on ``tready``. ``dl_axis_tvalid`` enables 73 bits of the parser's beat register in the same way.
      - serious
      - The pin drives only the output register's load, through a buffer tree at the pins or a clock gate timed against its own clock, and the pop's bookkeeping takes a registered copy with one skid entry. The same for ``dl_axis_tvalid``.
-     - Covered. ``ul_axis_tready`` reaches a clock gate on the port register, ``ul_axis_tvalid``, the registered pop and the packet pulses, and ``dl_axis_tvalid`` reaches ``beat_valid`` and the ready select. ``make ul-stream-check`` and ``make dl-stream-check`` drive each stream with ready or valid high, toggling every cycle, random and in long stalls, check every beat once and in order, and hold the port traces equal to the 1.1.1 RTL (runs ul-stream-02, dl-stream-01). MAC port slacks at sign-off: ``ul_axis_tready`` +28.8 ps and ``dl_axis_tvalid`` +103.5 ps at SS, against +20.6 and +28.3 on the 1.1.1 RTL at 800 ps (runs signoff-part-04 and signoff-base800, ``runs/release_1_2.rst``). ``ul_axis_tready`` keeps +19.3 ps at global route, under the +40 ps aimed at there, because the gate's clock arrives about 115 ps early and the gate asks 73 ps of setup.
+     - Covered. ``ul_axis_tready`` reaches a clock gate on the port register, ``ul_axis_tvalid``, the registered pop and the packet pulses, and ``dl_axis_tvalid`` reaches ``beat_valid`` and the ready select. ``make ul-stream-check`` and ``make dl-stream-check`` drive each stream with ready or valid high, toggling every cycle, random and in long stalls, check every beat once and in order, and hold the port traces equal to the 1.1.1 RTL (runs ul-stream-02, dl-stream-01). MAC port slacks at sign-off: ``ul_axis_tready`` +28.8 ps and ``dl_axis_tvalid`` +103.5 ps at SS, against +20.6 and +28.3 on the 1.1.1 RTL at 800 ps (runs signoff-part-04 and signoff-base800, ``runs/release_1_2.rst``). ``ul_axis_tready`` keeps +19.3 ps at global route, under the +40 ps aimed at there, because the gate's clock arrives about 110 ps early, the gate asks 66 to 73 ps of setup, and hold repair pads the pin ahead of all its loads. A hold multiplexer version (route-800-04b) and a split input buffer (trial-ready-split) did not raise the worst of the pin's families, so the miss is listed.
    * - R19
      - Sign-off runs the power workload at the constraints' period and every run at the design file's period, while the testbench fixed core_clk at 941.2 ps and ignored ``+period_ns``.
      - serious

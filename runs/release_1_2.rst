@@ -231,8 +231,15 @@ between the pin and its input buffer, where they delay every load of the pin, th
 
 At FF the pin's hold slack is +34.1 ps at ``ul_axis_tvalid``, +36.4 at the packet pulses, +37.5 at the
 registered pop and +105.8 at the gate's enable. The padding that those registers need would serve as well
-on their own branch, which would give the gate's enable back most of the 102 ps. We did not try it in 1.2,
-because it changes the layout that was signed off, and the family passes sign-off with +28.8 ps.
+on their own branch, which would give the gate's enable back most of the 102 ps.
+
+A trial (run trial-ready-split, not released) gave the logic toward the gate's enable an input buffer of
+its own on the pin's net before the tree stage's repairs, and timed the result as survey-final-04 did. The
+gate's family rose from +19.2 to +30.9 ps at global route, but ``ul_axis_tvalid`` fell from +52.5 to +12.3,
+because the first inverter behind the pin feeds both the gate's enable and the ``tvalid`` logic and moved
+with the gate's branch, and hold repair then padded the ``tvalid`` path behind it (three buffers, 100 ps)
+and still put one buffer on the pin's net. A split must follow the logic cone of each register, not the
+first cell, which we left for a later release. The signed-off layout keeps +28.8 ps on this family.
 
 Families after the tree and global route
 -----------------------------------------

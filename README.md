@@ -178,8 +178,9 @@ Open and listed in release 1.2:
   at +28.8 ps at sign-off. The gate's clock arrives about 110 ps before the reference register's, the
   gate asks 66 to 73 ps of setup, and hold repair put 102 ps of buffers between the pin and its input
   buffer, ahead of every load, where only three registers need hold padding. A hold multiplexer in place
-  of the gate read the same (route-800-04b). Padding the registers' own branch is the next step
-  (`runs/release_1_2.rst`).
+  of the gate read the same (route-800-04b), and a trial that gave the gate's logic its own input buffer
+  took the gate to +30.9 ps but `ul_axis_tvalid` to +12.3 ps, since both share the first inverter (run
+  trial-ready-split). A split along each register's logic cone is the next step (`runs/release_1_2.rst`).
 - core_clk skew at SS is 40.4 ps on the sign-off parasitics (`make clock-check`) and sign-off's own
   figure 40.5 ps, against the 40 ps aimed at for the 1.25 GHz tree (the limit is 80 ps).
 - The tx_clk tree and the lane sub-trees come from the 1.1.1 scripts, but the tree builder rebuilt them on
