@@ -81,3 +81,4 @@ sdc-check-02,1edfe1e,handoff,,,,,,,,"make handoff-sdc-check in the signoff-09 ch
 trial-lane-roots,1edfe1e,final,,,,,,,,"scratch change to the clock tree stage (not committed): the first buffer of tx_clk and each rx_fclk moved beside its pin after the tree and legalised; make route, make clock-check and make lane-table on the flow extraction against the same on signoff-09's layout: least receive margin 148.5 ps (143.2), output stage at most 198.9 ps (234.8), tx_clk skew 58.1 ps (29.4) at SS, core_clk skew 41.0 (40.5); global route setup 10.9 ps; not released (runs/chip_lane_check.rst)"
 release-05,a955e69,final,11.5,0.0,11.9,0,0,39913,52882,"make release from a clean checkout with an empty home: route, views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9, record 19 of 19 against signoff-09; release 1.2, tagged v1.2 where tags are kept (record: Release 1.2)"
 trial-ready-split,03419a7,global_route,12.3,,9.8,,,,,"scratch change to the clock tree stage (not committed): the loads of ul_axis_tready's input buffer that reach the port gate's enable within three cells moved to a second input buffer on the pin's net before the repairs; make route and make survey-timing: port gate family +30.9 ps at global route (19.2 before), ul_axis_tvalid +12.3 (52.5), since the first inverter feeds both; final hold 13.5 ps on the flow extraction; not released (record: Release 1.2)"
+ci-14,71d7eca,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in about 21 minutes, beside two trial layout runs"
