@@ -23,3 +23,6 @@ export POST_GLOBAL_PLACE_TCL := $(CURDIR)/tools/hooks/place_checks.tcl
 export POST_SCAN_STITCH_TCL := $(CURDIR)/tools/hooks/scan_stitch_checks.tcl
 export POST_DETAIL_PLACE_TCL := $(CURDIR)/tools/hooks/detail_place_checks.tcl
 PNR_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+# The metal-only change of release 1.3 holds its nets to their layers with the router's own command.
+export ECO_ROUTE_HOOK := $(CURDIR)/tools/hooks/eco_route_layers.tcl
