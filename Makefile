@@ -70,6 +70,8 @@ include mk/survey.mk
 include mk/ul_stream.mk
 include tools/ul_stream.mk
 include mk/classify.mk
+include mk/eco.mk
+include tools/eco.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.
