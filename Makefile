@@ -72,6 +72,8 @@ include tools/ul_stream.mk
 include mk/classify.mk
 include mk/eco.mk
 include tools/eco.mk
+include mk/eco_bench.mk
+include tools/eco_bench.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.

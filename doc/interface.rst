@@ -304,6 +304,10 @@ packet whose SEQ_ID differs counts ``DL_SEQERR[s]``. Every packet of a known eAx
 header checks sets the expectation to its SEQ_ID + 1 (mod 256). A malformed packet neither counts a
 sequence error nor moves the expectation.
 
+Clearing ``DL_ENABLE`` forgets the expectation of every stream, whether or not beats arrive on
+``dl_axis`` while it is clear. The first packet of a stream after ``DL_ENABLE`` is set again sets the
+expectation as after reset, and counts no sequence error.
+
 Classification
 ~~~~~~~~~~~~~~
 
@@ -555,6 +559,10 @@ Requests that meet
      - The read returns the value before or after the count. Either is correct, and the next read shows the count.
    * - A configuration write while a packet uses the register
      - The packet keeps the value that it read at its header (downlink) or first element (uplink).
+   * - ``DL_ENABLE`` cleared between the first beat of a packet and its header check, one cycle after the third beat
+     - The packet keeps the ``DL_ENABLE`` of its first beat and is handled as usual. It counts ``DL_SEQERR[s]`` only against an expectation still held at its header check, so only if ``DL_ENABLE`` was still set at the core_clk edge that took its third beat. It sets no expectation if ``DL_ENABLE`` is still clear at its header check. If ``DL_ENABLE`` is set again before the header check, which takes two register writes within the packet's first three beats, the packet sets the expectation.
+   * - ``DL_ENABLE`` cleared and set again with no beat on ``dl_axis`` in between
+     - Every expectation is forgotten all the same, so the next packet of each stream counts no sequence error.
    * - A symbol strobe while an admitted PRB is being written to the parity that the strobe locks
      - The PRB finishes its seven writes, then playout starts. Later PRBs of that packet are refused and the packet counts late.
    * - A symbol strobe while a playout pass runs
