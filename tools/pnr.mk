@@ -25,4 +25,4 @@ export POST_DETAIL_PLACE_TCL := $(CURDIR)/tools/hooks/detail_place_checks.tcl
 PNR_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 
 # The metal-only change of release 1.3 holds its nets to their layers with the router's own command.
-export ECO_ROUTE_HOOK := $(CURDIR)/tools/hooks/eco_route_layers.tcl
+export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route_layers.tcl
