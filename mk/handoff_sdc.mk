@@ -18,11 +18,16 @@ HANDOFF_SDC_COPIES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,SS TT
     $(HANDOFF_SDC_DIR)/sennar_fhp_$(mode)_$(corner).sdc))
 
 # REFERENCE REGISTERS
+# REFERENCE_LAYOUT names the timed final.def where the run read another layout too, as an ECO run does.
+REFERENCE_LAYOUT ?=
+
 reference-registers:
-	python3 scripts/reference_registers.py $(HANDOFF_SDC_SIGNOFF) $(REFERENCE_REGISTERS) --run $(HANDOFF_SDC_RUN)
+	python3 scripts/reference_registers.py $(HANDOFF_SDC_SIGNOFF) $(REFERENCE_REGISTERS) --run $(HANDOFF_SDC_RUN) \
+	    $(if $(REFERENCE_LAYOUT),--layout $(REFERENCE_LAYOUT))
 
 reference-check:
-	python3 scripts/reference_registers.py --check $(HANDOFF_SDC_SIGNOFF) $(REFERENCE_REGISTERS)
+	python3 scripts/reference_registers.py --check $(HANDOFF_SDC_SIGNOFF) $(REFERENCE_REGISTERS) \
+	    $(if $(REFERENCE_LAYOUT),--layout $(REFERENCE_LAYOUT))
 
 # COPIES
 handoff-sdc: $(HANDOFF_SDC_COPIES)

@@ -79,27 +79,31 @@ def references_of(path):
     return {clock: pin for clock, (pin, _) in found.items()}
 
 
-def layout_checksum(signoff_dir):
+def layout_checksum(signoff_dir, layout=None):
     path = os.path.join(signoff_dir, 'report.json')
     try:
         with open(path) as handle:
             inputs = json.load(handle)['inputs']
     except (OSError, ValueError, KeyError) as error:
         raise TableError('%s: no list of inputs (%s)' % (path, error))
-    checksums = [value for name, value in inputs.items() if name.endswith('final.def')]
+    # An ECO run also reads the layout it started from, so the caller may name the one that was timed.
+    if layout:
+        checksums = [value for name, value in inputs.items() if name == layout]
+    else:
+        checksums = [value for name, value in inputs.items() if name.endswith('final.def')]
     if len(checksums) != 1:
         raise TableError('%s: %d layouts among the inputs, expected one final.def' % (path, len(checksums)))
     return checksums[0]
 
 
-def read_signoff(signoff_dir):
+def read_signoff(signoff_dir, layout=None):
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(signoff_dir, 'timing', mode, corner, 'effective.sdc')
             for clock, pin in sorted(references_of(path).items()):
                 rows.append((mode, corner, clock, pin))
-    return rows, layout_checksum(signoff_dir)
+    return rows, layout_checksum(signoff_dir, layout)
 
 
 def read_table(path):
@@ -142,9 +146,9 @@ def write_table(path, rows, checksum, run):
         handle.write('\n'.join(lines) + '\n')
 
 
-def check(table_path, signoff_dir):
+def check(table_path, signoff_dir, layout=None):
     table, table_checksum = read_table(table_path)
-    signoff, signoff_checksum = read_signoff(signoff_dir)
+    signoff, signoff_checksum = read_signoff(signoff_dir, layout)
     problems = []
     if table_checksum != signoff_checksum:
         problems.append('layout: the table is of final.def %s, the sign-off run of %s' %
@@ -173,14 +177,15 @@ def main():
     parser.add_argument('table', help='the table to write, or with --check to compare')
     parser.add_argument('--run', help='the sign-off run name for the first line of the table')
     parser.add_argument('--check', action='store_true', help='compare the table with the sign-off run')
+    parser.add_argument('--layout', help='the timed final.def as the run names it, where the run read another too')
     args = parser.parse_args()
 
     try:
         if args.check:
-            return check(args.table, args.signoff_dir)
+            return check(args.table, args.signoff_dir, args.layout)
         if not args.run:
             parser.error('--run names the sign-off run')
-        rows, checksum = read_signoff(args.signoff_dir)
+        rows, checksum = read_signoff(args.signoff_dir, args.layout)
         write_table(args.table, rows, checksum, args.run)
         print('%s: %d rows from %s' % (args.table, len(rows), args.signoff_dir))
         return 0

@@ -1,0 +1,289 @@
+include = "signoff/sennar_fhp.limits.toml"
+design = "eco/design.json"
+name = "sennar_fhp-eco"
+patience = 3
+
+[vars]
+layout = "build/eco/layout"
+netlist = "build/eco/syn"
+handoff = "build/handoff_eco"
+
+[files]
+synth = "$netlist/sennar_fhp.synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sennar_fhp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sennar_fhp_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT DRIVERS AND LOADS
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN PORTS AND SHIFT MODE
+# The tester budget in shift mode is 3 ns of the 10 ns period on every port; in functional mode the scan ports
+# get a fixed 0.28 ns.
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits select nothing"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_req_sync.sync_meta"]
+reason = "request of the asynchronous four-phase register handshake, taken through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo*.rd_gray", "u_rx_fifo*.wr_gray", "u_tx_fifo*.rd_gray", "u_tx_fifo*.wr_gray",
+        "u_rx_fifo*.u_rd_link.step", "u_rx_fifo*.u_wr_link.step", "u_tx_fifo*.u_rd_link.step", "u_tx_fifo*.u_wr_link.step",
+        "u_rx_fifo*.u_rd_link.u_sync.sync_q", "u_rx_fifo*.u_wr_link.u_sync.sync_q",
+        "u_tx_fifo*.u_rd_link.u_sync.sync_q", "u_tx_fifo*.u_wr_link.u_sync.sync_q",
+        "u_symtime.u_strobe_sync.src_toggle", "u_symtime.u_strobe_sync.u_src_link.step",
+        "u_symtime.u_strobe_sync.u_dst_link.step", "u_symtime.u_strobe_sync.u_src_link.u_sync.sync_q",
+        "u_symtime.u_strobe_sync.u_dst_link.u_sync.sync_q",
+        "u_underflow_sync*.src_toggle", "u_underflow_sync*.u_src_link.step", "u_underflow_sync*.u_dst_link.step",
+        "u_underflow_sync*.u_src_link.u_sync.sync_q", "u_underflow_sync*.u_dst_link.u_sync.sync_q"]
+reason = "Gray FIFO pointers, toggles and the Gray-coded reset handshake steps with their echoes, each bit through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.sync_meta", "u_tx_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_rx_reset_sync*.sync_meta", "u_rx_reset_sync*.sync_q"]
+modes = ["func"]
+reason = "the reset synchroniser of its domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_q", "u_rx_reset_sync*.sync_q", "u_tx_reset_sync.sync_q"]
+reason = "each side's reset level is sent to the other side of every crossing, where it passes two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo*.storage"]
+to = ["u_ul_compress.fetch_data"]
+reason = "FIFO words read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo*.storage"]
+to = ["u_tx_lane*.frame_cycles", "u_tx_lane*.in_symbol", "u_tx_lane*.nibbles", "u_tx_lane*.underflow_q"]
+reason = "FIFO words read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_symtime.held_time"]
+to = ["u_symtime.cur_sym"]
+reason = "symbol time held in the tx_clk domain and taken only on the synchronised strobe toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_wr", "reg_addr", "reg_wdata"]
+to = ["u_regs.write_q", "u_regs.word_q", "u_regs.wdata_q"]
+reason = "held by the requester while reg_req is high, and taken only after the synchronised request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.prbs_per_symbol"]
+to = ["u_rx_lane*.last_element"]
+reason = "PRBS_PER_SYMBOL may change only while the uplink is disabled and the lanes are idle, as the interface specification says"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "beyond its synchroniser a reset port reaches its domain's logic only through the asynchronous clear of the synchroniser's flops, which asserts the domain reset at once while its release is synchronous; in test mode the synchroniser is bypassed to the port"
+
+# FROZEN BASE
+# The change is metal-only on the routed release 1.2 layout: the same cells in the same places, its pins,
+# outline and clock trees, and every wire and via from V4 up as release 1.2 drew them.
+
+[frozen]
+start = "build/route/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change of release 1.2, routed on M2 to M4"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# RTL HALF OF THE PATCH
+# Without the RTL half, the patched testbench runs on the release 1.2 logic and test=dl_format must fail.
+
+[[fault]]
+name = "eco_rtl_dropped"
+build = "make eco-sources ECO_PATCHES=eco/tb.patch"
+fails = "bench"
+
+# OUTLINE
+# The floorplan derives a square core at 52% starting utilization of the netlist: 270.0 um of core and a die
+# 274.32 um a side for release 1.1, under the ceiling of the limits.
+
+[[goal]]
+figure = "die_area_um2"
+max = 75252
+
+# HAND-OFF VIEWS
+# The committed views must equal the ones that make handoff builds from the layout.
+
+[[rebuilt]]
+committed = "views_eco/sennar_fhp.lef"
+built = "$handoff/sennar_fhp.lef"
+
+[[rebuilt]]
+committed = "views_eco/sennar_fhp_*.lib"
+built = "$handoff/sennar_fhp_*.lib"
+
+# Damaged views, planted in the built views of a release run: the abstract and Liberty checks must fail on
+# each with their own verdict line.
+
+[[fault]]
+name = "view_pin_moved"
+build = "scripts/view_faults.sh pin_moved $handoff/sennar_fhp.lef $handoff/sennar_fhp.lef"
+command = "make handoff-check-lef HANDOFF_DIR=build/handoff_eco"
+says = "FAIL pins"
+needs = ["$handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_supply_m8"
+build = "scripts/view_faults.sh supply_m8 $handoff/sennar_fhp.lef $handoff/sennar_fhp.lef"
+command = "make handoff-check-lef HANDOFF_DIR=build/handoff_eco"
+says = "FAIL pins"
+needs = ["$handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_no_m7"
+build = "scripts/view_faults.sh no_m7 $handoff/sennar_fhp.lef $handoff/sennar_fhp.lef"
+command = "make handoff-check-lef HANDOFF_DIR=build/handoff_eco"
+says = "FAIL M7"
+needs = ["$handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_whole_obstruction"
+build = "cp $handoff/abstract_whole.lef $handoff/sennar_fhp.lef"
+command = "make handoff-check-lef HANDOFF_DIR=build/handoff_eco"
+says = "FAIL M7"
+needs = ["$handoff/layout/final.def"]
+release = true
+
+[[fault]]
+name = "view_fast_as_slow"
+build = "cp $handoff/sennar_fhp_func_FF.lib $handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_DIR=build/handoff_eco HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["$handoff/sennar_fhp_func_SS.lib", "$handoff/sennar_fhp_func_FF.lib"]
+release = true
+
+[[fault]]
+name = "view_writer_tables"
+build = "cp $handoff/raw/sennar_fhp_func_SS.lib $handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_DIR=build/handoff_eco HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["$handoff/sennar_fhp_func_SS.lib", "$handoff/raw/sennar_fhp_func_SS.lib"]
+release = true
+
+[[fault]]
+name = "view_arc_raised"
+build = "scripts/view_faults.sh arc_raised $handoff/sennar_fhp_func_SS.lib $handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_DIR=build/handoff_eco HANDOFF_CHECK_VIEW=func_SS"
+says = "1 differ by more than 1.0 ps"
+needs = ["$handoff/sennar_fhp_func_SS.lib"]
+release = true
+
+[[fault]]
+name = "view_index_shifted"
+build = "scripts/view_faults.sh index_shifted $handoff/sennar_fhp_func_SS.lib $handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_DIR=build/handoff_eco HANDOFF_CHECK_VIEW=func_SS"
+says = "differ by more than 1.0 ps"
+needs = ["$handoff/sennar_fhp_func_SS.lib"]
+release = true
+
+[[fault]]
+name = "view_tree_raised"
+build = "scripts/view_faults.sh tree_raised $handoff/sennar_fhp_func_SS.lib $handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_DIR=build/handoff_eco HANDOFF_CHECK_VIEW=func_SS"
+says = "1 differ by more than 1.0 ps"
+needs = ["$handoff/sennar_fhp_func_SS.lib"]
+release = true
+
+[[rebuilt]]
+committed = "views_eco/constraints/sennar_fhp_*.sdc"
+built = "$handoff/constraints/sennar_fhp_*.sdc"
