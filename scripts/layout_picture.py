@@ -1,5 +1,6 @@
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -67,6 +68,17 @@ TICK_LENGTH = 7                        # px
 GLYPH_HEIGHT = 0.7                     # um, capital of the KLayout standard font at magnification 1
 GLYPH_WIDTH = 0.6
 
+# CHANGED NETS AND SPARE GROUPS
+# A wire is a fraction of a pixel wide, so every wire of --highlight-nets is drawn this wide.
+HIGHLIGHT_COLOUR = '#ff1a1a'
+HIGHLIGHT_MIN_WIDTH = 2.0              # px
+OUTLINE_COLOUR = '#0b3d91'
+OUTLINE_PAD = 3.0                      # px around a spare group
+LEGEND_ROWS = 4
+LEGEND_ROW = 15                        # px
+LEGEND_ROW_TIGHT = 12                  # px, for a fifth row in the same height
+ZOOM_MARGIN = 12                       # px west, east and north of a zoom, which has no pin labels
+
 
 # LEF AND DEF
 
@@ -105,9 +117,9 @@ def statements(handle, section):
             text = []
 
 
-def read_def(path):
+def read_def(path, routed_nets=()):
     design = {'name': None, 'units': 1000.0, 'die': None, 'rows': [], 'components': {}, 'pins': [],
-              'blockages': [], 'straps': [], 'nets': []}
+              'blockages': [], 'straps': [], 'nets': [], 'routes': {}}
     placement = re.compile(r'\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)')
     stripe = re.compile(r'(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+'
                         r'\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)')
@@ -167,8 +179,10 @@ def read_def(path):
                         design['straps'].append((layer, float(width), float(x1), float(y1), float(x2), float(y2)))
 
             # Only the connections are kept. They come before the first '+' of a net, and its routing after.
+            # The routing is kept too for the nets of routed_nets.
             elif head == 'NETS':
                 members = None
+                routing = None
                 for line in handle:
                     if line.startswith('END NETS'):
                         break
@@ -176,7 +190,14 @@ def read_def(path):
                     if text.startswith('- '):
                         members = []
                         design['nets'].append(members)
-                        text = text[2:].lstrip().partition(' ')[2]
+                        net, _, text = text[2:].lstrip().partition(' ')
+                        if unescape(net) in routed_nets:
+                            routing = [unescape(net)]
+                    if routing is not None:
+                        routing.append(text)
+                        if text.rstrip().endswith(';'):
+                            design['routes'][routing[0]] = ' '.join(routing[1:])
+                            routing = None
                     if members is None:
                         continue
                     text, plus, _ = text.partition('+')
@@ -184,6 +205,59 @@ def read_def(path):
                     if plus or text.rstrip().endswith(';'):
                         members = None
     return design
+
+
+# Wires, vias and patches of one net's routing in um, as (layer, kind, coordinates).
+def route_shapes(statement, units):
+    shapes = []
+    start = re.search(r'\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b', statement)
+    if not start:
+        return shapes
+    for element in re.split(r'\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b', statement[start.start():])[1:]:
+        tokens = element.replace('(', ' ( ').replace(')', ' ) ').split()
+        layer, points, index = tokens[0], [], 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == '(':
+                close = tokens.index(')', index)
+                x, y = tokens[index + 1:index + 3]
+                x = points[-1][0] if x == '*' else float(x) / units
+                y = points[-1][1] if y == '*' else float(y) / units
+                points.append((x, y))
+                index = close + 1
+            elif token == 'RECT':
+                close = tokens.index(')', index)
+                x1, y1, x2, y2 = (float(value) / units for value in tokens[index + 2:close])
+                x, y = points[-1]
+                shapes.append((layer, 'rect', (x + x1, y + y1, x + x2, y + y2)))
+                index = close + 1
+            elif token in ('MASK', 'STYLE', 'TAPERRULE'):
+                index += 2
+            elif token in ('+', ';'):
+                break
+            elif token in ('TAPER', 'VIRTUAL'):
+                index += 1
+            else:
+                shapes.append((layer, 'via', points[-1]))
+                index += 1
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            shapes.append((layer, 'wire', (x1, y1, x2, y2)))
+    return shapes
+
+
+def shape_extent(kind, coordinates):
+    if kind == 'via':
+        x, y = coordinates
+        return db.DBox(x, y, x, y)
+    x1, y1, x2, y2 = coordinates
+    return db.DBox(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+# At least the given width across, about the same centre.
+def widened(box, width):
+    grow_x = max(0.0, (width - box.width()) / 2)
+    grow_y = max(0.0, (width - box.height()) / 2)
+    return db.DBox(box.left - grow_x, box.bottom - grow_y, box.right + grow_x, box.top + grow_y)
 
 
 # UNIT OF EACH CELL
@@ -295,10 +369,25 @@ def main():
     parser.add_argument('--width', type=int, default=680)
     parser.add_argument('--strap-layers', default='M8,M9', help='comma-separated, empty for none')
     parser.add_argument('--oversampling', type=int, default=3)
+    parser.add_argument('--highlight-nets', metavar='JSON',
+                        help='draw the nets listed under nets_rerouted in this file on top')
+    parser.add_argument('--outline-group', action='append', default=[], metavar='PREFIX',
+                        help='outline the instances whose names start with PREFIX, one frame for all')
+    parser.add_argument('--zoom-margin', type=float, metavar='UM',
+                        help='show the highlighted nets\' bounding box and this margin, not the whole die')
     args = parser.parse_args()
+    if args.zoom_margin is not None and not args.highlight_nets:
+        sys.exit('layout picture: --zoom-margin needs --highlight-nets')
+
+    highlighted = []
+    if args.highlight_nets:
+        with open(args.highlight_nets) as handle:
+            highlighted = json.load(handle).get('nets_rerouted') or []
+        if not highlighted:
+            sys.exit('layout picture: %s lists no nets_rerouted' % args.highlight_nets)
 
     sizes, classes, sites = read_lefs(args.lef)
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, set(highlighted))
     if design['die'] is None or not design['components']:
         sys.exit('layout picture: %s has no die area or no placed components' % args.def_file)
     missing = sorted({master for master, *_ in design['components'].values() if master not in sizes})
@@ -307,9 +396,39 @@ def main():
     units = design['units']
     die = db.DBox(*(value / units for value in design['die']))
 
-    scale = die.width() / (args.width - MARGIN_WEST - MARGIN_EAST)
-    world = db.DBox(die.left - MARGIN_WEST * scale, die.bottom - LEGEND_HEIGHT * scale,
-                    die.right + MARGIN_EAST * scale, die.top + MARGIN_NORTH * scale)
+    # CHANGED NETS AND ZOOM
+    # Every listed net must be in the DEF, or the picture would show less than was changed. A net whose loads
+    # all moved to a spare gate keeps its driver and no wire.
+    routes = {}
+    for net in highlighted:
+        if net not in design['routes']:
+            sys.exit('layout picture: net %s is not in %s' % (net, args.def_file))
+        routes[net] = route_shapes(design['routes'][net], units)
+    unwired = sorted(net for net, shapes in routes.items() if not shapes)
+    view, clip = die, None
+    if args.zoom_margin is not None:
+        extent = db.DBox()
+        for shapes in routes.values():
+            for _, kind, coordinates in shapes:
+                extent += shape_extent(kind, coordinates)
+        if extent.empty():
+            sys.exit('layout picture: no listed net has a wire to zoom on')
+        view = clip = extent.enlarged(args.zoom_margin, args.zoom_margin) & die
+
+    def put(shapes, box):
+        if clip is not None:
+            box = box & clip
+            if box.empty() or box.width() == 0 or box.height() == 0:
+                return
+        shapes.insert(box)
+
+    legend_entries = len(UNITS) + 3 + (2 if highlighted else 0) - (0 if clip is None else 1)
+    legend_row = LEGEND_ROW if legend_entries <= 3 * LEGEND_ROWS else LEGEND_ROW_TIGHT
+
+    west, east, north = (MARGIN_WEST, MARGIN_EAST, MARGIN_NORTH) if clip is None else (ZOOM_MARGIN,) * 3
+    scale = view.width() / (args.width - west - east)
+    world = db.DBox(view.left - west * scale, view.bottom - LEGEND_HEIGHT * scale,
+                    view.right + east * scale, view.top + north * scale)
     height = round(world.height() / scale)
     canvas = Canvas(design['name'] or 'layout', scale)
 
@@ -318,15 +437,15 @@ def main():
     rows = design['rows']
     if rows:
         row_height = max(sites.get(site, (0, 0))[1] for site, *_ in rows)
-        core.insert(db.DBox(min(x for _, x, _, _, _ in rows) / units, min(y for _, _, y, _, _ in rows) / units,
-                            max(x + count * step for _, x, _, count, step in rows) / units,
-                            max(y for _, _, y, _, _ in rows) / units + row_height))
+        put(core, db.DBox(min(x for _, x, _, _, _ in rows) / units, min(y for _, _, y, _, _ in rows) / units,
+                          max(x + count * step for _, x, _, count, step in rows) / units,
+                          max(y for _, _, y, _, _ in rows) / units + row_height))
 
     # PLACEMENT BLOCKAGES
     hard_blockages = canvas.layer(BLOCKAGE_COLOUR, pattern=9)
     soft_blockages = canvas.layer(BLOCKAGE_COLOUR, pattern=3)
     for soft, rect in design['blockages']:
-        (soft_blockages if soft else hard_blockages).insert(db.DBox(*(value / units for value in rect)))
+        put(soft_blockages if soft else hard_blockages, db.DBox(*(value / units for value in rect)))
 
     # POWER STRAPS
     strap_layers = [name for name in args.strap_layers.split(',') if name]
@@ -334,8 +453,8 @@ def main():
     for layer_name, width, x1, y1, x2, y2 in design['straps']:
         if layer_name in strap_layers:
             half = width / 2
-            straps.insert(db.DBox((min(x1, x2) - half) / units, (min(y1, y2) - half) / units,
-                                  (max(x1, x2) + half) / units, (max(y1, y2) + half) / units))
+            put(straps, db.DBox((min(x1, x2) - half) / units, (min(y1, y2) - half) / units,
+                                (max(x1, x2) + half) / units, (max(y1, y2) + half) / units))
 
     # STANDARD CELLS
     components = design['components']
@@ -347,7 +466,7 @@ def main():
     for name, (master, x, y, orient) in cells.items():
         index = unit_of.get(name)
         shapes = unassigned if index is None else unit_shapes[index]
-        shapes.insert(placed_box(sizes, master, x / units, y / units, orient))
+        put(shapes, placed_box(sizes, master, x / units, y / units, orient))
 
     # MACROS
     macro_shapes = canvas.layer(MACRO_FILL, MACRO_FRAME, width=2)
@@ -355,7 +474,9 @@ def main():
     macros = [(name, placed) for name, placed in sorted(components.items()) if classes.get(placed[0]) == 'BLOCK']
     for name, (master, x, y, orient) in macros:
         outline = placed_box(sizes, master, x / units, y / units, orient)
-        macro_shapes.insert(outline)
+        put(macro_shapes, outline)
+        if clip is not None and not outline.inside(clip):
+            continue
         label = master
         for pattern, form in MACRO_LABELS:
             match = pattern.search(unescape(name))
@@ -366,7 +487,7 @@ def main():
         pixels = min(11.0, 0.85 * length / canvas.text_width(label, 1.0), 0.5 * across / scale)
         canvas.text(macro_text, label, outline.center().x, outline.center().y, pixels, 'center', 'center', tall)
 
-    canvas.layer(DIE_FRAME, pattern=1, width=2).insert(die)
+    put(canvas.layer(DIE_FRAME, pattern=1, width=2), die)
 
     # PINS
     # Every pin is a tick outside the die edge, because its real shape is a fraction of a pixel wide.
@@ -375,7 +496,7 @@ def main():
     groups = collections.defaultdict(list)
     tick = TICK_LENGTH * scale
     half = 0.4 * scale
-    for name, x, y in design['pins']:
+    for name, x, y in design['pins'] if clip is None else []:
         x, y = x / units, y / units
         label, owner = name, None
         for pattern, form, unit_name in PIN_GROUPS:
@@ -396,6 +517,31 @@ def main():
         pin_layers[hue].insert(db.DBox(*mark))
         if label:
             groups[(side, label)].append(y if side in 'WE' else x)
+
+    # CHANGED NETS AND SPARE GROUPS
+    if highlighted:
+        route_layer = canvas.layer(HIGHLIGHT_COLOUR)
+        width = HIGHLIGHT_MIN_WIDTH * scale
+        for shapes in routes.values():
+            for _, kind, coordinates in shapes:
+                box = widened(shape_extent(kind, coordinates), 1.5 * width if kind == 'via' else width)
+                put(route_layer, box)
+    if args.outline_group:
+        outline_layer = canvas.layer(OUTLINE_COLOUR, pattern=1, width=2)
+        outline_text = canvas.layer(OUTLINE_COLOUR)
+        pad = OUTLINE_PAD * scale
+        for prefix in args.outline_group:
+            members = [placed for name, placed in components.items() if unescape(name).startswith(prefix)]
+            if not members:
+                sys.exit('layout picture: no instance starts with %s' % prefix)
+            frame = db.DBox()
+            for master, x, y, orient in members:
+                frame += placed_box(sizes, master, x / units, y / units, orient)
+            frame = frame.enlarged(pad, pad)
+            put(outline_layer, frame)
+            label = prefix.rstrip('_').split('_')[-1]
+            if clip is None or frame.inside(clip):
+                canvas.text(outline_text, label, frame.center().x, frame.top + 2 * scale, TEXT_HEIGHT, 'center')
 
     # PIN LABELS
     # The labels of an edge are pushed apart along it, in order, so that close groups stay readable.
@@ -427,21 +573,33 @@ def main():
     entries = [(label, unit_shapes[index], False) for index, (label, _, _) in enumerate(UNITS)]
     entries += [(UNASSIGNED[0], unassigned, False), ('placement blockage', hard_blockages, False),
                 ('scan, clock, reset pins', pin_layers[PIN_COLOUR], True)]
+    if clip is not None:
+        entries.pop()
+    if highlighted:
+        entries += [('%d rerouted nets' % len(highlighted), route_layer, True)]
+    if args.outline_group:
+        entries += [('spare groups used', outline_layer, False)]
     column_width = (world.width() - 8 * scale) / 3
     for number, (label, shapes, thin) in enumerate(entries):
         left = world.left + 6 * scale + (number % 3) * column_width
-        base = die.bottom - (24 + (number // 3) * 15) * scale
+        base = view.bottom - (24 + (number // 3) * legend_row) * scale
         swatch_bottom, swatch_top = (TEXT_HEIGHT / 2 - 1, TEXT_HEIGHT / 2 + 1) if thin else (0, TEXT_HEIGHT)
         shapes.insert(db.DBox(left, base + swatch_bottom * scale, left + 10 * scale, base + swatch_top * scale))
         canvas.text(legend_text, label, left + 14 * scale, base, TEXT_HEIGHT)
     caption = '%s  %s  %.1f x %.1f um  %d macros  %d cells' % (
         design['name'], os.path.basename(args.def_file), die.width(), die.height(), len(macros), len(cells))
+    if clip is not None:
+        caption = '%s  %s  x %.1f to %.1f um, y %.1f to %.1f um' % (
+            design['name'], os.path.basename(args.def_file), view.left, view.right, view.bottom, view.top)
     canvas.text(legend_text, caption, world.left + 6 * scale, world.bottom + 6 * scale, TEXT_HEIGHT)
 
     canvas.render(args.png_file, world, args.width, height, args.oversampling)
     by_unit = sum(1 for name in cells if name in unit_of)
     print('layout picture: %s, %d x %d px, %d macros, %d cells (%d by unit), %d pins' % (
         args.png_file, args.width, height, len(macros), len(cells), by_unit, len(design['pins'])))
+    if highlighted:
+        print('layout picture: %d nets drawn on top, %d without wires (%s), %d groups outlined' % (
+            len(highlighted) - len(unwired), len(unwired), ' '.join(unwired) or 'none', len(args.outline_group)))
 
 
 if __name__ == '__main__':
