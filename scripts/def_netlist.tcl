@@ -4,4 +4,10 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5
     read_lef [file join $platform_dir lef $lef]
 }
 read_def $::env(DEF_FILE)
-write_verilog $::env(NETLIST_FILE)
+
+# A routed DEF holds filler cells, which have no simulation model.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+write_verilog -remove_cells $fill_cells $::env(NETLIST_FILE)
