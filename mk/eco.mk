@@ -32,15 +32,17 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_BASE := $(ROUTE_DIR)
 ECO_LAYERS := M2-M4
 ECO_HELD := V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
-ECO_RUN = ROUTE_DIR=$(CURDIR)/$(ECO_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTE_RUN)
+ECO_THREADS := 8
+ECO_RUN = ROUTE_DIR=$(CURDIR)/$(ECO_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads $(ECO_THREADS) -exit
 
-# The change is drawn against the released layout and no other: the base's final.def must be release 1.2's.
+# The thread count is fixed, so that the stage repeats exactly whatever PNR_THREADS is. The change is drawn
+# against the released layout and no other: the base's final.def must be release 1.2's.
 ECO_BASE_SHA256 := cfd1c890f7c29350e66f1b5416b8fce15774821d44f8ba6bff77af20ed05161e
 ECO_BASE_CHECK = echo "$(ECO_BASE_SHA256)  $(1)" | sha256sum --check --quiet
 
 $(ECO_LAYOUT)/layout.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(ROUTE_RUN) $(ECO_LAYERS) $(ECO_HELD)'; sha256sum $(ECO_BASE)/final.odb $(ECO_BASE)/final.def \
+	@{ echo '$(ECO_RUN) $(ECO_LAYERS) $(ECO_HELD)'; sha256sum $(ECO_BASE)/final.odb $(ECO_BASE)/final.def \
 	    eco/patch.tcl eco/cut_pins.tcl eco/prune_wires.py eco/route.tcl eco/masks.py eco/finish.tcl \
 	    $(ECO_ROUTE_HOOK) $(ROUTE_COMMON); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -172,6 +174,16 @@ eco-sim-periods: $(ECO_SRC)/rtl/files.f
 	@$(MAKE) --no-print-directory sim-periods SIM_PERIODS="0.9412 0.87" SIM_DIR=$(ECO_DIR)/sim \
 	    SIM_SOURCES="$(ECO_SIM_SOURCES)" SIM_DEPS="$(ECO_SRC)/rtl/files.f $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv)"
 
+# The lane table again at a chip top through the ECO views alone, against the ECO layout's own table. It
+# carries release 1.2's misses (transmit skew above the block's, lane 0's receive hold), so it stands apart
+# from the checks that must pass.
+eco-chip-lane-check: $(ECO_LAYOUT)/lane_table.rst
+	@$(MAKE) --no-print-directory chip-lane-check CHIP_VIEW=$(ECO_HANDOFF)/sennar_fhp_func_%.lib \
+	    CHIP_NETLIST=$(ECO_HANDOFF)/sennar_fhp.v CHIP_DIR=$(ECO_HANDOFF)/chip CHIP_TABLE=$(ECO_LAYOUT)/lane_table.rst
+
+$(ECO_LAYOUT)/lane_table.rst:
+	@$(MAKE) --no-print-directory eco-lane-table
+
 eco-signoff-checks: period-check eco-base-check-cases eco-directed eco-directed-cases eco-route-check eco-slvt-check \
     eco-clock-check eco-lane-table eco-lane-cells-check eco-gls eco-hold-classes eco-handoff-check eco-lef-compare \
     eco-reference-check eco-handoff-sdc-check eco-sim-periods
@@ -192,6 +204,7 @@ eco-release: route eco-sources eco-synth eco-handoff
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_RELEASE_OUT).log | tail -1); \
 	    echo "verdict: $${verdict:-none}"; [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-.PHONY: eco-check-bench eco-release eco-base-check-cases eco-handoff eco-views eco-reference-registers eco-signoff-run eco-route-check \
-    eco-slvt-check eco-clock-check eco-lane-table eco-lane-cells-check eco-gls eco-hold-classes eco-handoff-check \
-    eco-lef-compare eco-reference-check eco-handoff-sdc-check eco-sim-periods eco-signoff-checks
+.PHONY: eco-check-bench eco-chip-lane-check eco-release eco-base-check-cases eco-handoff eco-views \
+    eco-reference-registers eco-signoff-run eco-route-check eco-slvt-check eco-clock-check eco-lane-table \
+    eco-lane-cells-check eco-gls eco-hold-classes eco-handoff-check eco-lef-compare eco-reference-check \
+    eco-handoff-sdc-check eco-sim-periods eco-signoff-checks
