@@ -299,3 +299,50 @@ that covers it.
      - minor
      - The notes give the new margin of each class.
      - Covered. The integration notes give the hold margin of each class from run signoff-09 (section Hold margin for flat timing).
+
+Release 1.3
+-----------
+
+The change plan of release 1.3 (clearing ``DL_ENABLE`` forgets every stream's sequence expectation, made as a
+metal-only ECO of release 1.2) was reviewed once by reading, against the requirements, the plan, the parser
+and register RTL, the interface specification, the integration notes on spare cells, the spare and ECO
+scripts, the testbench's sequence model and its ``DL_ENABLE`` case, the sign-off configuration and the
+sign-off command's help on frozen tables, records, faults and rebuilt views. Three serious and two minor
+faults were fixed in the plan. The premise of opening the parser's gate was checked against every register on
+``parse_clk``. Spare places, the slack of the new paths and whether the upper layers could be held were left
+to the layout, since none had been built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R28
+     - A clear remembered until the parser's next beat is used up by a packet already in flight: its first beat was taken with ``DL_ENABLE`` set, the clear lands before beat 1, beat 1 applies it, and at beat 2 the header check sets ``seq_seen`` and ``seq_expect`` again, so the distributed unit's fresh SEQ_ID counts ``DL_SEQERR`` after the restart.
+     - serious
+     - The clear is a level: every expectation is forgotten on each ``parse_clk`` edge while ``DL_ENABLE`` is clear, ahead of the header check's update.
+     - Covered. ``make eco-directed`` case ``clear_in_packet`` lands the clear at four points between beat 0 and the header check, then restarts at a fresh SEQ_ID; it passes on the patched RTL and fails on the 1.2 RTL (``make eco-directed-cases``). The outcome is stated in the interface specification (section Requests that meet).
+   * - R29
+     - Each abstract and constraint copy begins with the sha256 of the final DEF, and sign-off compares views word for word, so one ``views/`` folder cannot pass both the 1.2 and the ECO configuration.
+     - serious
+     - The ECO's views are built in ``build/handoff_eco`` and committed in ``views_eco/``, which the ECO configuration compares; ``views/`` stays 1.2's. The abstract is held to 1.2's outline and pins by ``make lef-compare``.
+     - Covered. The rebuilt groups of both configurations pass in run signoff-10, and ``make eco-lef-compare`` finds the ECO abstract's outline and every pin shape equal to release 1.2's and fails on a copy with one pin moved.
+   * - R30
+     - The bench allows twelve runs and has twelve, and its only clear with traffic rewinds SEQ_ID, so 1.2 and 1.3 count the same and no sign-off run, gate-level run or mutant reaches the new clear.
+     - serious
+     - The patched ``DL_ENABLE`` case of ``test=dl_format`` restarts each stream at a fresh SEQ_ID with the scoreboard forgetting at the clear, and a new case clears and sets ``DL_ENABLE`` with no beat between. A fault that drops the RTL half of the patch must fail the bench.
+     - Covered. The twelve runs pass on the patched RTL and on the ECO netlist (bench and gatesim groups of run signoff-10); fault ``eco_rtl_dropped`` fails the bench (release run release-06). Mutants 27 of 30 and 19 of 20, lines 99.8% and branches 99.069% on the patched RTL, the same survivors as release 1.2 (run signoff-10).
+   * - R31
+     - Opening the parser's gate whenever ``DL_ENABLE`` is clear clocks about 1,470 flops in every cycle of uplink-only operation and from reset until software enables the downlink.
+     - minor
+     - Gate term ``~DL_ENABLE & |seq_seen``, which closes after the first clearing edge.
+     - Covered. ``make eco-power`` (run eco-power-01): the gate's branch holds 1,466 registers, opens once after the clear in an uplink-only run, and the ECO adds under 1 uW to 77.2 mW on the workload and on the uplink-only run.
+   * - R32
+     - Clock nets are routed on M4 to M7, so a spare flop on core_clk changes at least M4 and a clock net, where a gate-only change may stay lower; the plan both dropped ``clock_tree`` from the frozen table and spoke of an exception.
+     - minor
+     - The two choices are compared by the masks they change, and ``clock_tree`` stays in the frozen table.
+     - Covered. The gate term was chosen (``runs/eco_1_3.rst``): it changes M1 to M4 and the cuts V1 to V3, and the frozen group of run signoff-10 finds the clock tree and every layer from V4 up unchanged, with no exception.

@@ -3,17 +3,40 @@ Sennar-FHP integration notes
 
 Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, with ten SRAM macros and about 72,000 cells in
 release 1.0 (51,000 in release 1.1, 53,000 in release 1.2), and its outline is given under Physical.
-Release 1.2 runs core_clk at up to 1.25 GHz with the outline and pins of release 1.1. These notes give what the
-SoC top must provide and what it can rely on. Ports and registers are in the interface specification,
+Release 1.2 runs core_clk at up to 1.25 GHz with the outline and pins of release 1.1, and release 1.3 is a
+metal-only change of release 1.2. These notes give what the SoC top must provide and what it can rely on. Ports and registers are in the interface specification,
 and the floorplan and clocking in the plan. Figures name the run that made them (``runs/runs.csv``).
+
+Changes in release 1.3
+----------------------
+
+Clearing ``DL_ENABLE`` now forgets the expected SEQ_ID of every downlink stream. When software restarts the
+downlink by clearing ``DL_ENABLE``, reconfiguring and setting it again, the first packet of each stream after
+the restart sets its expectation as after reset and counts no ``DL_SEQERR``. In release 1.2 that packet was
+checked against the expectation from before the restart, so a distributed unit that starts its SEQ_IDs
+afresh counted one sequence error on each stream. The expectation is forgotten even if no beat arrives on
+``dl_axis`` while ``DL_ENABLE`` is clear. Packets taken while ``DL_ENABLE`` is clear are still discarded
+without effect, and the second and later packets after a restart are checked as before. The interface
+specification gives the rule (section Sequence check) and the outcome of a clear that meets a packet's
+header check (section Requests that meet). Nothing else changes at the ports or registers.
+
+Release 1.3 has the cells, places, outline, pins, pin order, clock trees and supply grid of release 1.2.
+Fifteen spare gates are joined to the parser by new wiring on M2 to M4 (section Spare cells), so the masks
+that change are M1, V1, M2, V2, M3, V3 and M4. The cuts V4 to V8 and the metals M5 to M9 are those of
+release 1.2, which sign-off's frozen check confirms layer by layer. Run signoff-10 timed both releases in
+one run: release 1.3 has the setup and hold slack, the hold margin of each class, the lane table and the IR
+drop of release 1.2, mean clock arrivals within 0.01 ps and 0.9 uW more power on the workload. The figures
+below are therefore those of release 1.2 and hold for release 1.3. Its views are in ``views_eco/``.
 
 Views
 -----
 
-The views of each release are committed in ``views/``, and ``make handoff`` writes them again from the
+The views of release 1.2 are committed in ``views/``, and ``make handoff`` writes them again from the
 routed layout in ``build/route`` to ``build/handoff`` (about five minutes on four threads after ``make
-route``). Sign-off compares the committed views with the built ones. Each view opens with the sha256 of
-the final DEF that it was written from.
+route``). The views of release 1.3 are committed in ``views_eco/`` with the same file names, and ``make
+eco-handoff`` writes them from the ECO layout in ``build/eco/layout`` to ``build/handoff_eco``. Sign-off
+compares the committed views with the built ones. Each view opens with the sha256 of the final DEF that it
+was written from, so the two folders differ in that line even where their content is the same.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +310,37 @@ flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_n
 finds them with ``get_cells spare_g*``. The gates are marked dont_touch; the flop is not, because a
 dont_touch flop stops the clock tree builder. Sign-off's structure and equivalence checks accepted them
 with no allowance listed (runs signoff-02 and signoff-05).
+
+Release 1.3 used 15 gates of five groups near the parser, and left the buffers and flops of those groups and
+every other group as they were. 66 groups are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Gates used
+     - Left
+   * - ``spare_g8``
+     - 259.4, 154.7
+     - nand2, nor2, inv0, inv1
+     - buf, flop
+   * - ``spare_g11``
+     - 259.4, 172.0
+     - nand2, nor2, inv0, inv1
+     - buf, flop
+   * - ``spare_g22``
+     - 207.1, 189.3
+     - nand2, nor2
+     - inv0, inv1, buf, flop
+   * - ``spare_g23``
+     - 224.5, 189.5
+     - nand2, nor2, inv0
+     - inv1, buf, flop
+   * - ``spare_g35``
+     - 224.6, 206.8
+     - nand2, nor2
+     - inv0, inv1, buf, flop
 
 SRAM views
 ----------

@@ -525,7 +525,17 @@ Clock gates (ICG cells behind ``fhp_clock_gate``) cover the compressor, packetiz
 and counter bank, and every entry of the crossing FIFO storage (section Crossing FIFO depths). The
 domain's reset is ORed into the enables of the five unit gates, so gated flops with a synchronous
 reset see clock edges during reset. The storage gates need no reset term, because the storage has no
-reset.
+reset. From release 1.3 the parser's gate also opens while ``DL_ENABLE`` is clear and any stream holds a
+sequence expectation, so that the clear of ``seq_seen`` is clocked without a beat. It closes after the
+first clearing edge, because a gate open whenever ``DL_ENABLE`` is clear would clock the parser's 1,466
+registers in every cycle of uplink-only operation. Every other parser register is written only under a
+``beat_valid`` term, so these edges leave it unchanged.
+
+Release 1.3 is made as a metal-only change of the routed release 1.2 database, with the spare groups that
+the layout placed for that purpose (integration notes, section Spare cells). The frozen RTL and scripts
+stay as they are, the RTL and testbench changes are patches that make applies to a copy, and the change
+is drawn with the lowest layers that carry it, M2 to M4, so that every mask from V4 up stays release
+1.2's. Its record is ``runs/eco_1_3.rst``.
 
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1, bypasses each
 reset synchroniser to its port, and runs every clock at 10 ns. The flow replaces every rising-edge

@@ -1,4 +1,3 @@
-"""Lists the nets and masks that a metal-only change altered, and fails where it reached a held layer."""
 import argparse
 import json
 import re

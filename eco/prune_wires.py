@@ -1,4 +1,3 @@
-"""Cut the wiring of pins that an ECO takes off their nets, keeping every shape on the held layers."""
 import argparse
 import json
 import re

@@ -82,3 +82,11 @@ trial-lane-roots,1edfe1e,final,,,,,,,,"scratch change to the clock tree stage (n
 release-05,a955e69,final,11.5,0.0,11.9,0,0,39913,52882,"make release from a clean checkout with an empty home: route, views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 9 of 9, record 19 of 19 against signoff-09; release 1.2, tagged v1.2 where tags are kept (record: Release 1.2)"
 trial-ready-split,03419a7,global_route,12.3,,9.8,,,,,"scratch change to the clock tree stage (not committed): the loads of ul_axis_tready's input buffer that reach the port gate's enable within three cells moved to a second input buffer on the pin's net before the repairs; make route and make survey-timing: port gate family +30.9 ps at global route (19.2 before), ul_axis_tvalid +12.3 (52.5), since the first inverter feeds both; final hold 13.5 ps on the flow extraction; not released (record: Release 1.2)"
 ci-14,71d7eca,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in about 21 minutes, beside two trial layout runs"
+layout-compare-02,3cebd73,final,,,,,,,,"make layout-compare LAYOUT_REFERENCE=<clean clone of d57954c>/build/route on the layout that make route rebuilds after the release 1.3 commits: PASS, final.def identical (sha256 cfd1c890f7c2), final.gds equal record by record apart from 270 dates; the ECO's base is the released 1.2 layout"
+eco-function-01,6cb2fd2,function,,,,,,,,"signoff run signoff/sennar_fhp_eco.toml --only lock,design,bench,coverage,mutants on the patched copy (make eco-sources): bench 20 of 20 (the twelve runs pass), lines 99.828%, branches 99.069% (the same five uncovered as 1.2), mutants 27 of 30 and 19 of 20 with survivors 12, 16, 19 and 110 as in 1.2; on the 1.2 RTL the patched test=dl_format fails with DL_SEQERR read 2 and 3 against 0 and 1 expected (record: Release 1.3 ECO)"
+eco-part-01,1083f83,final,11.5,0.0,11.9,0,0,39913,52882,"signoff run signoff/sennar_fhp_eco.toml on the first ECO layout (final.def f8ecf174bc18) with every layout, logic and timing group: 23 groups pass, goals fails only for the bench figures left out; frozen 16 of 16 (base layers, pins, pin order, outline, ports, clock tree, V4 to M9 unchanged), equiv and rtl against the patched RTL, 34 nets rerouted, 77.09 mW; its reference registers name the views' constraint copies (record: Release 1.3 ECO)"
+eco-power-01,ace55a9,final,,,,,,,,"make eco-power: the 1.2 and ECO netlists with their layout stages' extraction, workload 77.148 and 77.149 mW, uplink-only after a DL_ENABLE clear 77.199 and 77.199 mW; the parser gate's branch (1,466 registers) takes one edge after the clear in the ECO and none in 1.2; a truncated report and one with sign-off's parasitics refused (record: Release 1.3 ECO)"
+eco-checks-01,3cebd73,final,,,,,,,,"make eco-signoff-checks on the ECO layout with run eco-part-01's parasitics and tables: base check and its bad case, directed runs 3 of 3 and each failing on the 1.2 RTL, reserved M7 tracks, SLVT 6.7%, clock trees and lane table, lane cells, hold classes, hand-off checks with 9 damaged views, reference registers: pass; the four-state reset and scan flush runs on the ECO netlist failed to compile on the filler cells of the DEF netlist and passed once it dropped them, and the abstract comparison, stopped by a concurrent rebuild of the ECO layout, passed when run again (abstract equal to 1.2's), as did 1,656 constraint-copy slacks and the twelve runs at 941.2 and 870 ps on the patched copy"
+chip-lane-04,3cebd73,handoff,,,,,,,,"make eco-chip-lane-check on the ECO views against the ECO layout's lane table: FAIL 28 of 80 (worst +16.7 ps, lane 0 Tx skew fall at SS), every figure equal to 1.2's run chip-lane-03: transmit skew up to 16.7 ps above the block's table and lane 0's falling-edge receive hold 2.2 ps (SS) and 2.5 ps (FF) below; carried, not a change of the ECO"
+ci-15,9d4f39e,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 20.4 minutes, with the ECO configuration's lock, design and bench and the directed runs, beside a sign-off run"
+signoff-10,3cebd73,final,11.5,0.0,11.9,0,0,39913,52882,"make signoff ECO_SIGNOFF_FLAGS=--record in a clean checkout with an empty home, 79 minutes: release 1.2 rebuilt (final.def cfd1c890f7c2), the ECO drawn on it (f8ecf174bc18), both configurations side by side: SIGNOFF PASS sennar_fhp-eco on 31 groups (frozen 16 of 16, goals 10 of 10 with 0 cells added, removed, moved, resized and 34 nets rerouted, fault eco_rtl_dropped caught, rebuilt 12 of 12 against views_eco, 77.09 mW) and SIGNOFF PASS sennar_fhp on 30 (record 19 of 19); then every own check on the ECO layout passed (record: Release 1.3 ECO)"

@@ -5,9 +5,24 @@ Four receive lanes bring frequency-domain IQ from the low-PHY chiplet, and the u
 resource block to 9-bit block floating point and sends eCPRI packets to the Ethernet MAC. The downlink
 checks and classifies eCPRI packets from the MAC, keeps their PRBs in a reorder buffer of eight SRAMs,
 and plays each symbol out at its strobe on four transmit lanes. It is one flat ASAP7 block,
-`sennar_fhp`, with ten SRAM macros, and release 1.2 runs its core clock at up to 1.25 GHz.
+`sennar_fhp`, with ten SRAM macros, and releases 1.2 and 1.3 run its core clock at up to 1.25 GHz.
 
 ![Routed layout of release 1.2: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
+
+**Release 1.3 is a metal-only change of release 1.2**: clearing `DL_ENABLE` now forgets every downlink
+stream's sequence expectation, so a restart of the downlink no longer counts `DL_SEQERR` on the first
+packet of each stream. The cells, places, outline, pins, clock trees and the masks from V4 up are those of
+release 1.2. Fifteen spare gates of five groups are joined by new wiring on M2 to M4, so M1 to M4 and the
+cuts V1 to V3 change, and 34 nets are rerouted. The frozen RTL and scripts stay as they were: the RTL and
+testbench changes are patches in `eco/` that make applies to a copy, and the ECO is a scripted stage on
+the routed 1.2 database (`make eco-layout`) with its own sign-off configuration
+(`signoff/sennar_fhp_eco.toml`), which includes the same locked limits, a frozen table against the 1.2
+layout and goals of its own. From a clean checkout of commit 3cebd73, `make signoff` rebuilt release 1.2, drew
+the change and gave SIGNOFF PASS on both configurations side by side, 31 groups for the ECO and 30 for 1.2
+with its record matched, with every own check on the ECO layout passing, and recorded the ECO's rows of
+`runs/signoff.csv` (run signoff-10, committed in eec32b0). The release run of the ECO from a clean checkout
+of eec32b0 (`make eco-release`) is under way and not yet recorded here, so release 1.3 is not yet released. What changed is listed under Release 1.3 changes, and the
+record of the change, with pictures of the rerouted nets, is `runs/eco_1_3.rst`.
 
 **Release 1.2 is the 1.25 GHz grade** of release 1.1.1: core_clk at 800.0 ps, the same function, ports,
 outline, pins and other clocks, signed off at every corner in both modes. A chip that runs core_clk at
@@ -16,10 +31,9 @@ outline, pins and other clocks, signed off at every corner in both modes. A chip
 recorded `runs/signoff.csv` (run signoff-09). From a clean checkout of commit a955e69, which adds that
 record, `make release` gave SIGNOFF PASS on 31 groups, with the committed views equal to the rebuilt
 ones, all nine planted faults caught and the 19 recorded figures matched (run release-05). Release 1.2 is
-commit a955e69, tagged v1.2 where tags are kept. Its layout comes from commit d57954c. Later commits
-change documents and run records, and add `make hold-classes` to the own checks of `make signoff`. What changed is listed under Release 1.2 changes, the path from
-the first route at 800 ps to this layout is in `runs/release_1_2.rst`, and the aims that 1.2 misses are
-listed under Open.
+commit a955e69, tagged v1.2 where tags are kept. Its layout comes from commit d57954c, and every later
+checkout rebuilds it exactly (runs layout-compare-02 and signoff-10). The path from the first route at
+800 ps to this layout is in `runs/release_1_2.rst`, and the aims that 1.2 misses are listed under Open.
 
 Release 1.1.1 (commit 551bb2e, tag v1.1.1 where tags are kept) is the hand-off of release 1.1 at 1.0625
 GHz: the RTL, layout and sign-off figures of release 1.1 with new views and their checks. From clean
@@ -37,40 +51,74 @@ Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept)
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | Release 1.2 (1.25 GHz) | From |
-|---|---|---|---|---|---|
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | setup +11.5 ps, hold +11.9 ps; core_clk worst +28.8 ps (`ul_axis_tready`) | 1.2: run signoff-09; 1.1: signoff-05 |
-| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | at least +11.9 ps | `scripts/hold_classes.py` on runs signoff-09 and signoff-05 |
-| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | pass (DRC on 157 of 784 windows) | pass (DRC on 157 of 784 windows) | runs signoff-09 and signoff-05 |
-| Power on the workload | | 80.0 mW | 69.5 mW (clock 4.35 mW, from 7.48) | 77.1 mW at 1.25 GHz (clock 5.92 mW, 7.7%); 70.7 mW at 1.0625 GHz on the same layout and parasitics (clock 5.30 mW, 7.5%) | 1.2: run signoff-09 and power-periods-02; 1.1: signoff-05 |
-| Static IR drop at the power above | 3% a rail | 0.97% VDD, 1.21% VSS | 0.90% VDD, 1.09% VSS | 1.38% VDD, 1.67% VSS | runs signoff-09 and signoff-05 |
-| Die area | at most 78,850 um2; 75,252 um2 for 1.1 | 78,849 um2 (280.8 um square, 51.9%) | 75,251 um2 (274.32 um square, 51.4%) | 75,251 um2, the 1.1 outline and pins | runs signoff-09 and signoff-05, `make lef-compare` |
-| Cell area, standard cells | | 13,025 um2 | 11,062 um2 | 11,413 um2 (8,697.7 synthesized, ceiling 9,028.6 for the 270.0 um core) | runs signoff-09, route-800-04 and signoff-05 |
-| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | core_clk 19.9 ps and 335.8 ps at SS, tx_clk 41.0 ps and 138.8 ps; FF 23.2 and 229.9, 27.0 and 89.4 | core_clk 40.4 ps and 279.3 ps at SS, tx_clk 28.0 ps and 138.1 ps; FF 35.4 and 193.5, 19.1 and 91.5 | `make clock-check` on the parasitics of signoff-09 and signoff-05 |
-| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps | 220.0 ps | 233.0 ps | `runs/lane_table.rst` |
-| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | margin at least 154.2 ps | margin at least 142.8 ps | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
-| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps | at most 29.1 ps | at most 28.5 ps | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
-| Lane cells, every pin of a lane | the same output or capture cells | | pass, 8 lane groups | pass, 8 lane groups | `make lane-cells-check` in `make signoff`, runs signoff-09 and signoff-08 |
-| SLVT share | at most 32% of cells | 3.7% | 5.3% of routed cells | 6.7% of routed cells | `make slvt-check` in runs signoff-09 and signoff-08 |
-| Size | ceiling 100,000 cells, planned about 50,000 | 72,541 cells | 51,186 cells | 52,882 cells | runs signoff-09 and signoff-05; by unit in the plan |
-| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | 469.4 | 469.6 | `FIGURE ul_msps`, runs signoff-09 and signoff-05 |
-| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | 1,866.2 | 2,195.1 | `FIGURE dl_msps`, runs signoff-09 and signoff-05 |
-| Playout latency | at most 7 core cycles | 6 | 6 | 6 | `FIGURE playout_latency_cycles`, runs signoff-09 and signoff-05 |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | 99.8% and 99.1% (99.071% of branches) | 99.8% and 99.069% of branches, the same five uncovered | runs signoff-09 and signoff-05 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20, survivors 12, 16, 19 and 110 | runs signoff-09 and signoff-05, `runs/mutants.rst` |
-| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | pass | runs signoff-09 and signoff-05 |
-| Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | pass on the 1.2 netlist | `make gls` in `make signoff`, runs signoff-09 and signoff-08 |
-| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps on 15 pins | 1.1: Liberty up to 2.49 ps off on `dl_axis_tdata[0]`. 1.1.1: every timed pin of func and shift views, 0.69 ps worst on 1,456 arcs, block within 0.23 ps of sign-off's timer | every timed pin, 0.03 ps worst on 1,456 (func) and 1,480 (shift) arcs | `make handoff-check` in run signoff-09; `runs/handoff_views.rst`, run handoff-02 |
-| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | `make handoff-sdc-check`, runs sdc-check-02 and sdc-check-01 |
-| Abstract against release 1.1.1's | outline and pins equal | | | equal, 346 pins | `make lef-compare` in run signoff-09 |
-| Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | | `make layout-compare`, runs layout-compare-01 and signoff-08 |
-| Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | receive lanes 1 to 3 within 0.6 ps, lane 0 within 2.5 ps (its falling-edge hold over the bound); transmit skew 10.3 to 16.7 ps above (open) | `runs/chip_lane_check.rst`, runs chip-lane-03 and chip-lane-02 |
+| Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | Release 1.2 (1.25 GHz) | Release 1.3 (metal-only ECO of 1.2) | From |
+|---|---|---|---|---|---|---|
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps for flat timing | setup +11.2 ps, hold +11.3 ps | setup +10.9 ps, hold +11.0 ps | setup +11.5 ps, hold +11.9 ps; core_clk worst +28.8 ps (`ul_axis_tready`) | setup +11.5 ps, hold +11.9 ps (ECO configuration, run signoff-10) | 1.2: run signoff-09; 1.1: signoff-05 |
+| Hold by path class (SRAM inputs, scan, lane stages, ports, registers) | at least +5 ps | at least +11.3 ps | at least +11.0 ps | at least +11.9 ps | at least +11.9 ps (`make eco-hold-classes`, signoff-10) | `scripts/hold_classes.py` on runs signoff-09 and signoff-05 |
+| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass (DRC on 169 of 841 windows) | pass (DRC on 157 of 784 windows) | pass (DRC on 157 of 784 windows) | pass (DRC on 157 of 784 windows), signoff-10 | runs signoff-09 and signoff-05 |
+| Power on the workload | | 80.0 mW | 69.5 mW (clock 4.35 mW, from 7.48) | 77.1 mW at 1.25 GHz (clock 5.92 mW, 7.7%); 70.7 mW at 1.0625 GHz on the same layout and parasitics (clock 5.30 mW, 7.5%) | 77.1 mW (clock 5.93 mW), signoff-10; the change adds under 1 uW on the workload and on an uplink-only run (eco-power-01) | 1.2: run signoff-09 and power-periods-02; 1.1: signoff-05 |
+| Static IR drop at the power above | 3% a rail | 0.97% VDD, 1.21% VSS | 0.90% VDD, 1.09% VSS | 1.38% VDD, 1.67% VSS | 1.67% VSS, as 1.2 (signoff-10) | runs signoff-09 and signoff-05 |
+| Die area | at most 78,850 um2; 75,252 um2 for 1.1 | 78,849 um2 (280.8 um square, 51.9%) | 75,251 um2 (274.32 um square, 51.4%) | 75,251 um2, the 1.1 outline and pins | 75,251 um2, 1.2's outline and pins (frozen group, signoff-10) | runs signoff-09 and signoff-05, `make lef-compare` |
+| Cell area, standard cells | | 13,025 um2 | 11,062 um2 | 11,413 um2 (8,697.7 synthesized, ceiling 9,028.6 for the 270.0 um core) | 11,413 um2: no cell added, removed, moved or resized; 15 spare gates connected | runs signoff-09, route-800-04 and signoff-05 |
+| core_clk and tx_clk trees, every corner | skew 80 ps, insertion 350 ps | core_clk 23.1 ps and 325.8 ps at SS, tx_clk 35.0 ps and 182.0 ps | core_clk 19.9 ps and 335.8 ps at SS, tx_clk 41.0 ps and 138.8 ps; FF 23.2 and 229.9, 27.0 and 89.4 | core_clk 40.4 ps and 279.3 ps at SS, tx_clk 28.0 ps and 138.1 ps; FF 35.4 and 193.5, 19.1 and 91.5 | core_clk 40.3 ps and 279.3 ps at SS, tx_clk 28.0 ps and 138.1 ps; FF 35.4 and 193.5, 19.1 and 91.5; frozen clock tree | `make clock-check` on the parasitics of signoff-09 and signoff-05 |
+| Transmit sub-tree and output stage | 300 ps at SS | 271.5 ps | 220.0 ps | 233.0 ps | 233.0 ps | `runs/lane_table.rst` |
+| Receive window, both edges, every lane, SS and FF | 260 ps stable either side | margin at least 155.1 ps | margin at least 154.2 ps | margin at least 142.8 ps | margin at least 142.8 ps, every figure of 1.2 | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
+| Transmit pin skew, both edges, every lane, SS and FF | within 100 ps of tx_fclk | at most 28.8 ps | at most 29.1 ps | at most 28.5 ps | at most 28.5 ps, every figure of 1.2 | `runs/lane_table.rst` on the parasitics of signoff-09 and signoff-05 |
+| Lane cells, every pin of a lane | the same output or capture cells | | pass, 8 lane groups | pass, 8 lane groups | pass, 8 lane groups | `make lane-cells-check` in `make signoff`, runs signoff-09 and signoff-08 |
+| SLVT share | at most 32% of cells | 3.7% | 5.3% of routed cells | 6.7% of routed cells | 6.7% of routed cells | `make slvt-check` in runs signoff-09 and signoff-08 |
+| Size | ceiling 100,000 cells, planned about 50,000 | 72,541 cells | 51,186 cells | 52,882 cells | 52,882 cells; 52,892 synthesized from the patched RTL | runs signoff-09 and signoff-05; by unit in the plan |
+| Uplink rate, four lanes streaming | at least 367 M elements/s | 469.4 | 469.4 | 469.6 | 469.6 | `FIGURE ul_msps`, runs signoff-09 and signoff-05 |
+| Downlink burst rate | at least 1,340 M elements/s | 1,866.2 | 1,866.2 | 2,195.1 | 2,195.1 | `FIGURE dl_msps`, runs signoff-09 and signoff-05 |
+| Playout latency | at most 7 core cycles | 6 | 6 | 6 | 6 | `FIGURE playout_latency_cycles`, runs signoff-09 and signoff-05 |
+| Coverage | 90% of lines and branches | 99.8% and 99.1% | 99.8% and 99.1% (99.071% of branches) | 99.8% and 99.069% of branches, the same five uncovered | 99.8% and 99.069% on the patched RTL, the same five branches uncovered | runs signoff-09 and signoff-05 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 29 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20, survivors 12, 16, 19 and 110 | 27 of 30 and 19 of 20 on the patched RTL, the same survivors | runs signoff-09 and signoff-05, `runs/mutants.rst` |
+| Gate-level runs, equivalence, RTL match, crossings | sign-off checks | pass | pass | pass | pass; equivalence with the synthesized patched RTL, RTL match with the patched RTL | runs signoff-09 and signoff-05 |
+| Scan flush and four-state reset runs | own checks | pass | pass, gated storage in the chains | pass on the 1.2 netlist | pass on the ECO netlist | `make gls` in `make signoff`, runs signoff-09 and signoff-08 |
+| Hand-off views against the layout | abstract matches, Liberty within 1 ps | pass, worst arc 0.59 ps on 15 pins | 1.1: Liberty up to 2.49 ps off on `dl_axis_tdata[0]`. 1.1.1: every timed pin of func and shift views, 0.69 ps worst on 1,456 arcs, block within 0.23 ps of sign-off's timer | every timed pin, 0.03 ps worst on 1,456 (func) and 1,480 (shift) arcs | every timed pin of `views_eco/`, 0.03 ps worst | `make handoff-check` in run signoff-09; `runs/handoff_views.rst`, run handoff-02 |
+| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal | `make handoff-sdc-check`, runs sdc-check-02 and sdc-check-01 |
+| Abstract against release 1.1.1's | outline and pins equal | | | equal, 346 pins | equal to 1.2's, 346 pins (`make eco-lef-compare`) | `make lef-compare` in run signoff-09 |
+| Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | | 1.2 base rebuilt equal to d57954c's: DEF identical, GDS apart from 270 dates (layout-compare-02) | `make layout-compare`, runs layout-compare-01 and signoff-08 |
+| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0 cells; the nets the change needs | | | | 0, 0, 0, 0; 34 nets | frozen and goals groups of signoff-10 |
+| Masks held from the 1.2 layout | every layer above those the change needs | | | | V4 to V8 and M5 to M9 unchanged; M1 to M4 and V1 to V3 changed | frozen group of signoff-10, `make eco-layout` (`runs/eco_1_3.rst`) |
+| Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | receive lanes 1 to 3 within 0.6 ps, lane 0 within 2.5 ps (its falling-edge hold over the bound); transmit skew 10.3 to 16.7 ps above (open) | every figure of 1.2, so the same misses (chip-lane-04) | `runs/chip_lane_check.rst`, runs chip-lane-03 and chip-lane-02 |
 
 Run names refer to `runs/runs.csv` and the records beside it. The 1.2 figures come from run signoff-09,
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 1edfe1e, whose layout is that of
 d57954c (final.def sha256 cfd1c890f7c2, the same in every clean checkout since). The SRAMs have typical,
 abstract views only, so every figure on a path through them, and the power and IR figures, are
-estimates. 1.0 figures are those of its README (runs signoff-02 and release-01).
+estimates. 1.0 figures are those of its README (runs signoff-02 and release-01). The 1.3 figures come from
+run signoff-10, `make signoff ECO_SIGNOFF_FLAGS=--record` in a clean checkout of commit 3cebd73, on the
+ECO layout (final.def sha256 f8ecf174bc18) and its own checks; the same run passed the 1.2 configuration on
+the rebuilt base with its 19 recorded figures matched.
+
+## Release 1.3 changes
+
+- Function. Clearing `DL_ENABLE` forgets every stream's expectation on each edge of the parser's clock
+  while it is clear, ahead of the header check's update, and the parser's clock gate opens while
+  `~DL_ENABLE & |seq_seen`, so the clear needs no beat and the gate closes after it (findings R28 and R31).
+  The interface specification states the rule (Sequence check) and the outcome of a clear that meets a
+  packet's header check or has no beat between clear and set (Requests that meet). The integration notes
+  tell software what changed.
+- Patches. `eco/rtl.patch` and `eco/tb.patch` are applied by `make eco-sources` to a copy in
+  `build/eco/src`; `rtl/` and the locked testbench are those of release 1.2. The patched `DL_ENABLE` case of
+  `test=dl_format` restarts each stream at a fresh SEQ_ID with the scoreboard forgetting at the clear, and
+  a new case clears and sets `DL_ENABLE` with no beat between (R30). `make eco-directed` adds three
+  directed runs on the downlink, and `make eco-directed-cases` sees each of them fail on the 1.2 RTL.
+- Gate patch. Fifteen spare gates of groups 8, 11, 22, 23 and 35 (`eco/patch.tcl`): the four `seq_seen`
+  flops load their release 1.2 next state AND `DL_ENABLE`, and the gate enable's OR takes `beat_valid`
+  OR the forget term, with its three other readers moved to a copy of the old enable. The gate term was
+  chosen over a spare flop on core_clk, which would also have changed a clock net and the tree (R32).
+- Layout. `make eco-layout` refuses a base other than the 1.2 layout, cuts the moved pins from the base
+  wiring, joins the spares in the router with the change's nets held to M2 to M4, and fails if any wire or
+  via from V4 up differs from 1.2 (`runs/eco_1_3.rst`, three earlier ways of drawing it included).
+- Sign-off. The ECO configuration includes the same limits, a frozen table against the 1.2 final DEF
+  (base layers, pins, pin order, outline, ports, clock tree and every layer from V4 up, with no exception),
+  and goals of 0 cells added, removed, moved and resized and at most 40 nets rerouted. Its views are built
+  in `build/handoff_eco` and committed in `views_eco/`, with reference registers of their own
+  (`constraints/reference_registers_eco.tsv`); `views/` stays 1.2's (R29). A release fault drops the RTL
+  half of the patch. `make signoff` runs both configurations side by side and the own checks on the ECO
+  layout; `make eco-release` is the ECO's release run. CI adds the ECO configuration's lock, design and
+  bench on the patched copy and the directed runs.
 
 ## Release 1.2 changes
 
@@ -149,6 +197,21 @@ estimates. 1.0 figures are those of its README (runs signoff-02 and release-01).
 
 ## What is closed and what is open
 
+Closed in release 1.3:
+
+- The sequence rule and its hazards (findings R28 to R32), each with its test or run in the design
+  review table: the patched `test=dl_format` and a new case in the twelve runs, three directed runs seen
+  failing on the 1.2 RTL, the RTL half of the patch planted out as a fault, the gate term's power, and the
+  gate term chosen over a spare flop by the masks each changes.
+- A metal-only change on the rebuilt 1.2 layout: 15 spare gates of five groups, 34 nets rerouted on M2 to
+  M4, no cell added, removed, moved or resized, and every mask from V4 up, the clock tree, pins, pin order
+  and outline unchanged (frozen group, 16 of 16).
+- Sign-off of the ECO configuration with every own check on the ECO layout (run signoff-10), with the
+  1.2 configuration passing on the rebuilt base, its views in `views/` and its record rows unchanged.
+- The ECO views in `views_eco/`, with the abstract equal to 1.2's outline and pins, the hand-off checks,
+  the constraint copies against the run's port slacks, and CI with the ECO configuration's lock, design
+  and bench (run ci-15, 20.4 minutes).
+
 Closed in release 1.2:
 
 - core_clk at 800.0 ps from one figure in the constraints and the design file, with every other place
@@ -171,7 +234,23 @@ Closed in release 1.2:
   with the nine damaged views caught and the record matched.
 - The design review table marks R18 to R27 with the run or test that covers each.
 
-Open and listed in release 1.2:
+Open in release 1.3:
+
+- The release run of the ECO (`make eco-release` from a clean checkout of eec32b0) had not ended when this
+  was written.
+- The new path with the least slack, the parser gate's enable, keeps +33.4 ps at SS by the ECO stage's
+  extraction, under the +40 ps that release 1.2 aimed at for core_clk families before detailed routing. Its
+  86 um wire from spare group 8 to group 22 was where the nearest free NOR2 stood (`runs/eco_1_3.rst`).
+- The change reaches M4, not only M1 to M3 as the plan hoped for a gate-only change: the nets that gain a
+  pin carry M4 wiring, which the router keeps or moves. The spare flop was compared by the masks it would
+  change on the nearest clock net, not drawn.
+- The window sweeps ran on the 1.2 RTL only; the patch leaves the classifier as it was. The power of the
+  gate term (`make eco-power`) uses the layout stages' extraction and no cell delays, not sign-off's.
+- The directed runs drive `DL_ENABLE` at the downlink's ports, not through register writes, and their kills
+  do not count in sign-off's mutant check. The testbench's scoreboard does not model a header check that
+  falls while `DL_ENABLE` is clear, which no run of the twelve makes.
+
+Open and listed in release 1.2 (carried by 1.3, whose layout changes none of them):
 
 - `ul_axis_tready` into the frame buffer's port gate keeps +19.2 ps at global route (run
   survey-final-04), under the +40 ps aimed at for every core_clk family before detailed routing; it ends
@@ -248,12 +327,23 @@ which make installs into `build/handshake`. The ASAP7 platform is read from `$FL
 
 ```
 make ci          # what CI runs: the period check, sign-off's function groups at 800 ps, the testbench at
-                 # 941.2 ps, the window sweeps, flow to placement, layout checks, early sign-off, equivalence
+                 # 941.2 ps, the window sweeps, flow to placement, layout checks, early sign-off, equivalence,
+                 # and the ECO configuration's lock, design and bench with the directed runs
 make synth       # build/syn/sennar_fhp.synth.v
 make pnr         # build/pnr/detail_place.def
 make route       # build/route/final.def and final.gds
-make signoff     # route, the whole sign-off run (only SIGNOFF PASS passes), then the own checks
-make release     # route, views and the hand-off check, then the release run of the sign-off command
+make signoff     # route, the 1.2 views, the ECO layout and views, both sign-off runs (only SIGNOFF PASS
+                 # from both passes), then the own checks on the ECO layout
+make release     # route, views and the hand-off check, then the release run of the sign-off command (1.2)
+make eco-sources # the 1.2 RTL and testbench copied to build/eco/src with the patches of eco/ applied
+make eco-layout  # the release 1.3 metal-only change on build/route, into build/eco/layout
+make eco-handoff # the ECO views in build/handoff_eco; make eco-views copies them into views_eco/
+make eco-release # route, the ECO layout and views and their hand-off check, then the ECO release run
+make eco-directed     # the directed runs of the 1.3 sequence rule; eco-directed-cases sees each fail on 1.2
+make eco-signoff-checks  # the own checks on the ECO layout and views (after make signoff)
+make eco-chip-lane-check # the lane table at a chip top through the ECO views (carries 1.2's misses)
+make eco-power   # power of the 1.2 and ECO netlists on the workload and an uplink-only run
+make eco-picture # the ECO layout with its rerouted nets
 make period-check  # the core period of the constraints against the design file
 make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp  # power at 941.2 and 800 ps on a sign-off run's parasitics
 make lef-compare # the built abstract against release 1.1.1's outline and pins
@@ -283,6 +373,8 @@ make model       # reorder protocol models
 A release run is `make release` from a clean checkout: `make route`, `make handoff` and `make
 handoff-check`, then `signoff run signoff/sennar_fhp.toml --release`, whose faults time damaged views
 against the block timing that the hand-off check leaves in `build/handoff/check`, and whose record check
-compares the run with `runs/signoff.csv`.
+compares the run with `runs/signoff.csv`. The ECO's release run is `make eco-release` from a clean
+checkout: the same on `build/eco/layout` and `build/handoff_eco` with `signoff/sennar_fhp_eco.toml`, whose
+faults add the patch without its RTL half.
 
 CI runs `.ci/run`, which calls `make ci`. Every stage reruns when the content of its inputs changes.
