@@ -335,7 +335,7 @@ to the layout, since none had been built.
      - The bench allows twelve runs and has twelve, and its only clear with traffic rewinds SEQ_ID, so 1.2 and 1.3 count the same and no sign-off run, gate-level run or mutant reaches the new clear.
      - serious
      - The patched ``DL_ENABLE`` case of ``test=dl_format`` restarts each stream at a fresh SEQ_ID with the scoreboard forgetting at the clear, and a new case clears and sets ``DL_ENABLE`` with no beat between. A fault that drops the RTL half of the patch must fail the bench.
-     - Covered. The twelve runs pass on the patched RTL and on the ECO netlist (bench and gatesim groups of run signoff-10); fault ``eco_rtl_dropped`` fails the bench (release run release-06). Mutants 27 of 30 and 19 of 20, lines 99.8% and branches 99.069% on the patched RTL, the same survivors as release 1.2 (run signoff-10).
+     - Covered. The twelve runs pass on the patched RTL and on the ECO netlist (bench and gatesim groups of run signoff-10); fault ``eco_rtl_dropped`` fails the bench (runs signoff-10 and release-06). Mutants 27 of 30 and 19 of 20, lines 99.8% and branches 99.069% on the patched RTL, the same survivors as release 1.2 (run signoff-10).
    * - R31
      - Opening the parser's gate whenever ``DL_ENABLE`` is clear clocks about 1,470 flops in every cycle of uplink-only operation and from reset until software enables the downlink.
      - minor

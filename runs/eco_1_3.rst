@@ -245,8 +245,19 @@ the constraint copies against the run's port slacks, and the twelve runs at 941.
 patched copy. ``make eco-chip-lane-check`` on the ECO views gives every figure of release 1.2's run
 chip-lane-03, so its misses are carried (run chip-lane-04).
 
-The release run of the ECO (``make eco-release`` from a clean checkout of eec32b0) had not ended when this
-record was written.
+Run release-06 is ``make eco-release`` in a clean checkout of eec32b0, which adds the ECO's record rows. It
+rebuilt release 1.2 and the ECO layout and views, ran the hand-off check, and then the release run of the
+ECO configuration, in 41 minutes::
+
+    PASS  rebuilt      12 of 12 items passed
+    PASS  faults       10 of 10 items passed, 215 s
+            view_pin_moved: the command exited with 2 and printed 'FAIL pins' (and eight more views)
+            eco_rtl_dropped: caught by bench:run/test=dl_format: register 0x10c (DL_SEQERR[0]):
+            read 0x00000002, expected 0x00000000
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sennar_fhp-eco: 32 passed; not applicable: antenna, levels
+
+Release 1.3 is commit eec32b0.
 
 .. image:: eco_layout.png
    :alt: The ECO layout: the 34 rerouted nets in red, the spare groups used outlined

@@ -90,3 +90,5 @@ eco-checks-01,3cebd73,final,,,,,,,,"make eco-signoff-checks on the ECO layout wi
 chip-lane-04,3cebd73,handoff,,,,,,,,"make eco-chip-lane-check on the ECO views against the ECO layout's lane table: FAIL 28 of 80 (worst +16.7 ps, lane 0 Tx skew fall at SS), every figure equal to 1.2's run chip-lane-03: transmit skew up to 16.7 ps above the block's table and lane 0's falling-edge receive hold 2.2 ps (SS) and 2.5 ps (FF) below; carried, not a change of the ECO"
 ci-15,9d4f39e,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 20.4 minutes, with the ECO configuration's lock, design and bench and the directed runs, beside a sign-off run"
 signoff-10,3cebd73,final,11.5,0.0,11.9,0,0,39913,52882,"make signoff ECO_SIGNOFF_FLAGS=--record in a clean checkout with an empty home, 79 minutes: release 1.2 rebuilt (final.def cfd1c890f7c2), the ECO drawn on it (f8ecf174bc18), both configurations side by side: SIGNOFF PASS sennar_fhp-eco on 31 groups (frozen 16 of 16, goals 10 of 10 with 0 cells added, removed, moved, resized and 34 nets rerouted, fault eco_rtl_dropped caught, rebuilt 12 of 12 against views_eco, 77.09 mW) and SIGNOFF PASS sennar_fhp on 30 (record 19 of 19); then every own check on the ECO layout passed (record: Release 1.3 ECO)"
+release-06,eec32b0,final,11.5,0.0,11.9,0,0,39913,52882,"make eco-release in a clean checkout with an empty home, 41 minutes: route, the ECO layout and views, the hand-off check, then signoff run signoff/sennar_fhp_eco.toml --release: SIGNOFF PASS, 32 groups, rebuilt 12 of 12 against views_eco, faults 10 of 10 (nine damaged views and the patch without its RTL half), record 19 of 19 against signoff-10; release 1.3, tagged v1.3 where tags are kept (record: Release 1.3 ECO)"
+ci-16,888df31,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 14.6 minutes, beside the ECO release run"

@@ -20,8 +20,11 @@ the routed 1.2 database (`make eco-layout`) with its own sign-off configuration
 layout and goals of its own. From a clean checkout of commit 3cebd73, `make signoff` rebuilt release 1.2, drew
 the change and gave SIGNOFF PASS on both configurations side by side, 31 groups for the ECO and 30 for 1.2
 with its record matched, with every own check on the ECO layout passing, and recorded the ECO's rows of
-`runs/signoff.csv` (run signoff-10, committed in eec32b0). The release run of the ECO from a clean checkout
-of eec32b0 (`make eco-release`) is under way and not yet recorded here, so release 1.3 is not yet released. What changed is listed under Release 1.3 changes, and the
+`runs/signoff.csv` (run signoff-10, committed in eec32b0). From a clean checkout of eec32b0, which adds that record,
+`make eco-release` gave SIGNOFF PASS on 32 groups, with `views_eco/` equal to the rebuilt views, the nine
+damaged views and the patch without its RTL half caught, and the 19 recorded figures matched (run
+release-06). Release 1.3 is commit eec32b0, tagged v1.3 where tags are kept; later commits change documents
+and run records. What changed is listed under Release 1.3 changes, and the
 record of the change, with pictures of the rerouted nets, is `runs/eco_1_3.rst`.
 
 **Release 1.2 is the 1.25 GHz grade** of release 1.1.1: core_clk at 800.0 ps, the same function, ports,
@@ -210,7 +213,9 @@ Closed in release 1.3:
   1.2 configuration passing on the rebuilt base, its views in `views/` and its record rows unchanged.
 - The ECO views in `views_eco/`, with the abstract equal to 1.2's outline and pins, the hand-off checks,
   the constraint copies against the run's port slacks, and CI with the ECO configuration's lock, design
-  and bench (run ci-15, 20.4 minutes).
+  and bench (runs ci-15 and ci-16, 20.4 and 14.6 minutes).
+- The release run of the ECO from a clean checkout with one target (`make eco-release`, run release-06):
+  SIGNOFF PASS with the ten faults caught and the record matched.
 
 Closed in release 1.2:
 
@@ -236,8 +241,6 @@ Closed in release 1.2:
 
 Open in release 1.3:
 
-- The release run of the ECO (`make eco-release` from a clean checkout of eec32b0) had not ended when this
-  was written.
 - The new path with the least slack, the parser gate's enable, keeps +33.4 ps at SS by the ECO stage's
   extraction, under the +40 ps that release 1.2 aimed at for core_clk families before detailed routing. Its
   86 um wire from spare group 8 to group 22 was where the nearest free NOR2 stood (`runs/eco_1_3.rst`).
