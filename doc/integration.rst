@@ -121,7 +121,11 @@ The block's constraints count the MAC, symbol-time and scan budgets from a regis
 sign-off's helper chooses for each clock, mode and corner. The chip's copies in ``views/constraints``, one
 self-contained file a mode and corner (``sennar_fhp_func_SS.sdc`` to ``sennar_fhp_shift_FF.sdc``), name
 the register that the helper chose in run signoff-part-04 on the 1.2 layout (``constraints/reference_registers.tsv``), so the
-chip reads the file of the corner that it times. Read in sign-off's timer with the hand-off parasitics,
+chip reads the file of the corner that it times. The copies of release 1.3 in ``views_eco/constraints``
+name the registers chosen in run eco-part-01 on the ECO layout (``constraints/reference_registers_eco.tsv``).
+They differ from release 1.2's in core_clk's register at each corner, because the mean arrival moved by
+under 0.01 ps and another register now lies nearest to it. In sign-off's timer they give the port slacks of
+run signoff-10 (``make eco-handoff-sdc-check``, 1,656 slacks). Read in sign-off's timer with the hand-off parasitics,
 the copies give sign-off's port slacks (``runs/handoff_constraints.rst``). The router's timer takes an
 output delay's reference register as a capturing clock and reads the MAC and scan outputs up to 38.4 ps
 worse (tools notes). In shift, the scan enable holds the test enable of every clock gate high. The chip's

@@ -81,7 +81,7 @@ Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept)
 | Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | | 1.1.1: all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal in sign-off's timer with the hand-off parasitics | all 1,656 slacks equal | `make handoff-sdc-check`, runs sdc-check-02 and sdc-check-01 |
 | Abstract against release 1.1.1's | outline and pins equal | | | equal, 346 pins | equal to 1.2's, 346 pins (`make eco-lef-compare`) | `make lef-compare` in run signoff-09 |
 | Layout of the release against 625a2a4 | equal | | 1.1.1: DEF identical, GDS equal apart from 227 record dates | | 1.2 base rebuilt equal to d57954c's: DEF identical, GDS apart from 270 dates (layout-compare-02) | `make layout-compare`, runs layout-compare-01 and signoff-08 |
-| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0 cells; the nets the change needs | | | | 0, 0, 0, 0; 34 nets | frozen and goals groups of signoff-10 |
+| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0 cells; the nets the change needs | | | | 0, 0, 0, 0; 34 nets; 23 cells touched: 15 spare gates of groups 8, 11, 22, 23 and 35 connected, and a pin moved on 8 cells of 1.2 (the four `seq_seen` flops, the gate enable's OR and its three other readers) | frozen and goals groups of signoff-10, `eco/patch.tcl` |
 | Masks held from the 1.2 layout | every layer above those the change needs | | | | V4 to V8 and M5 to M9 unchanged; M1 to M4 and V1 to V3 changed | frozen group of signoff-10, `make eco-layout` (`runs/eco_1_3.rst`) |
 | Lane table from the views alone, at a chip top | within 2 ps of the block's table | | 1.1.1: receive within 0.8 ps; transmit skew 8.0 to 14.4 ps above (open) | receive lanes 1 to 3 within 0.6 ps, lane 0 within 2.5 ps (its falling-edge hold over the bound); transmit skew 10.3 to 16.7 ps above (open) | every figure of 1.2, so the same misses (chip-lane-04) | `runs/chip_lane_check.rst`, runs chip-lane-03 and chip-lane-02 |
 
