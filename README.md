@@ -17,15 +17,15 @@ cuts V1 to V3 change, and 34 nets are rerouted. The frozen RTL and scripts stay 
 testbench changes are patches in `eco/` that make applies to a copy, and the ECO is a scripted stage on
 the routed 1.2 database (`make eco-layout`) with its own sign-off configuration
 (`signoff/sennar_fhp_eco.toml`), which includes the same locked limits, a frozen table against the 1.2
-layout and goals of its own. From a clean checkout of commit 3cebd73, `make signoff` rebuilt release 1.2, drew
-the change and gave SIGNOFF PASS on both configurations side by side, 31 groups for the ECO and 30 for 1.2
-with its record matched, with every own check on the ECO layout passing, and recorded the ECO's rows of
-`runs/signoff.csv` (run signoff-10, committed in eec32b0). From a clean checkout of eec32b0, which adds that record,
-`make eco-release` gave SIGNOFF PASS on 32 groups, with `views_eco/` equal to the rebuilt views, the nine
-damaged views and the patch without its RTL half caught, and the 19 recorded figures matched (run
-release-06). Release 1.3 is commit eec32b0, tagged v1.3 where tags are kept; later commits change documents
-and run records. What changed is listed under Release 1.3 changes, and the
-record of the change, with pictures of the rerouted nets, is `runs/eco_1_3.rst`.
+layout and goals of its own. From a clean checkout of commit 3cebd73, `make signoff` rebuilt release 1.2,
+drew the change and gave SIGNOFF PASS on both configurations side by side, 31 groups for the ECO and 30
+for 1.2 with its record matched, with every own check on the ECO layout passing, and recorded the ECO's
+rows of `runs/signoff.csv` (run signoff-10, committed in eec32b0). From a clean checkout of eec32b0, which
+adds that record, `make eco-release` gave SIGNOFF PASS on 32 groups, with `views_eco/` equal to the
+rebuilt views, the nine damaged views and the patch without its RTL half caught, and the 19 recorded
+figures matched (run release-06). Release 1.3 is commit eec32b0, tagged v1.3 where tags are kept; later
+commits change documents and run records. What changed is listed under Release 1.3 changes, and the record
+of the change, with pictures of the rerouted nets, is `runs/eco_1_3.rst`.
 
 **Release 1.2 is the 1.25 GHz grade** of release 1.1.1: core_clk at 800.0 ps, the same function, ports,
 outline, pins and other clocks, signed off at every corner in both modes. A chip that runs core_clk at
