@@ -1,5 +1,5 @@
 Release 1.3: metal-only ECO of the sequence clear
-===============================================
+=================================================
 
 Release 1.3 makes clearing ``DL_ENABLE`` forget every downlink stream's sequence expectation. The change is
 drawn on the routed release 1.2 database with spare gates and new wiring only. This record gives the gate
