@@ -16,14 +16,9 @@ help:
 	@echo "make synth      synthesized netlist"
 	@echo "make pnr        placed design with scan chains"
 	@echo "make route      routed design, GDS"
-	@echo "make signoff    release 1.2 rebuilt, the release 1.3 ECO drawn on it, both sign-off runs side by side and the own checks on the ECO layout (ECO_SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv)"
-	@echo "make release    the release run of the sign-off command on release 1.2, with the views and block timing that its faults read"
-	@echo "make eco-release  the release run of the release 1.3 ECO configuration"
-	@echo "make eco-sources  the release 1.2 RTL and testbench copied to build/eco/src with the patches in eco/"
-	@echo "make eco-layout   the metal-only change of release 1.3 on the routed release 1.2 layout (after make route)"
-	@echo "make eco-handoff  the views of the ECO layout in build/handoff_eco; make eco-views copies them into views_eco/"
-	@echo "make eco-directed  the directed runs of the release 1.3 sequence rule; eco-directed-cases sees each fail on the 1.2 RTL"
-	@echo "make eco-signoff-checks  the own checks on the ECO layout (after make signoff)"
+	@echo "make signoff    the layout and views rebuilt, the sign-off run (SIGNOFF_FLAGS=--record renews runs/signoff.csv) and every own check on the layout"
+	@echo "make release    the release run of the sign-off command, with the views and block timing that its faults read"
+	@echo "make directed   the directed runs beside the locked testbench; directed-cases sees each fail with its mend taken out"
 	@echo "make handoff    the views for the chip (after make route)"
 	@echo "make handoff-check  the abstract against the layout, and every timed pin of each Liberty view against the block"
 	@echo "make handoff-check-cases  damaged views, each of which the hand-off checks must fail"
@@ -76,13 +71,8 @@ include mk/survey.mk
 include mk/ul_stream.mk
 include tools/ul_stream.mk
 include mk/classify.mk
-include mk/eco.mk
-include tools/eco.mk
-include mk/eco_bench.mk
-include tools/eco_bench.mk
-include mk/eco_power.mk
-include tools/eco_power.mk
-include mk/eco_picture.mk
+include mk/directed.mk
+include tools/directed.mk
 
 # FUNCTION
 # The bench, its structure and the mutants, as sign-off runs them.
@@ -114,40 +104,36 @@ period-check:
 
 # CI
 # Sign-off's bench runs the twelve at the design file's period; the testbench runs here add the released
-# 941.2 ps, and make signoff adds 870 ps. The ECO configuration's bench runs on the patched copy, with the
-# directed runs of release 1.3.
+# 941.2 ps, and make signoff adds 870 ps.
 CI_SIM_PERIODS := 0.9412
 
-ci: period-check check-function ci-sim-periods window-sweeps pnr pnr-check pnr-check-cases check-early equiv-placed \
-    eco-check-bench eco-directed eco-directed-cases
+ci: period-check check-function ci-sim-periods directed directed-cases window-sweeps pnr pnr-check pnr-check-cases \
+    check-early equiv-placed
 	@echo "CI PASS"
 
 ci-sim-periods:
 	$(MAKE) --no-print-directory sim-periods SIM_PERIODS="$(CI_SIM_PERIODS)"
 
 # SIGN-OFF
-# Release 1.2 is rebuilt and the metal-only change of release 1.3 is drawn on it. The whole runs of both
-# configurations go side by side, the ECO's with ECO_SIGNOFF_FLAGS (--record renews its rows of
-# runs/signoff.csv), and the own checks that the sign-off command does not make follow on the ECO layout, with
-# the ECO run's parasitics for the clock and lane checks. Only SIGNOFF PASS from both passes.
+# The layout and views are rebuilt, the sign-off command runs with SIGNOFF_FLAGS (--record renews
+# runs/signoff.csv), and the own checks that it does not make follow with its parasitics. Only SIGNOFF PASS
+# with every own check passing is signed off.
 SIGNOFF_OUT := build/signoff/sennar_fhp
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-# The runs compare the committed views with the ones built here, so the views are made first.
-signoff: route handoff eco-sources eco-synth eco-handoff
+# The run compares the committed views with the ones built here, so the views are made first.
+signoff: route handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
-	    > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff-run; eco=$$?; \
-	wait $$base; \
+	    > $(SIGNOFF_OUT).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
-	echo "release 1.2 verdict: $${verdict:-none}"; \
-	[[ "$$verdict" == "SIGNOFF PASS"* ]] && [ $$eco -eq 0 ]
-	$(MAKE) eco-signoff-checks
+	echo "verdict: $${verdict:-none}"; \
+	[[ "$$verdict" == "SIGNOFF PASS"* ]]
+	$(MAKE) signoff-checks
 
-# The own checks on the release 1.2 layout, as its release ran them.
-signoff-checks: period-check pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
+# The own checks on the layout.
+signoff-checks: period-check directed directed-cases pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
     hold-classes handoff-check handoff-check-cases lef-compare reference-check signoff-sim-periods window-sweeps-periods
 
 # Hold by path class in the sign-off run's timing tables, at least the 5 ps that flat timing at the chip may

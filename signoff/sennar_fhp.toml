@@ -247,3 +247,10 @@ release = true
 [[rebuilt]]
 committed = "views/constraints/sennar_fhp_*.sdc"
 built = "build/handoff/constraints/sennar_fhp_*.sdc"
+
+# SEQUENCE CLEAR
+# Without the sequence clear that DL_ENABLE makes in the parser, test=dl_format must fail.
+
+[[fault]]
+patch = "tests/directed/revert_seq_clear.patch"
+fails = "bench"

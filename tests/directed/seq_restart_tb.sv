@@ -89,8 +89,8 @@ module restart_tb;
       dropped += int'(malformed_inc) + int'(unknown_inc);
     end
     if (cycle >= CYCLE_LIMIT) begin
-      $display("ECO stopped at cycle %0d", cycle);
-      $display("ECO FAIL");
+      $display("DIRECTED stopped at cycle %0d", cycle);
+      $display("DIRECTED FAIL");
       $finish;
     end
   end
@@ -130,7 +130,7 @@ module restart_tb;
           join_none
         end
         if (dl_axis_tready !== 1'b1) begin
-          $display("ECO stream %0d SEQ_ID 0x%02x: beat %0d held by dl_axis_tready at the clear", stream, seq, beat);
+          $display("DIRECTED stream %0d SEQ_ID 0x%02x: beat %0d held by dl_axis_tready at the clear", stream, seq, beat);
           errors++;
         end
       end
@@ -248,14 +248,14 @@ module restart_tb;
     wait (init_done === 1'b1);
     dl_enable = 1'b1;
     repeat (4) @(negedge core_clk);
-    $display("ECO case %s, core_clk period %0.4f ns", name, core_period);
+    $display("DIRECTED case %s, core_clk period %0.4f ns", name, core_period);
 
     case (name)
       "clear_no_beat": clear_no_beat();
       "clear_in_packet": clear_in_packet();
       "wrong_after_restart": wrong_after_restart();
       default: begin
-        $display("ECO no case named %s", name);
+        $display("DIRECTED no case named %s", name);
         errors++;
       end
     endcase
@@ -263,20 +263,20 @@ module restart_tb;
 
     for (int s = 0; s < STREAMS; s++) begin
       automatic bit right = (seqerr[s] == want_seqerr[s]);
-      $display("ECO stream %0d: DL_SEQERR %0d, expected %0d, %s", s, seqerr[s], want_seqerr[s],
+      $display("DIRECTED stream %0d: DL_SEQERR %0d, expected %0d, %s", s, seqerr[s], want_seqerr[s],
                right ? "right" : "wrong");
       if (!right) errors++;
       if (counted[s] != want_counted[s]) begin
-        $display("ECO stream %0d: %0d packets counted in a class, expected %0d", s, counted[s], want_counted[s]);
+        $display("DIRECTED stream %0d: %0d packets counted in a class, expected %0d", s, counted[s], want_counted[s]);
         errors++;
       end
     end
     if (dropped != 0) begin
-      $display("ECO %0d packets counted malformed or unknown", dropped);
+      $display("DIRECTED %0d packets counted malformed or unknown", dropped);
       errors++;
     end
-    $display("ECO %0d errors", errors);
-    $display("ECO %s", errors == 0 ? "PASS" : "FAIL");
+    $display("DIRECTED %0d errors", errors);
+    $display("DIRECTED %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
 
