@@ -86,14 +86,92 @@ for {set lane 0} {$lane < 4} {incr lane} {
     hang_on_buffer "^u_rx_lane${lane}\\.capture_(rise|fall)" 10 rx_fclk$lane rx_capture_clock$lane
 }
 
+# PLACES BY QUERY
+# A clock buffer is placed on a site of the row at y, or of the lowest row from y up that reaches x, and never
+# inside a hard blockage. A partial blockage is accepted: the open tops of the reorder channels lie under one.
+# A place in the open is firm, so that legalisation moves the cells around it and not the buffer.
+proc place_on_row {inst x y {upward 0} {status FIRM}} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$upward ? [$box yMin] >= $y : $y >= [$box yMin] && $y < [$box yMax]} {
+            lappend rows [list [$box yMin] $row]
+        }
+    }
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set origin [$box xMin]
+        set site_x [expr {$origin + round(($x - $width / 2 - $origin) / double($site)) * $site}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+            continue
+        }
+        set cell [odb::Rect]
+        $cell init $site_x [$box yMin] [expr {$site_x + $width}] [$box yMax]
+        if {[hard_blockage_at $cell]} {
+            error "[$inst getName]: ([expr {$x / 1000.0}], [expr {[$box yMin] / 1000.0}]) lies in a hard blockage"
+        }
+        $inst setLocation $site_x [$box yMin]
+        $inst setPlacementStatus $status
+        return
+    }
+    error "[$inst getName]: no row site at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])[expr {$upward ? " or above" : ""}]"
+}
+
+proc hard_blockage_at {box} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0
+            && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The gap beside a macro's clock pin, between its edge and the next macro of the row. Empty when the pin does
+# not face another macro.
+proc channel_of {inst pin_x} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+    set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+    set far ""
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+            continue
+        }
+        set other_edge [expr {$west ? [$other_box xMax] : [$other_box xMin]}]
+        if {($west && $other_edge <= $edge || !$west && $other_edge >= $edge)
+            && ($far eq "" || abs($other_edge - $edge) < abs($far - $edge))} {
+            set far $other_edge
+        }
+    }
+    if {$far eq ""} {
+        return {}
+    }
+    return [list [expr {min($edge, $far)}] [expr {max($edge, $far)}]]
+}
+
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets its own strong buffer, which the tree then balances as one sink of the register
-# tree. The reorder macros have their clock pins at the closed foot of their channel, about 160 um from the
-# nearest row, so the wire from the buffer to the pin gets three times the width to keep its edges short.
+# Each SRAM clock pin gets its own strong buffer, which the tree then balances as one sink, and the wire to the
+# pin gets three times the width to keep its edges short. A macro whose pin faces a channel of the row has its
+# buffer on the first row above the row, over the middle of the channel, so that every reorder macro hangs on a
+# drop of the same length down the channel. Lower down, the channel's open top is under a partial blockage,
+# where legalisation takes no fixed cell. A macro in the open has its buffer beside the pin.
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
 set core_clock_net [[$block findBTerm core_clk] getNet]
 create_ndr -name sram_clock -width *3 -spacing *2
 set sram_index 0
+set channel_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -107,13 +185,24 @@ foreach inst [$block getInsts] {
     $clock_pin connect $net
     [$buffer findITerm A] connect $core_clock_net
     [$buffer findITerm Y] connect $net
-    set macro_box [$inst getBBox]
-    set side [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -2 * $dbu : 2 * $dbu}]
-    $buffer setLocation [expr {$pin_x + $side}] $pin_y
-    $buffer setPlacementStatus PLACED
+    set channel [channel_of $inst $pin_x]
+    if {$channel ne {}} {
+        lassign $channel x0 x1
+        set place_x [expr {($x0 + $x1) / 2 + ($pin_x < ($x0 + $x1) / 2 ? -1 : 1) * [$sram_clock_master getWidth]}]
+        place_on_row $buffer $place_x [[$inst getBBox] yMax] 1
+        dict lappend channel_buffers [list $x0 $x1] $buffer
+    } else {
+        set macro_box [$inst getBBox]
+        set side [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -2 * $dbu : 2 * $dbu}]
+        place_on_row $buffer [expr {$pin_x + $side}] $pin_y 0 PLACED
+    }
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
     assign_ndr -ndr sram_clock -net [$net getName]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "SRAM clock: %s buffer at (%.2f, %.2f), %.1f um from its pin" [$inst getName] \
+        [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}] \
+        [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu)}]]
     incr sram_index
 }
 global_connect
@@ -218,15 +307,17 @@ proc place_trunk_buffer {name input x y} {
 set port_registers {^u_downlink\.u_parser\.(beat_|dl_axis_tready)}
 set downlink_sinks {}
 set other_sinks {}
-set sram_sinks {}
+set channel_buffer_names {}
+foreach buffer [concat {*}[dict values $channel_buffers]] {
+    dict set channel_buffer_names [$buffer getName] 1
+}
 foreach iterm [$core_clock_net getITerms] {
     set name [[$iterm getInst] getName]
+    if {[dict exists $channel_buffer_names $name]} {
+        continue
+    }
     if {[string match sram_clock_buf* $name]} {
         set name [sram_of [$iterm getInst]]
-        if {[string match u_downlink.* $name]} {
-            lappend sram_sinks $iterm
-            continue
-        }
     }
     if {([string match u_downlink.* $name] || [string match u_regs.* $name]) && ![regexp $port_registers $name]} {
         lappend downlink_sinks $iterm
@@ -248,39 +339,81 @@ foreach {name sinks} [list core_clock_downlink $downlink_sinks core_clock_other 
     }
 }
 
-# REORDER SRAM CLOCKS
-# The reorder SRAM buffers stand 20 to 165 um from their clock pins, and as sinks of the downlink tree they held
-# it back by about 90 ps. They hang on a branch of their own from the root instead, along the rows to those of
-# macros 0 and 1 and down the east strip to those of macros 2 to 7, each on the nearer end. That clocks the
-# SRAMs up to 80 ps before the reorder registers, where the tree builder took them 125 ps ahead.
-# Buffer places in um, on the macro row of the floorplan.
-set sram_branches {
-    west {{190 195} {110 185} {32 160}}
-    east {{255 100} {249 10}}
-}
-set sram_net [place_trunk_buffer core_clock_sram $root_net [expr {$root_x - 6 * $dbu}] $root_y]
-set branch_ends {}
-dict for {branch places} $sram_branches {
-    set net $sram_net
-    set index 0
-    foreach place $places {
-        lassign $place x y
-        set net [place_trunk_buffer core_clock_sram_$branch[incr index] $net [expr {$x * $dbu}] [expr {$y * $dbu}]]
-    }
-    lappend branch_ends [list $net [expr {$x * $dbu}] [expr {$y * $dbu}]]
-}
-foreach iterm $sram_sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    set nearest ""
-    foreach end $branch_ends {
-        lassign $end net end_x end_y
-        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    move_pin $iterm $nearest
+    return NULL
+}
+
+# REORDER SRAM CLOCKS
+# The reorder SRAM buffers stand at the tops of their channels, each a long drop from its pin, and as sinks of
+# the downlink tree they would hold it back. They hang on a branch of their own from the root instead, a tree
+# of even branches over the channels: each node stands on the first row above the macro row, midway between
+# the two halves of the channels below it. A buffer beside the root drives the node over all channels, which
+# keeps the branch's long first wire off the root's net and so off the taps.
+set reorder_channels [lsort -integer -index 0 [dict keys $channel_buffers]]
+set row_top 0
+foreach channel $reorder_channels {
+    foreach buffer [dict get $channel_buffers $channel] {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set row_top [expr {max($row_top, [[[$iterm getInst] getBBox] yMax])}]
+            }
+        }
+    }
+}
+
+# Arguments: channels in order, name of the node. Returns the input pins that the node's parent drives, and
+# their x. A single channel needs no node: its buffers are driven from above.
+proc sram_branch_node {channels name} {
+    global channel_buffers row_top trunk_buffer
+    if {[llength $channels] == 1} {
+        lassign [lindex $channels 0] x0 x1
+        set inputs [lmap buffer [dict get $channel_buffers [lindex $channels 0]] {$buffer findITerm A}]
+        return [list $inputs [expr {($x0 + $x1) / 2}]]
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend ::trunk_nets $net
+    set half [expr {[llength $channels] / 2}]
+    lassign [sram_branch_node [lrange $channels 0 $half-1] ${name}0] west_inputs west_x
+    lassign [sram_branch_node [lrange $channels $half end] ${name}1] east_inputs east_x
+    foreach input [concat $west_inputs $east_inputs] {
+        move_pin $input $net
+    }
+    set x [expr {($west_x + $east_x) / 2}]
+    place_on_row $buffer $x $row_top 1
+    $buffer setDoNotTouch 1
+    return [list [list [$buffer findITerm A]] $x]
+}
+
+set sram_net [place_trunk_buffer core_clock_sram $root_net [expr {$root_x - 6 * $dbu}] $root_y]
+lassign [sram_branch_node $reorder_channels core_clock_sram_node] sram_inputs
+foreach input $sram_inputs {
+    move_pin $input $sram_net
+}
+
+# Each node's distance to the buffers that it drives, for the tree stage's log.
+foreach net $trunk_nets {
+    if {![string match core_clock_sram* [$net getName]]} {
+        continue
+    }
+    set driver_box [[driver_of_net $net] getBBox]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [format %.1f [expr {(abs([$box xMin] - [$driver_box xMin]) + \
+                abs([$box yMin] - [$driver_box yMin])) / double($dbu)}]]
+        }
+    }
+    puts "SRAM clock branch: [$net getName] drives loads at [join $loads {, }] um"
 }
 foreach net $trunk_nets {
     if {[$net getName] ni {core_clock_downlink core_clock_other}} {
@@ -324,14 +457,6 @@ foreach clock_port {core_clk tx_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3} {
 # The lane buffers move up from the leaves to the net that drives the leaf buffers. That keeps the transmit
 # tree plus output stage within 300 ps at the slow corner, and gives the receive capture flops hold margin out
 # of their several hundred ps of setup slack.
-proc driver_of_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
 
 for {set lane 0} {$lane < 4} {incr lane} {
     foreach name [list rx_capture_clock${lane}_buf tx_out_clock${lane}_buf] {

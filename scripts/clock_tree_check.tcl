@@ -12,37 +12,55 @@ set checked_clocks {core_clk tx_clk}
 set clock_ports {core_clk tx_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}
 
 # ONE CORNER
-# Skew is the spread of the rising-edge registers' clock arrivals, each taken midway between early and late.
-# Insertion is the latest late arrival. Macros and clock gates are left out, and so are the lane pin flops,
-# which sit on sub-trees of their own and are judged with their output stage.
-proc macro_names {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            dict set names [[$inst getMaster] getName] 1
+# Skew and insertion are taken over every sink of the clock: the register clock pins of both edges, the SRAM
+# clock pins and the lane pin flops. A clock gate is a cell of the tree, not a sink. Each sink's latency is
+# its clock arrival less the time of the edge that it takes, midway between early and late for skew, and
+# late for insertion. The clocks have no waveform of their own, so the falling edge is at half the period.
+proc sink_latencies {clock} {
+    set clock_object [get_clocks $clock]
+    set fall_time [expr {[get_property $clock_object period] / 2.0}]
+    set sinks {}
+    set counts [dict create registers 0 falling 0 macros 0]
+    foreach edge {rise fall} {
+        set pins [all_registers -${edge}_clock $clock_object -edge_triggered -clock_pins]
+        foreach pin $pins {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match ICG* $master]} {
+                continue
+            }
+            set offset [expr {$edge eq "fall" ? $fall_time : 0.0}]
+            set late [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {$late eq "" || $early eq ""} {
+                error "$clock: no clock arrival at [get_full_name $pin]"
+            }
+            set late [expr {$late - $offset}]
+            set early [expr {$early - $offset}]
+            lappend sinks [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $late]
+            if {[[[ord::get_db] findMaster $master] isBlock]} {
+                dict incr counts macros
+            } elseif {$edge eq "fall"} {
+                dict incr counts falling
+            } else {
+                dict incr counts registers
+            }
         }
     }
-    return $names
+    if {[llength $sinks] == 0} {
+        error "$clock: no sinks found"
+    }
+    return [list $sinks $counts]
 }
 
-proc register_arrivals {clock} {
-    set macros [macro_names]
-    set arrivals {}
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
+proc macro_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr count
         }
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} {
-            error "$clock: no clock arrival at [get_full_name $pin]"
-        }
-        lappend arrivals [list [expr {($early + $late) / 2.0}] $late]
     }
-    if {[llength $arrivals] == 0} {
-        error "$clock: no registers found"
-    }
-    return $arrivals
+    return $count
 }
 
 # A built tree leaves no register clock pin on the net of its clock port.
@@ -101,13 +119,20 @@ if {$corner ne ""} {
         read_spef $spef
     }
     foreach clock $checked_clocks {
-        set arrivals [register_arrivals $clock]
-        set middles [lmap item $arrivals {lindex $item 0}]
-        set lates [lmap item $arrivals {lindex $item 1}]
-        set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-        set insertion [tcl::mathfunc::max {*}$lates]
+        lassign [sink_latencies $clock] sinks counts
+        set sinks [lsort -real -index 1 $sinks]
+        set earliest [lindex $sinks 0]
+        set latest [lindex $sinks end]
+        set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+        set insertion [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 2}]]
         puts [format "CHECK_ROW %s|%s|skew|%.1f" $corner $clock $skew]
         puts [format "CHECK_ROW %s|%s|insertion|%.1f" $corner $clock $insertion]
+        puts [format "CHECK_SINKS %s|%s|%d registers, %d falling-edge flops, %d SRAM clock pins|earliest %s %.1f|latest %s %.1f" \
+            $corner $clock [dict get $counts registers] [dict get $counts falling] [dict get $counts macros] \
+            [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+        if {$clock eq "core_clk" && [dict get $counts macros] != [macro_count]} {
+            error "core_clk: [dict get $counts macros] SRAM clock pins among its sinks, [macro_count] macros in the block"
+        }
     }
     if {$corner eq "slow"} {
         foreach port $clock_ports {
@@ -122,12 +147,15 @@ if {$corner ne ""} {
 
 # TABLE
 set rows {}
+set sink_lines {}
 foreach corner_name {slow fast} {
     set output [exec env CHECK_CORNER=$corner_name CLOCK_DEF=$layout_def CLOCK_SPEF_DIR=$spef_dir \
         [info nameofexecutable] -exit [info script] 2>@1]
     foreach line [split $output \n] {
         if {[regexp {^CHECK_ROW (.*)$} $line -> fields]} {
             lappend rows [split $fields |]
+        } elseif {[regexp {^CHECK_SINKS (.*)$} $line -> fields]} {
+            lappend sink_lines [join [split $fields |] ", "]
         }
     }
 }
@@ -150,6 +178,13 @@ foreach row $rows {
     puts [format "%-6s  %-8s  %-12s  %-7s  %-5s  %s" $corner_name $clock $figure $value [format %.0f $limit] $result]
 }
 puts $rule
+puts ""
+puts "Sinks and their spread:"
+puts ""
+foreach line $sink_lines {
+    puts "- $line"
+}
+puts ""
 set expected [expr {2 * 2 * [llength $checked_clocks] + 4 + [llength $clock_ports]}]
 if {[llength $rows] != $expected} {
     puts "Clock tree check: FAIL (expected $expected figures, found [llength $rows])"
