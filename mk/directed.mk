@@ -9,7 +9,10 @@ DIRECTED_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv 
 DIRECTED_RUNS := \
     seq_clear_no_beat:restart_tb:tests/directed/seq_restart_tb.sv:clear_no_beat:tests/directed/revert_seq_clear.patch \
     seq_clear_in_packet:restart_tb:tests/directed/seq_restart_tb.sv:clear_in_packet:tests/directed/revert_seq_clear.patch \
-    seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch
+    seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch \
+    reset_ports_core_running:reset_ports_tb:tests/directed/reset_ports_tb.sv:core_running:tests/directed/revert_reset_ports.patch \
+    reset_ports_clock_stopped:reset_ports_tb:tests/directed/reset_ports_tb.sv:clock_stopped:tests/directed/revert_reset_ports.patch \
+    reset_ports_power_up:reset_ports_tb:tests/directed/reset_ports_tb.sv:power_up:tests/directed/revert_reset_ports.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))

@@ -85,6 +85,11 @@ module sennar_fhp #(
   logic              tx_rst_n_sync;
   logic [3:0]        rx_rst_n_sync;
 
+  // Port handshake registers
+  logic              ul_axis_tvalid_q;
+  logic              dl_axis_tready_q;
+  logic              reg_ack_q;
+
   // Receive lanes and their FIFOs
   logic [3:0]        rx_wr_en;
   logic [3:0][32:0]  rx_wr_data;
@@ -208,6 +213,14 @@ module sennar_fhp #(
     .test_mode (test_mode),
     .rst_n_o   (rx_rst_n_sync[3])
   );
+
+  // PORT HANDSHAKES
+  // The handshake registers clear only at a core_clk edge, and core_clk may be stopped through a reset. Each
+  // is therefore gated with the synchronised reset, which falls with core_rst_n, so that no port takes a
+  // transfer from the fall until the core is out of reset.
+  assign ul_axis_tvalid = ul_axis_tvalid_q & core_rst_n_sync;
+  assign dl_axis_tready = dl_axis_tready_q & core_rst_n_sync;
+  assign reg_ack = reg_ack_q & core_rst_n_sync;
 
   // RECEIVE LANES
   // PRBS_PER_SYMBOL reaches the lanes without a synchroniser, because it may
@@ -420,7 +433,7 @@ module sennar_fhp #(
     .ul_axis_tdata  (ul_axis_tdata),
     .ul_axis_tkeep  (ul_axis_tkeep),
     .ul_axis_tlast  (ul_axis_tlast),
-    .ul_axis_tvalid (ul_axis_tvalid),
+    .ul_axis_tvalid (ul_axis_tvalid_q),
     .ul_axis_tready (ul_axis_tready),
     .ul_drop        (ul_drop_inc),
     .ul_packets     (ul_packets_inc)
@@ -451,7 +464,7 @@ module sennar_fhp #(
     .dl_axis_tkeep    (dl_axis_tkeep),
     .dl_axis_tlast    (dl_axis_tlast),
     .dl_axis_tvalid   (dl_axis_tvalid),
-    .dl_axis_tready   (dl_axis_tready),
+    .dl_axis_tready   (dl_axis_tready_q),
     .strobe           (strobe),
     .cur_sym          (cur_sym),
     .time_valid       (time_valid),
@@ -675,7 +688,7 @@ module sennar_fhp #(
     .reg_wr              (reg_wr),
     .reg_addr            (reg_addr[11:2]),
     .reg_wdata           (reg_wdata),
-    .reg_ack             (reg_ack),
+    .reg_ack             (reg_ack_q),
     .reg_rdata           (reg_rdata),
     .ul_enable           (ul_enable),
     .dl_enable           (dl_enable),
