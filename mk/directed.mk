@@ -12,7 +12,9 @@ DIRECTED_RUNS := \
     seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch \
     reset_ports_core_running:reset_ports_tb:tests/directed/reset_ports_tb.sv:core_running:tests/directed/revert_reset_ports.patch \
     reset_ports_clock_stopped:reset_ports_tb:tests/directed/reset_ports_tb.sv:clock_stopped:tests/directed/revert_reset_ports.patch \
-    reset_ports_power_up:reset_ports_tb:tests/directed/reset_ports_tb.sv:power_up:tests/directed/revert_reset_ports.patch
+    reset_ports_power_up:reset_ports_tb:tests/directed/reset_ports_tb.sv:power_up:tests/directed/revert_reset_ports.patch \
+    tx_reset_idle:tx_reset_tb:tests/directed/tx_reset_tb.sv:idle:tests/directed/revert_tx_reset.patch \
+    tx_reset_playing:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/revert_tx_reset.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))

@@ -3,7 +3,7 @@ module fhp_tx_ddr_out #(
   parameter int WIDTH = 6
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_n,       // synchronised, asserted at once
   input  logic [WIDTH-1:0] high_data,   // shown while clk is high
   input  logic [WIDTH-1:0] low_data,    // shown while clk is low
   output logic [WIDTH-1:0] pin
@@ -30,6 +30,10 @@ module fhp_tx_ddr_out #(
     fall_q <= low_hold ^ rise_q;
   end
 
-  assign pin = rise_q ^ fall_q;
+  // RESET GATE
+  // The rising flops clear only at a clock edge and the falling ones follow them half a period later, so every
+  // pin is gated with the reset, which falls at once. The gate follows the XOR alike on every bit, the
+  // forwarded clock included, so the lane's pins keep matched cells.
+  assign pin = (rise_q ^ fall_q) & {WIDTH{rst_n}};
 
 endmodule
