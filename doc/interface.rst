@@ -152,7 +152,8 @@ sends idle between the last element of a symbol and the first element of the nex
 ``tx_rst_n`` is asserted, and while the core is in reset. If its FIFO runs empty inside a symbol,
 it sends a zero element pair (eight clock cycles) and counts ``TX_UNDERFLOW[i]``. ``tx_fclk<i>``
 is ``tx_clk`` forwarded, high in the first half of each period, and every data and frame pin
-switches within 100 ps of its edges.
+switches within 100 ps of its edges. From the assertion of ``tx_rst_n`` until the transmit side is
+out of reset, ``tx_fclk<i>`` is held low and the lane's data and frame pins are 0.
 
 Block floating point
 --------------------
