@@ -42,7 +42,16 @@ foreach lane {0 1 2 3} {
     # launched on the falling edge to its falling edge, so the opposite pairs are not real checks.
     set_false_path -rise_from [get_clocks tx_clk] -fall_to [get_clocks tx_fclk$lane]
     set_false_path -fall_from [get_clocks tx_clk] -rise_to [get_clocks tx_fclk$lane]
+    # The gate at each pin holds it low in transmit reset. Its reset input rises only at a tx_clk edge where
+    # both flops of the pin hold the same level, so the pin does not move with it, and the path from the
+    # synchroniser through the gate is not a real check. The directed transmit reset runs assert the equal
+    # flops at every release.
+    set_false_path -from [get_cells u_tx_reset_sync.sync_q*] -to $pins
 }
+
+# The pin gates take the output of the transmit reset synchroniser, a flop on tx_clk, and the timer would also
+# trace the forwarded clocks through it. They come from the output flops alone, so tx_clk stops there.
+set_sense -type clock -stop_propagation [get_pins u_tx_reset_sync.sync_q*/Q*]
 
 # MAC STREAMS
 set core_outside [at_mean_arrival core_clk]

@@ -474,9 +474,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # TRANSMIT OUTPUT STAGE CELLS
-# The output flops, their XOR and the port buffer take the SLVT cells of the same footprints, in all lanes
-# alike. The forwarded clock and the data pass the same cells but may switch through opposite edges and the
-# other XOR input, and the faster cells narrow that spread. A scan input on a flop output gets a buffer of its
+# The output flops, their XOR, the reset gate and the port buffer take the SLVT cells of the same footprints,
+# in all lanes alike. The forwarded clock and the data pass the same cells but may switch through opposite
+# edges and the other XOR input, and the faster cells narrow that spread. A scan input on a flop output gets a buffer of its
 # own beside the flop, so that hold repair can pad the chain, and the wire to the next flop of the chain
 # leaves the matched net.
 proc slvt_master {master_name} {
@@ -516,9 +516,18 @@ for {set lane 0} {$lane < 4} {incr lane} {
             set inst [$load getInst]
             if {[$load isInputSignal] && [string match XOR* [[$inst getMaster] getName]]} {
                 lappend stage $inst
-                foreach pin_load [[[$inst findITerm Y] getNet] getITerms] {
-                    if {[$pin_load isInputSignal]} {
-                        lappend stage [$pin_load getInst]
+                foreach xor_load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {![$xor_load isInputSignal]} {
+                        continue
+                    }
+                    set gate [$xor_load getInst]
+                    lappend stage $gate
+                    if {[$gate findITerm Y] ne "NULL"} {
+                        foreach pin_load [[[$gate findITerm Y] getNet] getITerms] {
+                            if {[$pin_load isInputSignal]} {
+                                lappend stage [$pin_load getInst]
+                            }
+                        }
                     }
                 }
             }

@@ -75,6 +75,8 @@ set channel_density 50.0               ;# percent, in that open top
 set pin_layer_side M4
 set pin_layer_north M5
 set lane_pin_pitch 0.96
+set receive_pad_buffer BUFx2_ASAP7_75t_R
+set receive_pad_count 3               ;# buffers ahead of each receive port buffer, for shift hold at FF
 
 set signal_layers M1-M7
 set reserved_layer M7

@@ -14,7 +14,8 @@ DIRECTED_RUNS := \
     reset_ports_clock_stopped:reset_ports_tb:tests/directed/reset_ports_tb.sv:clock_stopped:tests/directed/revert_reset_ports.patch \
     reset_ports_power_up:reset_ports_tb:tests/directed/reset_ports_tb.sv:power_up:tests/directed/revert_reset_ports.patch \
     tx_reset_idle:tx_reset_tb:tests/directed/tx_reset_tb.sv:idle:tests/directed/revert_tx_reset.patch \
-    tx_reset_playing:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/revert_tx_reset.patch
+    tx_reset_playing:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/revert_tx_reset.patch \
+    tx_reset_release:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/fault_tx_release.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))

@@ -1,6 +1,7 @@
 # LANE CELLS
 # Every pin of a lane must reach its flops through the same cells: the transmit pins back through the output
-# buffer and the XOR, the receive pins forward to their capture flops. The check reads the routed layout.
+# buffer, the reset gate and the XOR, the receive pins forward to their capture flops. The gate's reset input
+# is shown as the transmit reset and not traced further. The check reads the routed layout.
 # LANE_CELLS_DEF names another DEF instead, which is read as it stands and builds nothing.
 LANE_CELLS_DEF ?=
 LANE_CELLS_DIR ?= $(ROUTE_DIR)
@@ -14,10 +15,10 @@ lane-cells-check: $(LANE_CELLS_NEEDS)
 	@mkdir -p $(LANE_CELLS_DIR)
 	@$(LANE_CELLS) $(LANE_CELLS_LAYOUT) | tee $(LANE_CELLS_DIR)/lane_cells.txt; exit $${PIPESTATUS[0]}
 
-# Damaged copies, one at a time: the XOR of tx_fclk0 made an XNOR, an inverter master on the first cell after
-# rx_d1[2], the output buffer of tx_d2[1] one drive up, and the pin tx_d3[0] left out. The first three must
-# fail and the last must stop as unreadable. Each copy is deleted after its run.
-LANE_CELLS_CASES := fclk_xnor rx_inverter tx_drive pin_missing
+# Damaged copies, one at a time: the XOR of tx_fclk0 made an XNOR, the reset gate of tx_d1[3] one drive up,
+# an inverter master on the first cell after rx_d1[2], the output buffer of tx_d2[1] one drive up, and the pin
+# tx_d3[0] left out. The first four must fail and the last must stop as unreadable. Each copy is deleted after its run.
+LANE_CELLS_CASES := fclk_xnor gate_drive rx_inverter tx_drive pin_missing
 
 lane-cells-check-cases: $(LANE_CELLS_NEEDS)
 	@mkdir -p $(LANE_CELLS_DIR)/lane_cells_cases

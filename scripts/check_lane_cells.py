@@ -11,6 +11,8 @@ import defread
 LANES = 4
 NIBBLE = 4
 DEPTH_MAX = 8                       # cells from a pin before a trace gives up
+TRANSMIT_RESET = "u_tx_reset_sync.sync_q"    # the flop whose output gates the transmit pins
+RESET_DEPTH_MAX = 24                # cells from a gate back to the synchroniser, through its buffer tree
 
 
 class Unreadable(Exception):
@@ -163,11 +165,35 @@ class Netlist:
             if (component, pin) not in self.net_of:
                 problems.append('%s/%s unconnected' % (component, pin))
                 branches.append((pin, 'open'))
+            elif self.reset_behind(self.net_of[(component, pin)]):
+                branches.append((pin, 'transmit reset'))
             else:
                 branches.append((pin, self.source(self.net_of[(component, pin)], depth + 1, problems, flops)))
         if len(branches) == 1:
             return '%s < %s' % (text, branches[0][1])
         return '%s < (%s)' % (text, ', '.join('%s: %s' % branch for branch in branches))
+
+    # The gate at a transmit pin takes the transmit reset, which the lane shares and repair buffers as it needs.
+    # A net is that reset when every flop behind it is the transmit reset synchroniser's last flop.
+    def reset_behind(self, net):
+        flops = set()
+        self.flops_behind(net, 1, flops)
+        return bool(flops) and all(flop.startswith(TRANSMIT_RESET) for flop in flops)
+
+    def flops_behind(self, net, depth, flops):
+        drivers = self.drivers(net)
+        if len(drivers) != 1 or drivers[0][0] == 'PIN':
+            return
+        component = drivers[0][0]
+        cell = self.cell(component)
+        if cell.kind == 'flop':
+            flops.add(component)
+        elif cell.kind in ('latch', 'clock gate') or depth == RESET_DEPTH_MAX:
+            flops.add('?')
+        else:
+            for pin in cell.inputs:
+                if (component, pin) in self.net_of:
+                    self.flops_behind(self.net_of[(component, pin)], depth + 1, flops)
 
     # Forward from a net to the flops it feeds, through buffers and inverters only.
     def loads(self, net, depth, problems, flops):

@@ -122,6 +122,10 @@ proc transmit_figures {lane} {
     set figures {}
     foreach min_max {max min} {
         foreach end [find_timing_paths -to $ports -path_delay $min_max -group_path_count 1000 -endpoint_path_count 8] {
+            # The paths from the transmit reset through the pin gates are false and carry no check.
+            if {[$end target_clk] eq "NULL"} {
+                continue
+            }
             set data [ps [$end data_arrival_time]]
             set clock [ps [$end target_clk_arrival]]
             set credit [expr {abs([ps [$end check_crpr]])}]

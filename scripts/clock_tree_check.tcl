@@ -84,6 +84,10 @@ proc output_stage_arrival {lane} {
     set latest 0.0
     set ports [get_ports "tx_d${lane}[*] tx_frm${lane}"]
     foreach end [find_timing_paths -to $ports -path_delay max -group_path_count 1000 -endpoint_path_count 8] {
+        # The paths from the transmit reset through the pin gates are false and carry no check.
+        if {[$end target_clk] eq "NULL"} {
+            continue
+        }
         set edge_time [[$end target_clk_edge] time]
         set data [expr {([$end data_arrival_time] - $edge_time) * 1e12}]
         set clock [expr {([$end target_clk_arrival] - $edge_time) * 1e12}]

@@ -46,13 +46,30 @@ def threshold(master):
 
 
 # CASES
+def pin_gate(text, pin):
+    output = instance_on(text, pin, 'Y')
+    gate = instance_on(text, net_at(text, output, 'A'), 'Y')
+    if not master_of(text, gate).startswith('AND2'):
+        sys.exit('%s is %s, not an AND' % (gate, master_of(text, gate)))
+    return gate
+
+
 def fclk_xnor(text):
-    output = instance_on(text, 'tx_fclk0', 'Y')
-    stage = instance_on(text, net_at(text, output, 'A'), 'Y')
-    master = master_of(text, stage)
-    if not master.startswith('XOR2'):
-        sys.exit('%s is %s, not an XOR' % (stage, master))
-    return set_master(text, stage, master.replace('XOR2', 'XNOR2', 1))
+    gate = pin_gate(text, 'tx_fclk0')
+    for pin in ('A', 'B'):
+        drivers = [component for component, name in net_connections(text, net_at(text, gate, pin))
+                   if component != 'PIN' and name == 'Y']
+        if len(drivers) == 1 and master_of(text, drivers[0]).startswith('XOR2'):
+            master = master_of(text, drivers[0])
+            return set_master(text, drivers[0], master.replace('XOR2', 'XNOR2', 1))
+    sys.exit('no XOR behind ' + gate)
+
+
+def gate_drive(text):
+    gate = pin_gate(text, 'tx_d1[3]')
+    master = master_of(text, gate)
+    drive = 'AND2x4' if master.startswith('AND2x2') else 'AND2x2'
+    return set_master(text, gate, drive + master[master.index('_'):])
 
 
 def rx_inverter(text):
@@ -76,7 +93,7 @@ def pin_missing(text):
     return re.sub(r'^PINS \d+ ;', 'PINS %d ;' % (pins - 1), text, count=1, flags=re.M)
 
 
-CASES = {'fclk_xnor': fclk_xnor, 'rx_inverter': rx_inverter, 'tx_drive': tx_drive, 'pin_missing': pin_missing}
+CASES = {'fclk_xnor': fclk_xnor, 'gate_drive': gate_drive, 'rx_inverter': rx_inverter, 'tx_drive': tx_drive, 'pin_missing': pin_missing}
 
 
 def main():

@@ -41,6 +41,10 @@ proc transmit_figures {lane} {
     foreach min_max {max min} {
         set ends [find_timing_paths -to $ports -path_delay $min_max -group_path_count 1000 -endpoint_path_count 8]
         foreach end $ends {
+            # The paths from the transmit reset through the pin gates are false and carry no check.
+            if {[$end target_clk] eq "NULL"} {
+                continue
+            }
             set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
             set data [expr {[$end data_arrival_time] * 1e12}]
             set clock [expr {[$end target_clk_arrival] * 1e12}]

@@ -152,6 +152,23 @@ module tx_reset_tb;
     end
   end
 
+  // RELEASE OF THE PIN GATE
+  // The constraints leave the path from the transmit reset synchroniser through the pin gates untimed. That
+  // holds only if the synchroniser's output rises at a tx_clk edge where both flops of every pin hold the same
+  // level, so that no pin moves with it. Checked at every release.
+  int releases = 0;
+  wire gate_reset = dut.u_tx_reset_sync.rst_n_o;
+
+  always @(posedge gate_reset) begin
+    releases++;
+    if (dut.u_tx_lane0.u_out.rise_q !== dut.u_tx_lane0.u_out.fall_q
+        || dut.u_tx_lane1.u_out.rise_q !== dut.u_tx_lane1.u_out.fall_q
+        || dut.u_tx_lane2.u_out.rise_q !== dut.u_tx_lane2.u_out.fall_q
+        || dut.u_tx_lane3.u_out.rise_q !== dut.u_tx_lane3.u_out.fall_q) begin
+      error("transmit reset released with a pin's output flops at different levels");
+    end
+  end
+
   // Totals over the case.
   int total_nibbles = 0;
   int total_frames = 0;
@@ -366,6 +383,8 @@ module tx_reset_tb;
 
     $display("DIRECTED %0d resets: %0d non-zero nibbles in %0d of them (%0d with frame bit 1), tx_fclk high in %0d",
              RESETS, total_nibbles, resets_with_nibbles, total_frames, resets_fclk);
+    $display("DIRECTED %0d releases of the pin gate checked", releases);
+    if (releases < RESETS) error($sformatf("%0d releases of the pin gate seen, expected at least %0d", releases, RESETS));
     $display("DIRECTED %0d errors", errors);
     $display("DIRECTED %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
