@@ -9,7 +9,9 @@ DIRECTED_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv 
 DIRECTED_RUNS := \
     seq_clear_no_beat:restart_tb:tests/directed/seq_restart_tb.sv:clear_no_beat:tests/directed/revert_seq_clear.patch \
     seq_clear_in_packet:restart_tb:tests/directed/seq_restart_tb.sv:clear_in_packet:tests/directed/revert_seq_clear.patch \
-    seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch
+    seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch \
+    elapsed_reset_values:class_time_tb:tests/directed/class_time_tb.sv:elapsed_reset_values:tests/directed/revert_elapsed_width.patch \
+    elapsed_long_symbols:class_time_tb:tests/directed/class_time_tb.sv:elapsed_long_symbols:tests/directed/revert_elapsed_width.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))

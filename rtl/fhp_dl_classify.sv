@@ -12,7 +12,7 @@ module fhp_dl_classify
   // SYMBOL TIME AND LOCKS
   input  logic [23:0] cur_sym,
   input  logic        time_valid,
-  input  logic [15:0] elapsed,
+  input  logic [16:0] elapsed,
   input  logic [1:0]  lock,
   input  logic [15:0] lead,
   input  logic [15:0] symbol_len0,
@@ -43,7 +43,7 @@ module fhp_dl_classify
   logic [11:0] sample_subframe;
   logic [10:0] sample_slot;
   logic        sample_valid;
-  logic [15:0] sample_elapsed;
+  logic [16:0] sample_elapsed;
   logic [1:0]  sample_lock;
   logic [15:0] sample_len;
   logic [16:0] sample_len_two;    // len(N) + len(N+1)

@@ -28,7 +28,7 @@ module fhp_dl_parser
   // SYMBOL TIME AND BUFFER STATE
   input  logic [23:0]      cur_sym,
   input  logic             time_valid,
-  input  logic [15:0]      elapsed,
+  input  logic [16:0]      elapsed,
   input  logic [1:0]       lock,
   input  logic             init_done,
 

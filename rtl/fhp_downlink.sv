@@ -19,7 +19,7 @@ module fhp_downlink
   input  logic             strobe,
   input  logic [23:0]      cur_sym,
   input  logic             time_valid,
-  input  logic [15:0]      elapsed,
+  input  logic [16:0]      elapsed,
 
   // CONFIGURATION
   input  logic             dl_enable,

@@ -10,7 +10,7 @@ module fhp_symtime (
   output logic        strobe,
   output logic [23:0] cur_sym,
   output logic        time_valid,
-  output logic [15:0] elapsed
+  output logic [16:0] elapsed
 );
 
   logic        strobe_in;
@@ -56,6 +56,8 @@ module fhp_symtime (
   );
 
   // CORE SIDE
+  // elapsed saturates at 131,071, above the sum of any two symbol lengths, so a saturated count still
+  // makes every packet for N+1 or N+2 late.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       strobe <= 1'b0;
@@ -72,8 +74,8 @@ module fhp_symtime (
         if (!core_link_up) begin
           time_valid <= 1'b0;
         end
-        if (elapsed != 16'hFFFF) begin
-          elapsed <= elapsed + 16'd1;
+        if (elapsed != 17'h1FFFF) begin
+          elapsed <= elapsed + 17'd1;
         end
       end
     end

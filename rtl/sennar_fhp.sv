@@ -122,7 +122,7 @@ module sennar_fhp #(
   logic              strobe;
   logic [23:0]       cur_sym;
   logic              time_valid;
-  logic [15:0]       elapsed;
+  logic [16:0]       elapsed;
 
   // Transmit FIFOs and lanes
   logic [3:0]        tx_wr_en;

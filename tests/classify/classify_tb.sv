@@ -21,7 +21,7 @@ module classify_tb;
   logic strobe = 1'b0;
   logic [23:0] cur_sym = '0;
   logic time_valid = 1'b0;
-  logic [15:0] elapsed = '0;
+  logic [16:0] elapsed = '0;
   logic [15:0] lead = 16'd5;
   wire init_done;
   wire [7:0] lat_last;
@@ -162,7 +162,7 @@ module classify_tb;
   task automatic next_cycle();
     @(negedge core_clk);
     strobe = 1'b0;
-    if (elapsed != 16'hFFFF) elapsed = elapsed + 16'd1;
+    if (elapsed != 17'h1FFFF) elapsed = elapsed + 17'd1;
   endtask
 
   task automatic give_strobe(symbol_time_t n);

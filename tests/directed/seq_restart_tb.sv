@@ -37,7 +37,7 @@ module restart_tb;
     .strobe (1'b0),
     .cur_sym (24'd0),
     .time_valid (1'b0),
-    .elapsed (16'd0),
+    .elapsed (17'd0),
     .dl_enable,
     .prbs_per_symbol (9'(PRBS)),
     .range_limit (~12'(PRBS)),

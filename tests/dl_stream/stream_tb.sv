@@ -22,7 +22,11 @@ module stream_tb;
   logic strobe = 1'b0;
   logic [23:0] cur_sym = '0;
   logic time_valid = 1'b0;
+`ifdef PARENT_RTL
   logic [15:0] elapsed = '0;
+`else
+  logic [16:0] elapsed = '0;
+`endif
   wire init_done;
   wire [7:0] lat_last;
   wire [7:0] lat_max;
@@ -232,7 +236,7 @@ module stream_tb;
 
   task automatic strobe_step();
     strobe = 1'b0;
-    if (elapsed != 16'hFFFF) elapsed = elapsed + 16'd1;
+    if (!(&elapsed)) elapsed = elapsed + 1'b1;
     if (cycle >= next_strobe) begin
       cur_sym = symbol_add(cur_sym, 1);
       strobe = 1'b1;
