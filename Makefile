@@ -45,7 +45,7 @@ help:
 	@echo "make mutant-survivors  the survivors of the release 1.1 mutant check, each killed, proved or listed"
 	@echo "make classify-check  downlink classes decided around a strobe against the reference model"
 	@echo "make classify-check-cases  classifier copies with a late index of N, each of which must fail"
-	@echo "make dl-stream-check  dl_axis beats under stalls and back-pressure, and every cycle against the parent RTL"
+	@echo "make dl-stream-check  dl_axis beats under stalls and back-pressure, and every cycle against the parent RTL with the present classifier"
 	@echo "make dl-stream-check-cases  parser copies that the stream check must fail"
 
 # TOOLS AND STAGES

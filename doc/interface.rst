@@ -345,14 +345,15 @@ The lock of a parity is set while a symbol of that parity plays (see Reorder buf
 Symbol N+1 has symbolId 0 when N has symbolId 13. A packet for symbol N+3 while N plays is
 therefore early and never overwrites the data of N+1, which shares its parity.
 
-A packet is classified once, from the symbol time and locks sampled a few cycles after its
-header, and keeps its class. The PRBs of an on-time packet are written to the reorder buffer with the
-tag of P. Early and late packets are read and discarded. A packet counts once, at its end, in exactly one of
-``DL_EARLY[s]``, ``DL_ONTIME[s]`` and ``DL_LATE[s]``. If a PRB of an on-time packet finds its parity
-locked, or finds that its symbol is no longer one or two symbols ahead of the playing one, that PRB
-and the rest of the packet are discarded without stalling ``dl_axis``, and the packet counts late.
-The second rule matters when ``dl_axis`` pauses inside a packet for longer than a whole playout
-pass, which the protocol model showed (see the plan, section Reorder protocol models).
+A packet is classified once, from the symbol time, elapsed count and locks of its header check, the core
+cycle after the one in which its third beat is taken, and keeps its class. The PRBs of an on-time packet
+are written to the reorder buffer with the tag of P. Early and late packets are read and discarded. A
+packet counts once, at its end, in exactly one of ``DL_EARLY[s]``, ``DL_ONTIME[s]`` and ``DL_LATE[s]``.
+If a PRB of an on-time packet finds its parity locked, or finds that its symbol is no longer one or two
+symbols ahead of the playing one, that PRB and the rest of the packet are discarded without stalling
+``dl_axis``, and the packet counts late. The second rule matters when ``dl_axis`` pauses inside a packet
+for longer than a whole playout pass, which the protocol model showed (see the plan, section Reorder
+protocol models).
 
 Short and long packets
 ~~~~~~~~~~~~~~~~~~~~~~

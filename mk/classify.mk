@@ -1,7 +1,8 @@
 # DOWNLINK CLASSIFICATION AT THE STROBE
-# Packets whose beat 1 is taken in the cycle before a strobe, in the strobe cycle and in the cycle after it,
-# for P one to three symbols after the symbol playing before the strobe, with the lock of the new symbol's
-# parity rising at that strobe. Each class is checked against the reference model at every period.
+# Packets whose header check, the cycle whose symbol time the class follows, is the cycle before a strobe,
+# the strobe cycle or the cycle after it, for P one to three symbols after the symbol playing before the
+# strobe, with the lock of the new symbol's parity rising at that strobe. Each class is checked against the
+# reference model at every period.
 CLASSIFY_DIR := build/classify
 CLASSIFY_PERIODS ?= 0.8 0.9412
 DOWNLINK_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x64.sv
@@ -37,9 +38,9 @@ classify-check:
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
 
-# Copies of the classifier in which all indices of N (lag_all), or only the two wrapped ones (lag_wrap), reach
-# the distance a cycle late, so that a packet decided in the strobe cycle meets the new lock with the old N.
-# Every run of both must fail, and by a class taken in the strobe cycle.
+# Copies of the classifier in which the index of N reaches every test of the distance a cycle late (lag_all),
+# or only the tests of a wrapped distance (lag_wrap), so that a packet decided in the strobe cycle meets the
+# new lock with the old N. Every run of both must fail, and by a class taken in the strobe cycle.
 CLASSIFY_LAG_COPIES := lag_all lag_wrap
 
 classify-check-cases:
@@ -70,9 +71,14 @@ classify-check-cases:
 # dl_axis beats held steady, toggled every cycle, at random and in long stalls, with noise on every idle
 # cycle and back-pressure from the reorder side. The bench checks every PRB record and end record against the
 # packets taken, and writes the downlink's outputs in every cycle, which must equal those of the parent RTL.
+# The parent runs with the present classifier, started at the last header beat and given the held packet
+# time as the present parser does, because the class and all that follows from it depend on when the symbol
+# time is sampled.
 DL_STREAM_DIR := build/dl_stream
 DL_STREAM_PARENT ?= 1a273dc
 DL_STREAM_BENCH := model/fhp_ref_pkg.sv tests/dl_stream/stream_tb.sv
+DL_STREAM_CLASS_START := s/^    \.start(at_beat1),$$/    .start(at_beat2),/; \
+    s/^    \.packet_time({beat_bytes\[1\], beat_bytes\[2\], beat_bytes\[3\]}),$$/    .packet_time(packet_tag),/
 
 # Arguments: file list of the RTL, run folder, name, further simulator arguments. Sets verdict.
 define dl_stream_run
@@ -105,6 +111,11 @@ $(DL_STREAM_DIR)/parent/files.f: FORCE
 	@for file in $$(git show $(DL_STREAM_PARENT):rtl/files.f); do \
 	    git show $(DL_STREAM_PARENT):$$file > $(@D)/$$file || exit 1; \
 	done
+	@cp rtl/fhp_dl_classify.sv $(@D)/rtl/
+	@sed -i '$(DL_STREAM_CLASS_START)' $(@D)/rtl/fhp_dl_parser.sv
+	@grep -q '^    \.start(at_beat2),$$' $(@D)/rtl/fhp_dl_parser.sv && \
+	    grep -q '^    \.packet_time(packet_tag),$$' $(@D)/rtl/fhp_dl_parser.sv || \
+	    { echo "dl-stream parent: the classifier start did not apply"; exit 1; }
 	@git show $(DL_STREAM_PARENT):rtl/files.f | sed 's#^rtl/#$(@D)/rtl/#' > $@
 
 dl-stream-parent: $(DL_STREAM_DIR)/parent/files.f

@@ -11,7 +11,11 @@ DIRECTED_RUNS := \
     seq_clear_in_packet:restart_tb:tests/directed/seq_restart_tb.sv:clear_in_packet:tests/directed/revert_seq_clear.patch \
     seq_wrong_after_restart:restart_tb:tests/directed/seq_restart_tb.sv:wrong_after_restart:tests/directed/revert_seq_clear.patch \
     elapsed_reset_values:class_time_tb:tests/directed/class_time_tb.sv:elapsed_reset_values:tests/directed/revert_elapsed_width.patch \
-    elapsed_long_symbols:class_time_tb:tests/directed/class_time_tb.sv:elapsed_long_symbols:tests/directed/revert_elapsed_width.patch
+    elapsed_long_symbols:class_time_tb:tests/directed/class_time_tb.sv:elapsed_long_symbols:tests/directed/revert_elapsed_width.patch \
+    class_pause_late:class_time_tb:tests/directed/class_time_tb.sv:class_pause_late:tests/directed/revert_class_sample.patch \
+    class_pause_lock:class_time_tb:tests/directed/class_time_tb.sv:class_pause_lock:tests/directed/revert_class_sample.patch \
+    class_lead_edge:class_time_tb:tests/directed/class_time_tb.sv:class_lead_edge:tests/directed/revert_class_sample.patch \
+    class_back_to_back:class_time_tb:tests/directed/class_time_tb.sv:class_back_to_back:tests/directed/revert_class_sample.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))

@@ -6,8 +6,8 @@ module fhp_dl_classify
   input  logic        rst_n,
 
   // PACKET
-  input  logic        start,
-  input  logic [23:0] packet_time,
+  input  logic        start,          // last header beat
+  input  logic [23:0] packet_time,    // held from beat 1 until the next packet's beat 1
 
   // SYMBOL TIME AND LOCKS
   input  logic [23:0] cur_sym,
@@ -18,35 +18,51 @@ module fhp_dl_classify
   input  logic [15:0] symbol_len0,
   input  logic [15:0] symbol_len,
 
-  // RESULT, FOUR CYCLES AFTER START
+  // RESULT, FROM THE THIRD CYCLE AFTER START
   output logic        early,
   output logic        ontime,
   output logic        late
 );
 
-  localparam int HALF_CYCLE = SYMBOL_CYCLE / 2;
+  localparam logic signed [18:0] CYCLE = 19'(SYMBOL_CYCLE);
+  localparam logic signed [18:0] HALF = 19'(SYMBOL_CYCLE / 2);
 
-  // The symbol count ((frame * 10 + subframe) * 2 + slot) * 14 + symbol is formed as
-  // (frame * 10 + subframe) * 28 + slot_part, over two stages.
-  function automatic logic [11:0] subframe_part(logic [11:0] frame_subframe);
-    return 12'(frame_subframe[11:4] * 10 + frame_subframe[3:0]);
+  // The symbol count ((frame * 10 + subframe) * 2 + slot) * 14 + symbol as a sum of shifted fields,
+  // so that it maps to one carry-save tree.
+  function automatic logic [16:0] symbol_index(logic [23:0] t);
+    logic [16:0] frame;
+    logic [16:0] subframe;
+    logic [16:0] slot;
+    logic [16:0] symbol;
+    frame = 17'(t[23:16]);
+    subframe = 17'(t[15:12]);
+    slot = 17'(t[11:6]);
+    symbol = 17'(t[5:0]);
+    return (frame << 8) + (frame << 4) + (frame << 3) + (subframe << 4) + (subframe << 3) + (subframe << 2)
+           + (slot << 3) + (slot << 2) + (slot << 1) + symbol;
   endfunction
 
-  function automatic logic [10:0] slot_part(logic [11:0] slot_symbol);
-    return 11'(slot_symbol[11:6] * 14 + slot_symbol[5:0]);
-  endfunction
+  // PACKET SYMBOL
+  logic [16:0] packet_index;
 
-  // SYMBOL CONTEXT
-  // Every context figure comes from one sample of the symbol time and the locks, so a strobe
-  // never mixes two symbols into one classification. The wrapped indices of N are formed in the
-  // same stages as N's own index and switch with it and with its lock.
-  logic [11:0] sample_subframe;
-  logic [10:0] sample_slot;
-  logic        sample_valid;
-  logic [16:0] sample_elapsed;
-  logic [1:0]  sample_lock;
-  logic [15:0] sample_len;
-  logic [16:0] sample_len_two;    // len(N) + len(N+1)
+  always_ff @(posedge clk) begin
+    packet_index <= symbol_index(packet_time);
+  end
+
+  // SYMBOL SAMPLE
+  // These stages load in every cycle, and the class taken two cycles after start reads the symbol time,
+  // elapsed count and locks of the start cycle. Every figure comes from that one sample, so a strobe
+  // never mixes two symbols into one class.
+  logic [16:0]        sample_index;
+  logic signed [18:0] remaining_one;    // len(N) - elapsed
+  logic signed [18:0] remaining_two;    // len(N) + len(N+1) - elapsed
+  logic [1:0]         sample_lock;
+  logic               sample_valid;
+  logic [15:0]        length_now;
+  logic [15:0]        length_next;
+
+  assign length_now = (cur_sym[5:0] == 6'd0) ? symbol_len0 : symbol_len;
+  assign length_next = (cur_sym[5:0] == 6'd13) ? symbol_len0 : symbol_len;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,122 +73,51 @@ module fhp_dl_classify
   end
 
   always_ff @(posedge clk) begin
-    sample_subframe <= subframe_part(cur_sym[23:12]);
-    sample_slot <= slot_part(cur_sym[11:0]);
-    sample_elapsed <= elapsed;
+    sample_index <= symbol_index(cur_sym);
+    remaining_one <= 19'(length_now) - 19'(elapsed);
+    remaining_two <= 19'(length_now) + 19'(length_next) - 19'(elapsed);
     sample_lock <= lock;
-    sample_len <= (cur_sym[5:0] == 6'd0) ? symbol_len0 : symbol_len;
-    sample_len_two <= (cur_sym[5:0] == 6'd0 || cur_sym[5:0] == 6'd13) ? 17'(symbol_len0) + 17'(symbol_len)
-                                                                       : 17'(symbol_len) + 17'(symbol_len);
   end
 
-  logic [16:0]        context_index;
-  logic signed [18:0] remaining_one;
-  logic signed [18:0] remaining_two;
-  logic               context_valid;
-  logic [1:0]         context_lock;
+  // DISTANCE AND LATENESS
+  // packet_index has been formed by now, because beat 1 comes at least a cycle before start.
+  logic signed [18:0] distance_raw;     // P - N, before the modulo
+  logic               late_one;
+  logic               late_two;
+  logic               class_lock;
+  logic               class_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      context_valid <= 1'b0;
+      class_valid <= 1'b0;
     end else begin
-      context_valid <= sample_valid;
+      class_valid <= sample_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    context_index <= 17'(sample_subframe * 28) + 17'(sample_slot);
-    remaining_one <= 19'(sample_len) - 19'(sample_elapsed);
-    remaining_two <= 19'(sample_len_two) - 19'(sample_elapsed);
-    context_lock <= sample_lock;
-  end
-
-  logic [16:0]        now_index;
-  logic signed [18:0] now_up;     // now_index less the symbol cycle
-  logic signed [18:0] now_down;   // now_index plus the symbol cycle
-  logic        late_one;
-  logic        late_two;
-  logic        now_valid;
-  logic [1:0]  now_lock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now_valid <= 1'b0;
-    end else begin
-      now_valid <= context_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    now_index <= context_index;
-    now_up <= 19'(context_index) - 19'(SYMBOL_CYCLE);
-    now_down <= 19'(context_index) + 19'(SYMBOL_CYCLE);
+    distance_raw <= 19'(packet_index) - 19'(sample_index);
     late_one <= remaining_one <= $signed(19'(lead));
     late_two <= remaining_two <= $signed(19'(lead));
-    now_lock <= context_lock;
+    class_lock <= sample_lock[packet_time[0]];
   end
 
-  // PACKET SYMBOL
-  // The index is formed over the start cycle and the next, as N's is, so the beat register feeds
-  // only the small sums. These stages load every cycle, and start_delay marks where the packet is.
-  logic [11:0] packet_subframe;   // frame x 10 + subframe
-  logic [10:0] packet_slot;
-  logic        packet_parity;
-  logic [16:0] packet_index;
-  logic        index_parity;
+  // MODULO
+  // d is distance_raw brought into 0 to one cycle less one by adding or subtracting the symbol cycle. Each
+  // test of d compares distance_raw with the constants of all three cases instead, so that no adder follows
+  // the register.
+  logic distance_zero;
+  logic distance_one;
+  logic distance_two;
+  logic distance_past;    // d at or above half the cycle
 
-  always_ff @(posedge clk) begin
-    packet_subframe <= subframe_part(packet_time[23:12]);
-    packet_slot <= slot_part(packet_time[11:0]);
-    packet_parity <= packet_time[0];
-  end
-
-  logic [3:1] start_delay;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_delay <= '0;
-    end else begin
-      start_delay <= {start_delay[2:1], start};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    packet_index <= 17'(packet_subframe * 28) + 17'(packet_slot);
-    index_parity <= packet_parity;
-  end
-
-  // DISTANCE
-  // All three candidates of the modulo are formed at once and chosen by sign in the next cycle.
-  logic signed [18:0] distance_raw;
-  logic signed [18:0] distance_up;
-  logic signed [18:0] distance_down;
-  logic               class_valid;
-  logic               class_late_one;
-  logic               class_late_two;
-  logic               class_lock;
-
-  always_ff @(posedge clk) begin
-    distance_raw <= 19'(packet_index) - 19'(now_index);
-    distance_up <= 19'(packet_index) - now_up;
-    distance_down <= 19'(packet_index) - now_down;
-    class_valid <= now_valid;
-    class_late_one <= late_one;
-    class_late_two <= late_two;
-    class_lock <= now_lock[index_parity];
-  end
-
-  logic signed [18:0] distance;
-
-  always_comb begin
-    if (distance_raw < 0) begin
-      distance = distance_up;
-    end else if (distance_down >= 0) begin
-      distance = distance_down;
-    end else begin
-      distance = distance_raw;
-    end
-  end
+  assign distance_zero = (distance_raw == -CYCLE) | (distance_raw == 19'sd0) | (distance_raw == CYCLE);
+  assign distance_one = (distance_raw == 19'sd1 - CYCLE) | (distance_raw == 19'sd1) |
+                        (distance_raw == CYCLE + 19'sd1);
+  assign distance_two = (distance_raw == 19'sd2 - CYCLE) | (distance_raw == 19'sd2) |
+                        (distance_raw == CYCLE + 19'sd2);
+  assign distance_past = (distance_raw >= HALF - CYCLE) & (distance_raw < 19'sd0) |
+                         (distance_raw >= HALF) & (distance_raw < CYCLE) | (distance_raw >= HALF + CYCLE);
 
   // CLASS
   logic early_now;
@@ -185,20 +130,20 @@ module fhp_dl_classify
     late_now = 1'b0;
     if (!class_valid) begin
       early_now = 1'b1;
-    end else if (distance == 19'sd0 || distance >= 19'(HALF_CYCLE)) begin
+    end else if (distance_zero || distance_past) begin
       late_now = 1'b1;
-    end else if (distance == 19'sd1) begin
-      if (class_late_one) begin
+    end else if (distance_one) begin
+      if (late_one) begin
         late_now = 1'b1;
       end else if (class_lock) begin
         early_now = 1'b1;
       end else begin
         ontime_now = 1'b1;
       end
-    end else if (distance == 19'sd2) begin
+    end else if (distance_two) begin
       if (class_lock) begin
         early_now = 1'b1;
-      end else if (class_late_two) begin
+      end else if (late_two) begin
         late_now = 1'b1;
       end else begin
         ontime_now = 1'b1;
@@ -208,9 +153,19 @@ module fhp_dl_classify
     end
   end
 
+  logic [2:1] start_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[1], start};
+    end
+  end
+
   // The class is taken once and then held for the whole packet.
   always_ff @(posedge clk) begin
-    if (start_delay[3]) begin
+    if (start_delay[2]) begin
       early <= early_now;
       ontime <= ontime_now;
       late <= late_now;

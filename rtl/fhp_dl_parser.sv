@@ -254,6 +254,9 @@ module fhp_dl_parser
   end
 
   // CLASSIFICATION
+  // The class follows the symbol time of the header check cycle and is ready three cycles later, in time
+  // for a first PRB that completes at beat 5 with no gap. Packets take at least three beats, so the next
+  // packet's class cannot replace it before this packet's last beat.
   logic class_early;
   logic class_ontime;
   logic class_late;
@@ -261,8 +264,8 @@ module fhp_dl_parser
   fhp_dl_classify u_classify (
     .clk(clk),
     .rst_n(rst_n),
-    .start(at_beat1),
-    .packet_time({beat_bytes[1], beat_bytes[2], beat_bytes[3]}),
+    .start(at_beat2),
+    .packet_time(packet_tag),
     .cur_sym(cur_sym),
     .time_valid(time_valid),
     .elapsed(elapsed),

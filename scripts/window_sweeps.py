@@ -8,6 +8,7 @@ PROBE = """\
 module window_probe;
 
   int cycle = 0;
+  int raw;
 
   always @(posedge sennar_fhp_tb.dut.core_clk) cycle++;
 
@@ -16,14 +17,15 @@ module window_probe;
     if (sennar_fhp_tb.dut.u_downlink.strobe) begin
       $display("PROBE strobe %0d %0.3f", cycle, $realtime);
     end
-    if (sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.start_delay[3]) begin
+    if (sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.start_delay[2]) begin
+      raw = sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.distance_raw;
       $display("PROBE class %0d %0.3f stream=%0d distance=%0d valid=%0d lock=%0d late_one=%0d late_two=%0d class=%s",
                cycle, $realtime, sennar_fhp_tb.dut.u_downlink.u_parser.packet_stream,
-               sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.distance,
+               raw < 0 ? raw + 71680 : raw >= 71680 ? raw - 71680 : raw,
                sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.class_valid,
                sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.class_lock,
-               sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.class_late_one,
-               sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.class_late_two,
+               sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.late_one,
+               sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.late_two,
                sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.early_now ? "early" :
                sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.ontime_now ? "ontime" :
                sennar_fhp_tb.dut.u_downlink.u_parser.u_classify.late_now ? "late" : "none");
@@ -58,8 +60,8 @@ endmodule
 """
 
 # The class taken at the falling edge of cycle c uses the symbol and locks that the classifier sampled
-# in cycle c - 4 (sample, context, now and class registers).
-SAMPLE_TO_CLASS = 4
+# in cycle c - 2 (sample and distance registers).
+SAMPLE_TO_CLASS = 2
 
 SWEEPS = [
     {"test": "window", "name": "latest edge", "note": r"LEAD edge (-?\d+)", "order": "sent",

@@ -80,7 +80,7 @@ module classify_tb;
   typedef struct {
     symbol_time_t old_symbol;
     int ahead;                // P is this many symbols after the symbol playing before the strobe
-    int offset;               // beat 1 taken this many cycles after the strobe cycle
+    int offset;               // header check this many cycles after the strobe cycle
     int lead_value;
     bit invalid_before;       // time not valid until the strobe
   } case_t;
@@ -197,7 +197,7 @@ module classify_tb;
     symbol_time_t p = symbol_add(c.old_symbol, c.ahead);
     byte_queue_t bytes = packet_bytes(p, bench_seq);
     int second = symbol_length(c.old_symbol, LENGTH0, LENGTH);
-    int beat_one = second + c.offset;
+    int check = second + c.offset;
     int beats = (bytes.size() + 7) / 8;
     int next_beat = 0;
     bench_seq++;
@@ -211,7 +211,8 @@ module classify_tb;
       if (c.invalid_before && t == second - 20) time_valid = 1'b0;
       if (t == second) give_strobe(symbol_add(c.old_symbol, 1));
       idle();
-      if (t == beat_one - 2 && next_beat == 0 || t >= beat_one && next_beat < beats) begin
+      if (t == check - 4 && next_beat == 0 || t == check - 3 && next_beat == 1 ||
+          t >= check - 1 && next_beat >= 2 && next_beat < beats) begin
         present(bytes, next_beat);
         if (dl_axis_tready !== 1'b1) begin
           $display("CLASSIFY case %0d: dl_axis_tready low at beat %0d", case_index, next_beat);
@@ -224,34 +225,38 @@ module classify_tb;
   endtask
 
   // MONITOR
-  // The class is decided from the symbol time, elapsed count and locks of the cycle in which beat 1
-  // of the packet is taken at the port.
+  // The class is decided from the symbol time, elapsed count and locks of the header check cycle, the
+  // cycle after the one in which beat 2 of the packet is taken at the port.
+  bit header_check = 1'b0;
+
   always @(posedge core_clk) begin
     cycle++;
-    if (dl_axis_tvalid && dl_axis_tready === 1'b1) begin
-      if (beat == 1) begin
-        packet_t packet;
-        bit [1:0] lock_model;
-        packet_class_t stale;
-        lock_model = '0;
-        if (time_valid && cycle - 1 - planned_strobe >= 0 && cycle - 1 - planned_strobe < LOCK_HELD) begin
-          lock_model[symbol_parity(cur_sym)] = 1'b1;
-        end
-        if (lock_model !== dut.parser_lock) begin
-          $display("CLASSIFY case %0d: the parser's lock %b, the bench expects %b", case_index, dut.parser_lock, lock_model);
-          errors++;
-        end
-        packet.index = case_index;
-        packet.offset = cycle - 1 - planned_strobe;
-        packet.ahead = symbol_distance(packet_symbol, previous_symbol);
-        packet.distance = symbol_distance(packet_symbol, cur_sym);
-        packet.lock = lock_model;
-        packet.expected = classify(time_valid, packet_symbol, cur_sym, elapsed, lock_model, lead, LENGTH0, LENGTH);
-        stale = classify(time_valid, packet_symbol, previous_symbol, elapsed, lock_model, lead, LENGTH0, LENGTH);
-        packet.discriminating = (packet.offset == 0) && (stale != packet.expected);
-        sent.push_back(packet);
-        counted.push_back(packet);
+    if (header_check) begin
+      packet_t packet;
+      bit [1:0] lock_model;
+      packet_class_t stale;
+      lock_model = '0;
+      if (time_valid && cycle - 1 - planned_strobe >= 0 && cycle - 1 - planned_strobe < LOCK_HELD) begin
+        lock_model[symbol_parity(cur_sym)] = 1'b1;
       end
+      if (lock_model !== dut.parser_lock) begin
+        $display("CLASSIFY case %0d: the parser's lock %b, the bench expects %b", case_index, dut.parser_lock, lock_model);
+        errors++;
+      end
+      packet.index = case_index;
+      packet.offset = cycle - 1 - planned_strobe;
+      packet.ahead = symbol_distance(packet_symbol, previous_symbol);
+      packet.distance = symbol_distance(packet_symbol, cur_sym);
+      packet.lock = lock_model;
+      packet.expected = classify(time_valid, packet_symbol, cur_sym, elapsed, lock_model, lead, LENGTH0, LENGTH);
+      stale = classify(time_valid, packet_symbol, previous_symbol, elapsed, lock_model, lead, LENGTH0, LENGTH);
+      packet.discriminating = (packet.offset == 0) && (stale != packet.expected);
+      sent.push_back(packet);
+      counted.push_back(packet);
+      header_check = 1'b0;
+    end
+    if (dl_axis_tvalid && dl_axis_tready === 1'b1) begin
+      if (beat == 2) header_check = 1'b1;
       beat = dl_axis_tlast ? 0 : beat + 1;
     end
   end

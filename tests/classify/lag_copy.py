@@ -1,20 +1,38 @@
 #!/usr/bin/env python3
 import sys
 
+ANCHOR = "  // DISTANCE AND LATENESS\n"
+
+LATE_INDEX = """  logic [16:0]        sample_index_late;
+  logic signed [18:0] distance_late;
+
+  always_ff @(posedge clk) begin
+    sample_index_late <= sample_index;
+    distance_late <= 19'(packet_index) - 19'(sample_index_late);
+  end
+
+"""
+
+# lag_all: the index of N reaches the distance a cycle late, so every test of d sees the old N.
+# lag_wrap: only the tests of a wrapped d (distance_raw against a constant plus or less the symbol cycle)
+# see the old N.
 EDITS = {
-    "lag_all": ["now_index", "now_up", "now_down"],
-    "lag_wrap": ["now_up", "now_down"],
+    "lag_all": [
+        ("distance_raw <= 19'(packet_index) - 19'(sample_index);",
+         "distance_raw <= 19'(packet_index) - 19'(sample_index_late);"),
+    ],
+    "lag_wrap": [
+        ("(distance_raw == -CYCLE) | (distance_raw == 19'sd0) | (distance_raw == CYCLE)",
+         "(distance_late == -CYCLE) | (distance_raw == 19'sd0) | (distance_late == CYCLE)"),
+        ("(distance_raw == 19'sd1 - CYCLE)", "(distance_late == 19'sd1 - CYCLE)"),
+        ("(distance_raw == CYCLE + 19'sd1)", "(distance_late == CYCLE + 19'sd1)"),
+        ("(distance_raw == 19'sd2 - CYCLE)", "(distance_late == 19'sd2 - CYCLE)"),
+        ("(distance_raw == CYCLE + 19'sd2)", "(distance_late == CYCLE + 19'sd2)"),
+        ("(distance_raw >= HALF - CYCLE) & (distance_raw < 19'sd0)",
+         "(distance_late >= HALF - CYCLE) & (distance_late < 19'sd0)"),
+        ("(distance_raw >= HALF + CYCLE)", "(distance_late >= HALF + CYCLE)"),
+    ],
 }
-
-DISTANCE = {
-    "now_index": ("distance_raw <= 19'(packet_index) - 19'(now_index);",
-                  "distance_raw <= 19'(packet_index) - 19'(now_index_late);"),
-    "now_up": ("distance_up <= 19'(packet_index) - now_up;", "distance_up <= 19'(packet_index) - now_up_late;"),
-    "now_down": ("distance_down <= 19'(packet_index) - now_down;",
-                 "distance_down <= 19'(packet_index) - now_down_late;"),
-}
-
-WIDTH = {"now_index": "logic [16:0]", "now_up": "logic signed [18:0]", "now_down": "logic signed [18:0]"}
 
 
 def replace_once(text, old, new):
@@ -26,17 +44,11 @@ def replace_once(text, old, new):
 def main():
     kind, path = sys.argv[1], sys.argv[2]
     text = open(path).read()
-    names = EDITS[kind]
-    anchor = "  // DISTANCE\n"
-    late = "".join(f"  {WIDTH[n]} {n}_late;\n" for n in names)
-    late += "\n  always_ff @(posedge clk) begin\n"
-    late += "".join(f"    {n}_late <= {n};\n" for n in names)
-    late += "  end\n\n"
-    text = replace_once(text, anchor, late + anchor)
-    for name in names:
-        text = replace_once(text, *DISTANCE[name])
+    text = replace_once(text, ANCHOR, LATE_INDEX + ANCHOR)
+    for old, new in EDITS[kind]:
+        text = replace_once(text, old, new)
     open(path, "w").write(text)
-    print(f"lag_copy: {kind} takes {', '.join(names)} a cycle late in {path}")
+    print(f"lag_copy: {kind} takes the index of N a cycle late in {len(EDITS[kind])} places of {path}")
 
 
 if __name__ == "__main__":

@@ -363,7 +363,7 @@ module class_time_tb;
         found++;
       end
     end
-    $display("DIRECTED packet %0d: %0d of 6 pairs played on lane %0d", index, found, p.stream);
+    $display("DIRECTED packet %0d: %0d pairs of lane %0d checked", index, found, p.stream);
     if (found != 6) errors++;
   endtask
 
@@ -401,6 +401,89 @@ module class_time_tb;
     wait_elapsed(200100);
   endtask
 
+  // Symbols of 2,800 cycles (3,000 for symbolId 0) and LEAD 400, so a packet for N+1 turns late at elapsed
+  // EDGE = 2,400, when the sample of its header check cycle leaves LEAD cycles.
+  localparam int LENGTH0 = 3000;
+  localparam int LENGTH = 2800;
+  localparam int LEAD = 400;
+  localparam int EDGE = LENGTH - LEAD;
+
+  task automatic short_symbols();
+    reg_write(REG_SYMBOL_LEN0, LENGTH0);
+    reg_write(REG_SYMBOL_LEN, LENGTH);
+    reg_write(REG_LEAD, LEAD);
+  endtask
+
+  // A packet for N+1 whose beat 1 comes 150 cycles before EDGE and whose beat 2 comes 250 cycles after it.
+  task automatic class_pause_late();
+    symbol_time_t n = make_symbol_time(31, 2, 0, 5);
+    int a = new_packet(0, symbol_add(n, 1), CLASS_LATE);
+    short_symbols();
+    give_strobe(n);
+    send(a, EDGE - 151, 399);
+    wait_elapsed(LENGTH - 40);
+  endtask
+
+  // A packet for N+2 whose beat 1 comes while the pass of N holds the lock of its parity, and whose beat 2
+  // comes 600 ns after that pass has released it. It must be written and play at the strobe of N+2.
+  task automatic class_pause_lock();
+    symbol_time_t n = make_symbol_time(31, 3, 1, 3);
+    int a = new_packet(1, symbol_add(n, 2), CLASS_ONTIME, 1'b1);
+    bit parity = symbol_parity(n);
+    real released;
+    short_symbols();
+    give_strobe(n);
+    send_beats(a, 0, 1, 40);
+    if (dut.u_downlink.lock[parity] !== 1'b1) begin
+      $display("DIRECTED beat 1 taken with the lock of parity %0d clear", parity);
+      errors++;
+    end
+    while (dut.u_downlink.lock[parity] !== 1'b0) step();
+    released = $realtime - core_period / 2.0;
+    $display("DIRECTED pass of N ended at elapsed %0d", elapsed_now());
+    while ($realtime + core_period / 2.0 < released + 600.0) step();
+    send_beats(a, 2, -1, elapsed_now());
+    wait_elapsed(LENGTH - 8);
+    give_strobe(symbol_add(n, 1));
+    wait_elapsed(LENGTH - 8);
+    give_strobe(symbol_add(n, 2));
+    wait_elapsed(1000);
+  endtask
+
+  // Packets for N+1 and then N+2 paused 59 cycles before beat 2, whose header checks fall in the last cycle
+  // before EDGE (on time) and in the cycle at EDGE (late).
+  task automatic class_lead_edge();
+    symbol_time_t n = make_symbol_time(31, 4, 0, 5);
+    int a = new_packet(2, symbol_add(n, 1), CLASS_ONTIME);
+    int b = new_packet(3, symbol_add(n, 2), CLASS_LATE);
+    short_symbols();
+    give_strobe(n);
+    send(a, EDGE - 2 - 61, 59);
+    wait_elapsed(LENGTH - 8);
+    give_strobe(symbol_add(n, 1));
+    send(b, EDGE - 1 - 61, 59);
+    wait_elapsed(LENGTH - 40);
+  endtask
+
+  // Five one-PRB packets with no gap, so that the first PRB of each completes three cycles after its
+  // header's last beat: N+3 (early), N+1 (on time), N+3 (early), N+1 with its header check at EDGE (late),
+  // N+1 (late).
+  task automatic class_back_to_back();
+    symbol_time_t n = make_symbol_time(31, 5, 1, 5);
+    int first = new_packet(0, symbol_add(n, 3), CLASS_EARLY);
+    int beats;
+    void'(new_packet(1, symbol_add(n, 1), CLASS_ONTIME));
+    void'(new_packet(2, symbol_add(n, 3), CLASS_EARLY));
+    void'(new_packet(3, symbol_add(n, 1), CLASS_LATE));
+    void'(new_packet(0, symbol_add(n, 1), CLASS_LATE));
+    beats = (packets[first].bytes.size() + 7) / 8;
+    short_symbols();
+    give_strobe(n);
+    step();
+    for (int k = 0; k < 5; k++) send_beats(first + k, 0, -1, EDGE - 3 - 3 * beats + beats * k);
+    wait_elapsed(LENGTH - 40);
+  endtask
+
   // RUN
   initial begin
     string name;
@@ -421,6 +504,10 @@ module class_time_tb;
     case (name)
       "elapsed_reset_values": elapsed_reset_values();
       "elapsed_long_symbols": elapsed_long_symbols();
+      "class_pause_late": class_pause_late();
+      "class_pause_lock": class_pause_lock();
+      "class_lead_edge": class_lead_edge();
+      "class_back_to_back": class_back_to_back();
       default: begin
         $display("DIRECTED no case named %s", name);
         errors++;
