@@ -15,7 +15,13 @@ DIRECTED_RUNS := \
     reset_ports_power_up:reset_ports_tb:tests/directed/reset_ports_tb.sv:power_up:tests/directed/revert_reset_ports.patch \
     tx_reset_idle:tx_reset_tb:tests/directed/tx_reset_tb.sv:idle:tests/directed/revert_tx_reset.patch \
     tx_reset_playing:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/revert_tx_reset.patch \
-    tx_reset_release:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/fault_tx_release.patch
+    tx_reset_release:tx_reset_tb:tests/directed/tx_reset_tb.sv:playing:tests/directed/fault_tx_release.patch \
+    elapsed_reset_values:class_time_tb:tests/directed/class_time_tb.sv:elapsed_reset_values:tests/directed/revert_elapsed_width.patch \
+    elapsed_long_symbols:class_time_tb:tests/directed/class_time_tb.sv:elapsed_long_symbols:tests/directed/revert_elapsed_width.patch \
+    class_pause_late:class_time_tb:tests/directed/class_time_tb.sv:class_pause_late:tests/directed/revert_class_sample.patch \
+    class_pause_lock:class_time_tb:tests/directed/class_time_tb.sv:class_pause_lock:tests/directed/revert_class_sample.patch \
+    class_lead_edge:class_time_tb:tests/directed/class_time_tb.sv:class_lead_edge:tests/directed/revert_class_sample.patch \
+    class_back_to_back:class_time_tb:tests/directed/class_time_tb.sv:class_back_to_back:tests/directed/revert_class_sample.patch
 
 DIRECTED_ONLY ?= $(foreach run,$(DIRECTED_RUNS),$(firstword $(subst :, ,$(run))))
 DIRECTED_SELECTED := $(foreach run,$(DIRECTED_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(DIRECTED_ONLY)),$(run)))
