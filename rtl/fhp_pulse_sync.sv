@@ -39,7 +39,8 @@ module fhp_pulse_sync (
   );
 
   // SOURCE TOGGLE
-  // Events closer than a few destination cycles apart merge into one.
+  // Two events between the destination's samples of the toggle cancel, so events must be a few
+  // destination cycles apart.
   always_ff @(posedge src_clk) begin
     if (src_clear) begin
       src_toggle <= 1'b0;

@@ -42,8 +42,9 @@ module fhp_symtime (
   assign strobe_event = strobe_in & ~strobe_seen;
 
   // CROSSING
-  // held_time is read by the core at least three core cycles after it was loaded, and strobes are a
-  // symbol apart, so the held word is stable when taken.
+  // held_time is reloaded at every strobe and read by the core three to five core cycles after it was
+  // loaded. Consecutive strobes must be at least six core cycles plus one tx_clk cycle apart, so that the
+  // held word is stable when taken and no two toggles fall between the core's samples.
   fhp_pulse_sync u_strobe_sync (
     .src_clk     (tx_clk),
     .src_rst_n   (tx_rst_n),

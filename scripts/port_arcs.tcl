@@ -170,13 +170,14 @@ proc input_arcs {clock_slew load} {
 
 # OUTPUT ARCS
 # The delay from the launching clock edge at its pin to the output pin, late and early, placed within one
-# period of that edge.
+# period of that edge. A transmit pin also has paths from the transmit reset through its gate, so enough
+# paths are asked for that both edges of the output flops are among them at every load.
 proc output_arcs {clock_slew load} {
     foreach {port clocks} $::outputs {
         foreach min_max {max min} kind {late early} {
             set delays {}
             foreach end [find_timing_paths -to [get_ports $port] -path_delay $min_max \
-                             -group_path_count 100 -endpoint_path_count 16] {
+                             -group_path_count 100 -endpoint_path_count 64] {
                 set found 0
                 foreach clock $clocks {
                     if {[regexp "\\s$clock (\[v^\])\\s" " [[$end path] tag] " -> mark]} {

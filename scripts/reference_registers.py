@@ -18,6 +18,7 @@ PLAIN_COMMANDS = {
     'set_input_transition', 'set_load', 'set_max_delay', 'set_min_delay', 'set_false_path', 'set_multicycle_path',
     'set_case_analysis', 'set_timing_derate', 'set_disable_timing', 'set_max_transition', 'set_max_capacitance',
     'set_max_fanout', 'set_operating_conditions', 'set_wire_load_model', 'set_wire_load_mode', 'group_path',
+    'set_sense',
 }
 DELAY_FLAGS = r'(?:\s+-(?:clock_fall|min|max|rise|fall|add_delay|network_latency_included|source_latency_included))*'
 PORT_DELAY = re.compile(

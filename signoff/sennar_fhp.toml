@@ -131,7 +131,7 @@ reason = "FIFO words read only behind the synchronised write pointer"
 scheme = "qualified"
 from = ["u_symtime.held_time"]
 to = ["u_symtime.cur_sym"]
-reason = "symbol time held in the tx_clk domain and taken only on the synchronised strobe toggle"
+reason = "symbol time held in the tx_clk domain at each strobe and taken only on the synchronised strobe toggle; strobes at least six core_clk cycles plus one tx_clk cycle apart leave it stable until taken"
 
 [[crossing]]
 scheme = "qualified"
