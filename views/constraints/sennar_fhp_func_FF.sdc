@@ -1,4 +1,4 @@
-# written by make handoff from the routed layout whose final.def has sha256 cfd1c890f7c29350e66f1b5416b8fce15774821d44f8ba6bff77af20ed05161e
+# written by make handoff from the routed layout whose final.def has sha256 0a3ba2a270c8e88135d20c94e6a4d4b038c706d9a50e86c3807e8242b550a557
 # sennar_fhp in mode func at corner FF, for reading alone: it sources nothing. Written by
 # scripts/handoff_sdc.py from constraints/sennar_fhp_func.sdc and the files that it sources.
 
@@ -58,19 +58,19 @@ set_case_analysis 0 [get_ports test_mode]
 set scan_delay 280.0
 
 # CLOCK ARRIVAL
-# Port budgets count from the clock arrival at one register a clock, the one that sign-off run signoff-part-04
+# Port budgets count from the clock arrival at one register a clock, the one that sign-off run refs-01
 # chose nearest the mean arrival at FF. The clocks are propagated, because a budget only holds with the
 # arrival of the tree at that register. Timed flat in the chip, each pin takes the block's instance path.
 set_propagated_clock [all_clocks]
 
 proc sennar_fhp_clock_reference {clock} {
     set registers {
-        core_clk {u_counters.count[14][8]$_DFFE_PP_/CLK}
-        rx_fclk0 {u_rx_fifo0.storage[473]$_DFF_P_/CLK}
-        rx_fclk1 {u_rx_fifo1.storage[31]$_DFF_P_/CLK}
-        rx_fclk2 {u_rx_fifo2.storage[25]$_DFF_P_/CLK}
-        rx_fclk3 {u_rx_fifo3.storage[317]$_DFF_P_/CLK}
-        tx_clk   {u_tx_lane3.nibbles[62]$_DFF_P_/CLK}
+        core_clk {u_ul_compress.fetch_data[110]$_DFFE_PP_/CLK}
+        rx_fclk0 {u_rx_fifo0.storage[240]$_DFF_P_/CLK}
+        rx_fclk1 {u_rx_fifo1.storage[110]$_DFF_P_/CLK}
+        rx_fclk2 {u_rx_fifo2.storage[42]$_DFF_P_/CLK}
+        rx_fclk3 {u_rx_lane3.pair_early[0]$_DFF_P_/CLK}
+        tx_clk   {u_tx_lane3.nibbles[34]$_DFF_P_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $registers $clock]]]
 }
@@ -143,7 +143,16 @@ foreach lane {0 1 2 3} {
     # launched on the falling edge to its falling edge, so the opposite pairs are not real checks.
     set_false_path -rise_from [get_clocks tx_clk] -fall_to [get_clocks tx_fclk$lane]
     set_false_path -fall_from [get_clocks tx_clk] -rise_to [get_clocks tx_fclk$lane]
+    # The gate at each pin holds it low in transmit reset. Its reset input rises only at a tx_clk edge where
+    # both flops of the pin hold the same level, so the pin does not move with it, and the path from the
+    # synchroniser through the gate is not a real check. The directed transmit reset runs assert the equal
+    # flops at every release.
+    set_false_path -from [get_cells u_tx_reset_sync.sync_q*] -to $pins
 }
+
+# The pin gates take the output of the transmit reset synchroniser, a flop on tx_clk, and the timer would also
+# trace the forwarded clocks through it. They come from the output flops alone, so tx_clk stops there.
+set_sense -type clock -stop_propagation [get_pins u_tx_reset_sync.sync_q*/Q*]
 
 # MAC STREAMS
 set core_outside [sennar_fhp_clock_reference core_clk]

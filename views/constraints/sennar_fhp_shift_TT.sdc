@@ -1,4 +1,4 @@
-# written by make handoff from the routed layout whose final.def has sha256 cfd1c890f7c29350e66f1b5416b8fce15774821d44f8ba6bff77af20ed05161e
+# written by make handoff from the routed layout whose final.def has sha256 0a3ba2a270c8e88135d20c94e6a4d4b038c706d9a50e86c3807e8242b550a557
 # sennar_fhp in mode shift at corner TT, for reading alone: it sources nothing. Written by
 # scripts/handoff_sdc.py from constraints/sennar_fhp_shift.sdc and the files that it sources.
 
@@ -60,19 +60,19 @@ set tester_delay 3000.0
 set scan_delay $tester_delay
 
 # CLOCK ARRIVAL
-# Port budgets count from the clock arrival at one register a clock, the one that sign-off run signoff-part-04
+# Port budgets count from the clock arrival at one register a clock, the one that sign-off run refs-01
 # chose nearest the mean arrival at TT. The clocks are propagated, because a budget only holds with the
 # arrival of the tree at that register. Timed flat in the chip, each pin takes the block's instance path.
 set_propagated_clock [all_clocks]
 
 proc sennar_fhp_clock_reference {clock} {
     set registers {
-        core_clk {u_counters.count[23][31]$_DFFE_PP_/CLK}
-        rx_fclk0 {u_rx_fifo0.storage[301]$_DFF_P_/CLK}
-        rx_fclk1 {u_rx_fifo1.storage[171]$_DFF_P_/CLK}
-        rx_fclk2 {u_rx_fifo2.storage[509]$_DFF_P_/CLK}
-        rx_fclk3 {u_rx_fifo3.storage[293]$_DFF_P_/CLK}
-        tx_clk   {u_tx_lane0.u_out.low_hold[0]$_DFF_P_/CLK}
+        core_clk {u_tx_fifo1.storage[8]$_DFF_P_/CLK}
+        rx_fclk0 {u_rx_fifo0.storage[495]$_DFF_P_/CLK}
+        rx_fclk1 {u_rx_lane1.pair_late[0]$_DFF_P_/CLK}
+        rx_fclk2 {u_rx_lane2.element_count[5]$_DFFE_PP_/CLK}
+        rx_fclk3 {u_rx_lane3.element_count[7]$_DFFE_PP_/CLK}
+        tx_clk   {u_tx_lane3.high_data[1]$_DFF_P_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $registers $clock]]]
 }
