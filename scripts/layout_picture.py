@@ -369,6 +369,8 @@ def main():
     parser.add_argument('--width', type=int, default=680)
     parser.add_argument('--strap-layers', default='M8,M9', help='comma-separated, empty for none')
     parser.add_argument('--oversampling', type=int, default=3)
+    parser.add_argument('--highlight-label', default='rerouted nets',
+                        help='legend text after the count of highlighted nets')
     parser.add_argument('--highlight-nets', metavar='JSON',
                         help='draw the nets listed under nets_rerouted in this file on top')
     parser.add_argument('--outline-group', action='append', default=[], metavar='PREFIX',
@@ -576,7 +578,7 @@ def main():
     if clip is not None:
         entries.pop()
     if highlighted:
-        entries += [('%d rerouted nets' % len(highlighted), route_layer, True)]
+        entries += [('%d %s' % (len(highlighted), args.highlight_label), route_layer, True)]
     if args.outline_group:
         entries += [('spare groups used', outline_layer, False)]
     column_width = (world.width() - 8 * scale) / 3
