@@ -5,27 +5,37 @@ Four receive lanes bring frequency-domain IQ from the low-PHY chiplet, and the u
 resource block to 9-bit block floating point and sends eCPRI packets to the Ethernet MAC. The downlink
 checks and classifies eCPRI packets from the MAC, keeps their PRBs in a reorder buffer of eight SRAMs,
 and plays each symbol out at its strobe on four transmit lanes. It is one flat ASAP7 block,
-`sennar_fhp`, with ten SRAM macros, and releases 1.2 and 1.3 run its core clock at up to 1.25 GHz.
+`sennar_fhp`, with ten SRAM macros, and releases 1.2 to 1.4 run its core clock at up to 1.25 GHz.
 
-![Routed layout of release 1.2: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
+![Routed layout of release 1.4: the reorder macro row at the south, frame buffers at the east, cells shaded by unit, pins on the die edges](runs/routed_layout.png)
 
-**Release 1.3 is a metal-only change of release 1.2**: clearing `DL_ENABLE` now forgets every downlink
-stream's sequence expectation, so a restart of the downlink no longer counts `DL_SEQERR` on the first
-packet of each stream. The cells, places, outline, pins, clock trees and the masks from V4 up are those of
-release 1.2. Fifteen spare gates of five groups are joined by new wiring on M2 to M4, so M1 to M4 and the
-cuts V1 to V3 change, and 34 nets are rerouted. The frozen RTL and scripts stay as they were: the RTL and
-testbench changes are patches in `eco/` that make applies to a copy, and the ECO is a scripted stage on
-the routed 1.2 database (`make eco-layout`) with its own sign-off configuration
-(`signoff/sennar_fhp_eco.toml`), which includes the same locked limits, a frozen table against the 1.2
-layout and goals of its own. From a clean checkout of commit 3cebd73, `make signoff` rebuilt release 1.2,
-drew the change and gave SIGNOFF PASS on both configurations side by side, 31 groups for the ECO and 30
-for 1.2 with its record matched, with every own check on the ECO layout passing, and recorded the ECO's
-rows of `runs/signoff.csv` (run signoff-10, committed in eec32b0). From a clean checkout of eec32b0, which
-adds that record, `make eco-release` gave SIGNOFF PASS on 32 groups, with `views_eco/` equal to the
-rebuilt views, the nine damaged views and the patch without its RTL half caught, and the 19 recorded
-figures matched (run release-06). Release 1.3 is commit eec32b0, tagged v1.3 where tags are kept; later
-commits change documents and run records. What changed is listed under Release 1.3 changes, and the record
-of the change, with pictures of the rerouted nets, is `runs/eco_1_3.rst`.
+**Release 1.4 is a base-layer revision of release 1.3**, laid out again from its RTL. The sequence clear of
+1.3 is folded into `rtl/` and `tb/` equals the locked testbench. Four defects are mended in the RTL, each
+with directed runs beside the locked testbench that pass on `rtl/` and fail on a copy with the mend taken
+out (`make directed`, `make directed-cases`, 15 runs and 15 cases):
+
+- `ul_axis_tvalid`, `dl_axis_tready` and `reg_ack` are ANDed with the core reset synchroniser's output, so
+  no port takes a transfer from the fall of `core_rst_n` until the core is out of reset, with or without a
+  clock.
+- Every transmit data, frame and `tx_fclk` pin is ANDed with the transmit reset synchroniser's output, so
+  every nibble launched after `tx_rst_n` falls is idle and `tx_fclk<i>` is low in transmit reset.
+- The elapsed count is 17 bits and saturates at 131,071, above any two symbol lengths.
+- The downlink class is sampled in the cycle of the header's last beat and is ready when the first PRB of
+  a packet with no gap completes.
+
+The reorder SRAM clock branch is now placed by query and balanced over the channels, and `make
+clock-check` takes skew and insertion over every sink of core_clk and tx_clk, the SRAM clock pins and the
+lane pin flops included. From a clean checkout of commit 238c7a0, `make signoff SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS on 30 groups (run signoff-11, final.def sha256 0a3ba2a270c8) and recorded
+`runs/signoff.csv`. Of the own checks that follow it, the hand-off check failed on the shift views and
+stopped the rest (see Open). No release run has been made of 1.4.
+
+Release 1.3 (commit eec32b0, tag v1.3 where tags are kept) is a metal-only change of release 1.2. Its ECO
+scripts and patches (`eco/`, `mk/eco*.mk`), its configuration `signoff/sennar_fhp_eco.toml` and its views
+`views_eco/` stay in the tree, outside the build and CI, and run at eec32b0 (`make eco-layout`, `make
+eco-release`). Its record is `runs/eco_1_3.rst`, with its sign-off on runs signoff-10 and release-06.
+The locked testbench is now 1.3's patched one, so a sign-off run at a955e69 or eec32b0 fails the lock
+check; their verdicts stand on those runs.
 
 **Release 1.2 is the 1.25 GHz grade** of release 1.1.1: core_clk at 800.0 ps, the same function, ports,
 outline, pins and other clocks, signed off at every corner in both modes. A chip that runs core_clk at
@@ -53,6 +63,31 @@ Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept)
 `make route`, `make signoff` or `make handoff` there.
 
 ## Targets and results
+
+Release 1.4, from run signoff-11 (clean checkout of 238c7a0) and the own checks that `make signoff` ran on
+it; clock and lane figures by the layout stages' extraction of the same layout.
+
+| Target | Limit | Release 1.4 |
+|---|---|---|
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps | setup +8.6 ps, hold +12.6 ps |
+| Hold by path class | at least +5 ps | pass (`make hold-classes`) |
+| DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass, 30 groups |
+| Power on the workload | | 76.6 mW |
+| Die area | at most 78,850 um2 | 75,251 um2, the 1.1.1 outline and pins (`make lef-compare`) |
+| Cell area, standard cells | | 11,471 um2 |
+| Size | ceiling 100,000 cells | 50,130 synthesized |
+| core_clk and tx_clk trees over every sink, SS and FF | skew 80 ps, insertion 350 ps | core_clk 56.2 ps and 298.2 ps at SS, 73.6 ps and 229.4 ps at FF; tx_clk 29.7 and 145.4, 21.5 and 98.8 |
+| Transmit sub-tree and output stage | 300 ps at SS | 263.0 ps |
+| Receive window margin, every lane, SS and FF | 260 ps stable either side | at least 137.3 ps |
+| Transmit pin skew, every lane, SS and FF | within 100 ps | at most 32.3 ps |
+| Lane cells | the same cells on every pin of a lane | pass, 8 lane groups |
+| SLVT share | at most 32% | 7.7% |
+| Uplink rate, downlink burst rate, playout latency | 367 M/s, 1,340 M/s, 7 cycles | 469.6, 2,195.1, 6 |
+| Directed runs | each passes, and fails with its mend out | 15 of 15, 15 of 15 caught |
+| Four-state reset runs and scan flush | own checks | pass |
+| Hand-off views against the layout | Liberty within 1 ps | func views pass (worst 0.43 ps); shift views FAIL, 6 arcs up to 11.64 ps (Open) |
+
+Releases 1.0 to 1.3:
 
 | Target | Limit | Release 1.0 | Release 1.1 (1.1.1 where named) | Release 1.2 (1.25 GHz) | Release 1.3 (metal-only ECO of 1.2) | From |
 |---|---|---|---|---|---|---|
@@ -239,6 +274,25 @@ Closed in release 1.2:
   with the nine damaged views caught and the record matched.
 - The design review table marks R18 to R27 with the run or test that covers each.
 
+Open in release 1.4:
+
+- The hand-off check fails on the shift views: the early arcs of `ul_axis_tvalid`, `dl_axis_tready` and
+  `reg_ack` read up to 11.64 ps (SS) and 7.09 ps (FF) below the block in the chip session. These are the
+  ports gated with the core reset, which in shift mode reaches them from `core_rst_n` through the test-mode
+  bypass. The cause in the views is not yet found. `make signoff` stopped at this check, so the damaged-view
+  cases, the reference registers against the full run, the runs at 941.2 and 870 ps and the window sweeps
+  at those periods were not run on this layout.
+- The views in `views/` and `constraints/reference_registers.tsv` come from this layout, the registers
+  from a sign-off run of the constraint groups only (refs-01); `make reference-check` against signoff-11
+  was not reached.
+- No release run (`make release`) has been made of 1.4, and `runs/release_1_2.rst` style record of the
+  new layout is not written beyond the commit messages.
+- The interface specification and integration notes do not yet carry the cases of the ports that they
+  leave open (strobe spacing, lane idle after `core_rst_n`, queue wording and the rest), apart from the
+  sentences on `tx_fclk` in reset and on the class sample.
+- The paths from the transmit reset synchroniser through the pin gates are a false path, asserted in the
+  directed transmit reset runs; the ports gated with the core reset are timed.
+
 Open in release 1.3:
 
 - The new path with the least slack, the parser gate's enable, keeps +33.4 ps at SS by the ECO stage's
@@ -330,23 +384,15 @@ which make installs into `build/handshake`. The ASAP7 platform is read from `$FL
 
 ```
 make ci          # what CI runs: the period check, sign-off's function groups at 800 ps, the testbench at
-                 # 941.2 ps, the window sweeps, flow to placement, layout checks, early sign-off, equivalence,
-                 # and the ECO configuration's lock, design and bench with the directed runs
+                 # 941.2 ps, the directed runs and their cases, the window sweeps, flow to placement, layout
+                 # checks, early sign-off and equivalence
 make synth       # build/syn/sennar_fhp.synth.v
 make pnr         # build/pnr/detail_place.def
 make route       # build/route/final.def and final.gds
-make signoff     # route, the 1.2 views, the ECO layout and views, both sign-off runs (only SIGNOFF PASS
-                 # from both passes), then the own checks on the ECO layout
-make release     # route, views and the hand-off check, then the release run of the sign-off command (1.2)
-make eco-sources # the 1.2 RTL and testbench copied to build/eco/src with the patches of eco/ applied
-make eco-layout  # the release 1.3 metal-only change on build/route, into build/eco/layout
-make eco-handoff # the ECO views in build/handoff_eco; make eco-views copies them into views_eco/
-make eco-release # route, the ECO layout and views and their hand-off check, then the ECO release run
-make eco-directed     # the directed runs of the 1.3 sequence rule; eco-directed-cases sees each fail on 1.2
-make eco-signoff-checks  # the own checks on the ECO layout and views (after make signoff)
-make eco-chip-lane-check # the lane table at a chip top through the ECO views (carries 1.2's misses)
-make eco-power   # power of the 1.2 and ECO netlists on the workload and an uplink-only run
-make eco-picture # the ECO layout with its rerouted nets
+make signoff     # route and views, the sign-off run (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then
+                 # the own checks on the layout
+make release     # route, views and the hand-off check, then the release run of the sign-off command
+make directed    # the directed runs beside the locked testbench; directed-cases sees each fail with its mend out
 make period-check  # the core period of the constraints against the design file
 make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp  # power at 941.2 and 800 ps on a sign-off run's parasitics
 make lef-compare # the built abstract against release 1.1.1's outline and pins
@@ -376,8 +422,6 @@ make model       # reorder protocol models
 A release run is `make release` from a clean checkout: `make route`, `make handoff` and `make
 handoff-check`, then `signoff run signoff/sennar_fhp.toml --release`, whose faults time damaged views
 against the block timing that the hand-off check leaves in `build/handoff/check`, and whose record check
-compares the run with `runs/signoff.csv`. The ECO's release run is `make eco-release` from a clean
-checkout: the same on `build/eco/layout` and `build/handoff_eco` with `signoff/sennar_fhp_eco.toml`, whose
-faults add the patch without its RTL half.
+compares the run with `runs/signoff.csv`. The release 1.3 ECO targets run at commit eec32b0 only.
 
 CI runs `.ci/run`, which calls `make ci`. Every stage reruns when the content of its inputs changes.
