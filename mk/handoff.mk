@@ -173,8 +173,8 @@ handoff-check-liberty:
 # Each check on damaged views (scripts/view_faults.sh), which must fail with the check's own verdict line:
 # the abstract before its reserved tracks were cut out, the first pin moved by one M4 track, the supply pins
 # on M8 and the M7 obstruction left out; the fast view read as the slow one, the writer's view, one setup
-# table of rx_frm0 raised by 3 ps, one slew index of dl_axis_tdata[0] moved one point along and the latest
-# clock tree path of core_clk 3 ps longer.
+# table of rx_frm0 raised by 3 ps, one slew index of dl_axis_tdata[0] moved one point along, the latest
+# clock tree path of core_clk 3 ps longer and the early arc from core_rst_n to ul_axis_tvalid 3 ps later.
 HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
 
 handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/block_func_SS.tsv
@@ -182,7 +182,7 @@ handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/b
 	@for name in pin_moved supply_m8 no_m7; do \
 	    scripts/view_faults.sh $$name $(HANDOFF_NAME).lef $(HANDOFF_CASES)/$$name.lef || exit 1; \
 	done
-	@for name in arc_raised index_shifted tree_raised; do \
+	@for name in arc_raised index_shifted tree_raised through_raised; do \
 	    scripts/view_faults.sh $$name $(HANDOFF_NAME)_func_SS.lib $(HANDOFF_CASES)/$$name.lib || exit 1; \
 	done
 	@failed=0; \
@@ -202,8 +202,8 @@ handoff-check-cases: $(HANDOFF_VIEWS) $(HANDOFF_CHIP_TOP) $(HANDOFF_CHECK_DIR)/b
 	name=lib_clean; expect pass liberty $(HANDOFF_NAME)_func_SS.lib; \
 	name=lib_fast; expect fail liberty $(HANDOFF_NAME)_func_FF.lib; \
 	name=lib_writer; expect fail liberty $(HANDOFF_RAW)/sennar_fhp_func_SS.lib; \
-	for name in arc_raised index_shifted tree_raised; do expect fail liberty $(HANDOFF_CASES)/$$name.lib; done; \
-	[ $$failed -eq 0 ] && echo "hand-off checks: both clean views pass and 9 damaged views fail"
+	for name in arc_raised index_shifted tree_raised through_raised; do expect fail liberty $(HANDOFF_CASES)/$$name.lib; done; \
+	[ $$failed -eq 0 ] && echo "hand-off checks: both clean views pass and 10 damaged views fail"
 
 .PHONY: views handoff handoff-check handoff-check-cases handoff-check-lef handoff-check-liberty
 

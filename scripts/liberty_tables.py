@@ -11,6 +11,7 @@ from liberty import cell_pins, parse_liberty
 CHECK_TYPES = {'setup_rising': ('setup', 'rise'), 'setup_falling': ('setup', 'fall'),
                'hold_rising': ('hold', 'rise'), 'hold_falling': ('hold', 'fall')}
 DELAY_TYPES = {'rising_edge': 'rise', 'falling_edge': 'fall'}
+THROUGH_TYPE = 'combinational'
 CHECK_TEMPLATE = 'port_check'
 DELAY_TEMPLATE = 'port_delay'
 
@@ -31,8 +32,18 @@ def read_cell(path, cell_name):
     return text, cell_pins(cells[0])
 
 
+def through_input_edge(timing, output_edge):
+    """The input edge of a combinational arc that gives this output edge."""
+    sense = timing.attributes.get('timing_sense')
+    if sense == 'positive_unate':
+        return output_edge
+    if sense == 'negative_unate':
+        return 'fall' if output_edge == 'rise' else 'rise'
+    raise Failure('a combinational arc from %s has timing sense %s' % (timing.attributes.get('related_pin'), sense))
+
+
 def timed_pins(pins):
-    """Each data pin with a setup, hold or clock-to-output arc, and the clocks of those arcs."""
+    """Each data pin with a setup, hold, clock-to-output or combinational arc, and the clocks of those arcs."""
     timed = {}
     for name, pin in sorted(pins.items()):
         if pin.attributes.get('clock') == 'true' and pin.attributes.get('direction') == 'input':
@@ -41,6 +52,14 @@ def timed_pins(pins):
         arcs = []
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type')
+            if kind == THROUGH_TYPE:
+                through = 'through_early' if 'sdf_cond' in timing.attributes else 'through_late'
+                for output_edge in ('rise', 'fall'):
+                    arc = '%s/%s/%s' % (timing.attributes.get('related_pin'), through,
+                                        through_input_edge(timing, output_edge))
+                    if arc not in arcs:
+                        arcs.append(arc)
+                continue
             if kind in CHECK_TYPES or kind in DELAY_TYPES:
                 clock = timing.attributes.get('related_pin')
                 if clock not in clocks:
@@ -51,7 +70,9 @@ def timed_pins(pins):
                     arc = '%s/%s/%s' % (clock, 'early' if 'sdf_cond' in timing.attributes else 'late', DELAY_TYPES[kind])
                 if arc not in arcs:
                     arcs.append(arc)
-        if clocks:
+        if arcs:
+            if not clocks:
+                raise Failure('%s has combinational arcs and no clock' % name)
             timed[name] = (pin.attributes.get('direction'), clocks, arcs)
     return timed
 
@@ -85,7 +106,7 @@ def read_sweep(path):
             if len(fields) != len(header):
                 raise Failure('%s: unparsed line %r' % (path, line))
             row = dict(zip(header, fields))
-            for key in ('clock_slew', 'load', 'value', 'pin_arrival', 'pin_slew'):
+            for key in ('clock_slew', 'load', 'value', 'pin_arrival', 'pin_slew', 'input_load'):
                 row[key] = float(row[key])
             rows.append(row)
     if not rows:
@@ -119,13 +140,19 @@ class Tables:
         self.block = {}
         for row in block_rows:
             key = (row['port'], row['clock'], row['kind'], row['edge'], row['pin_edge'], row['clock_slew'], row['load'])
+            if row['kind'].startswith('through_'):
+                key += (row['input_load'],)
             self.block[key] = row
         self.driver = {}
+        self.through_driver = {}
         for row in chip_rows:
             if row['kind'] in ('setup', 'hold'):
                 self.driver[(row['port'], row['kind'], row['pin_edge'], row['load'])] = row
+            elif row['kind'] == 'driver':
+                self.through_driver[(row['port'], row['edge'], row['pin_edge'], row['load'])] = row
         self.input_loads = sorted({row['load'] for row in block_rows if row['kind'] in ('setup', 'hold')})
         self.output_loads = sorted({row['load'] for row in block_rows if row['kind'] in ('late', 'early')})
+        self.through_loads = sorted({row['input_load'] for row in block_rows if row['kind'].startswith('through_')})
 
     def block_value(self, *key):
         if key not in self.block:
@@ -165,6 +192,31 @@ class Tables:
             tables[transition] = (self.clock_slews, index_2, delays, slews)
         return tables
 
+    def through_tables(self, port, input_pin, kind, timing, pin_capacitance):
+        """Input-to-output delay and output slew against the slew that the chip's driver gives at the input
+        pin and the chip's load, for each output edge."""
+        min_max = 'min' if kind == 'through_early' else 'max'
+        tables = {}
+        for transition in ('rise', 'fall'):
+            input_edge = through_input_edge(timing, transition)
+            index_1 = []
+            delays, slews = [], []
+            for input_load in self.through_loads:
+                driver = self.through_driver.get((input_pin, min_max, input_edge, input_load))
+                if driver is None:
+                    raise Failure('the chip sweep has no driver row for %s %s %s at %g fF'
+                                  % (input_pin, min_max, input_edge, input_load))
+                index_1.append(driver['pin_slew'])
+                rows = [self.block_value(port, input_pin, kind, input_edge, transition, 0.0, load, input_load)
+                        for load in self.output_loads]
+                delays.append([row['value'] for row in rows])
+                slews.append([row['pin_slew'] for row in rows])
+            if any(later <= earlier for earlier, later in zip(index_1, index_1[1:])):
+                raise Failure('%s %s: the driver slews do not rise with the load: %s' % (input_pin, input_edge, index_1))
+            index_2 = [load + pin_capacitance for load in self.output_loads]
+            tables[transition] = (index_1, index_2, delays, slews)
+        return tables
+
 
 # REWRITE
 
@@ -196,9 +248,18 @@ def rewrite_timing(group_text, indent, tables, pin_capacitance):
     port = tables.port
     inner = indent + '  '
     head = ['%stiming() {' % indent, '%srelated_pin : "%s";' % (inner, clock), '%stiming_type : %s;' % (inner, kind_name)]
+    if kind_name == THROUGH_TYPE:
+        head.insert(2, '%stiming_sense : %s;' % (inner, timing.attributes['timing_sense']))
     if 'sdf_cond' in timing.attributes:
         head.append('%ssdf_cond : "%s";' % (inner, timing.attributes['sdf_cond']))
-    if kind_name in CHECK_TYPES:
+    if kind_name == THROUGH_TYPE:
+        kind = 'through_early' if 'sdf_cond' in timing.attributes else 'through_late'
+        body = []
+        for transition, (index_1, index_2, delays, slews) in tables.data.through_tables(
+                port, clock, kind, timing, pin_capacitance).items():
+            body.append(table_text(inner, 'cell_%s' % transition, DELAY_TEMPLATE, index_1, index_2, delays))
+            body.append(table_text(inner, '%s_transition' % transition, DELAY_TEMPLATE, index_1, index_2, slews))
+    elif kind_name in CHECK_TYPES:
         kind, edge = CHECK_TYPES[kind_name]
         body = []
         for transition, (index_1, index_2, values) in tables.data.check_tables(port, clock, kind, edge).items():
@@ -274,8 +335,8 @@ def merge(args):
     first_template = result.index('  lu_table_template(')
     result = result[:first_template] + templates + result[first_template:]
     result = result.replace('/* Early times stand in the groups with an sdf_cond. */',
-                            '/* Early times stand in the groups with an sdf_cond. The data pins\' tables are the '
-                            'block\'s own timing, written by scripts/liberty_tables.py. */', 1)
+                            '/* Early times stand in the groups with an sdf_cond. The data pins\' tables and the '
+                            'combinational arcs are the block\'s own timing, written by scripts/liberty_tables.py. */', 1)
     if result.startswith('/*'):
         result = result[result.index('*/') + 2:].lstrip('\n')
     if args.mark:

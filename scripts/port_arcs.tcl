@@ -56,8 +56,10 @@ if {$session eq "block"} {
 }
 
 # PORT LIST
+# An output's combinational arcs name their input pins, and each such pair is timed from pin to pin.
 set inputs {}
 set outputs {}
+set through_pairs {}
 set handle [open $ports_file]
 while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || $line eq ""} {
@@ -65,6 +67,12 @@ while {[gets $handle line] >= 0} {
     }
     lassign [split $line \t] port direction clocks arcs
     set ::view_arcs($port) [split $arcs ,]
+    foreach arc $::view_arcs($port) {
+        lassign [split $arc /] related kind
+        if {[string match through_* $kind] && [lsearch -exact $::through_pairs [list $related $port]] < 0} {
+            lappend ::through_pairs [list $related $port]
+        }
+    }
     if {$direction eq "input"} {
         lappend inputs $port [split $clocks ,]
     } elseif {$direction eq "output"} {
@@ -108,6 +116,9 @@ proc edge_name {transition} {
 
 set rows {}
 proc add_row {args} {
+    if {[llength $args] == 10} {
+        lappend args 0
+    }
     lappend ::rows [join $args \t]
 }
 
@@ -170,14 +181,15 @@ proc input_arcs {clock_slew load} {
 
 # OUTPUT ARCS
 # The delay from the launching clock edge at its pin to the output pin, late and early, placed within one
-# period of that edge. A transmit pin also has paths from the transmit reset through its gate, so enough
-# paths are asked for that both edges of the output flops are among them at every load.
+# period of that edge. Paths from an input pin belong to the combinational arcs below. The reset-gated
+# outputs have many such paths, one for each clock of the reset pin, so enough paths are asked for that both
+# edges of the output flops are among them at every load.
 proc output_arcs {clock_slew load} {
     foreach {port clocks} $::outputs {
         foreach min_max {max min} kind {late early} {
             set delays {}
             foreach end [find_timing_paths -to [get_ports $port] -path_delay $min_max \
-                             -group_path_count 100 -endpoint_path_count 64] {
+                             -group_path_count 200 -endpoint_path_count 128] {
                 set found 0
                 foreach clock $clocks {
                     if {[regexp "\\s$clock (\[v^\])\\s" " [[$end path] tag] " -> mark]} {
@@ -185,7 +197,7 @@ proc output_arcs {clock_slew load} {
                         break
                     }
                 }
-                if {!$found} {
+                if {!$found || [get_property [get_property $end startpoint] is_port]} {
                     continue
                 }
                 set period [get_property [get_clocks $clock] period]
@@ -212,6 +224,60 @@ proc output_arcs {clock_slew load} {
     }
 }
 
+# COMBINATIONAL ARCS
+# The delay from the input pin to the output pin, counted from the pin's own arrival so that the driver and
+# the input's clocks drop out, late and early for each input edge. The chip wire on the input (input_load)
+# sets the slew at the pin, and the chip session's driver rows give that slew for the view's index.
+proc through_arcs {input_load load} {
+    foreach pair $::through_pairs {
+        lassign $pair input port
+        foreach min_max {max min} kind {through_late through_early} {
+            foreach transition {rise fall} {
+                if {"$input/$kind/$transition" ni $::view_arcs($port)} {
+                    continue
+                }
+                set delays {}
+                foreach end [find_timing_paths -${transition}_from [get_ports $input] -to [get_ports $port] \
+                                 -path_delay $min_max -group_path_count 100 -endpoint_path_count 16] {
+                    lassign [launch_arrivals $end] pin_arrival arrival
+                    set delay [expr {($arrival - $pin_arrival) * 1e12}]
+                    set key [edge_name [$end end_transition]]
+                    set better [expr {$kind eq "through_late" ? "max" : "min"}]
+                    if {[dict exists $delays $key]} {
+                        set delay [tcl::mathfunc::$better [dict get $delays $key] $delay]
+                    }
+                    dict set delays $key $delay
+                }
+                if {[dict size $delays] == 0} {
+                    error "no path from $input to $port"
+                }
+                dict for {pin_edge delay} $delays {
+                    set slew [get_property [get_ports $port] slew_${min_max}_$pin_edge]
+                    add_row $port $input $kind $transition $pin_edge 0 $load [format %.3f $delay] 0 [format %.3f $slew] $input_load
+                }
+            }
+        }
+    }
+}
+
+# The chip's driver at each input of a combinational arc: arrival and slew at the pin, early and late.
+proc through_drivers {load} {
+    foreach input [lsort -unique [lmap pair $::through_pairs {lindex $pair 0}]] {
+        foreach min_max {max min} {
+            foreach transition {rise fall} {
+                set path [lindex [find_timing_paths -${transition}_from [get_ports $input] -path_delay $min_max \
+                                      -group_path_count 1 -endpoint_path_count 1] 0]
+                if {$path eq ""} {
+                    error "no path from $input"
+                }
+                lassign [launch_arrivals $path] pin_arrival
+                set slew [get_property [get_ports $input] slew_${min_max}_$transition]
+                add_row $input - driver $min_max $transition 0 $load 0 [ps $pin_arrival] [format %.3f $slew] $load
+            }
+        }
+    }
+}
+
 set input_ports [get_ports [dict keys $inputs]]
 set output_ports [get_ports [dict keys $outputs]]
 set clock_ports [get_ports $arcs_clock_ports]
@@ -225,6 +291,9 @@ foreach clock_slew $clock_slews {
     foreach load $input_loads {
         set_load -pin_load $load $input_ports
         input_arcs $clock_slew $load
+        if {$session eq "chip" && $sweep eq "tables"} {
+            through_drivers $load
+        }
     }
 }
 set_load -pin_load 0 $input_ports
@@ -241,6 +310,14 @@ if {!($session eq "chip" && $sweep eq "tables")} {
             output_arcs $clock_slew $load
         }
     }
+    foreach input_load $input_loads {
+        set_load -pin_load $input_load $input_ports
+        foreach load $output_loads {
+            set_load $load $output_ports
+            through_arcs $input_load $load
+        }
+    }
+    set_load -pin_load 0 $input_ports
 }
 
 # CLOCK TREES
@@ -265,7 +342,7 @@ if {$session eq "block" && $sweep eq "check"} {
 
 set handle [open $output_file w]
 puts $handle "# $session session, mode $arcs_mode, corner $corner, sweep $sweep, $source"
-puts $handle [join {port clock kind edge pin_edge clock_slew load value pin_arrival pin_slew} \t]
+puts $handle [join {port clock kind edge pin_edge clock_slew load value pin_arrival pin_slew input_load} \t]
 puts $handle [join $rows \n]
 close $handle
 puts "Arcs: [llength $rows] rows in $output_file"

@@ -19,6 +19,10 @@ case $case_name in
         # The rising setup table of rx_frm0 against its clock, 3 ps higher everywhere.
         perl -0pe 's/(pin\("rx_frm0"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{.*?values\()(.*?)(\);)/my ($head, $table, $tail) = ($1, $2, $3); $table =~ s{-?\d+(?:\.\d+)?}{$& + 3}ge; $head . $table . $tail/se' \
             "$source_file" > "$scratch" ;;
+    through_raised)
+        # The early combinational arc from core_rst_n to ul_axis_tvalid, falling output, 3 ps later everywhere.
+        perl -0pe 's/(pin\("ul_axis_tvalid"\).*?related_pin : "core_rst_n";\s*timing_sense : \w+;\s*timing_type : combinational;\s*sdf_cond : "[^"]*";.*?cell_fall\(\w+\) \{\s*index_1\([^)]*\);\s*index_2\([^)]*\);\s*values\()(.*?)(\);)/my ($head, $table, $tail) = ($1, $2, $3); $table =~ s{-?\d+(?:\.\d+)?}{$& + 3}ge; $head . $table . $tail/se' \
+            "$source_file" > "$scratch" ;;
     tree_raised)
         # The latest clock tree path of core_clk, rising, 3 ps longer.
         perl -0pe 's/(pin\("core_clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\()(.*?)(\);)/my ($head, $table, $tail) = ($1, $2, $3); $table =~ s{-?\d+(?:\.\d+)?}{$& + 3}ge; $head . $table . $tail/se' \

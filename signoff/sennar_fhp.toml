@@ -244,6 +244,14 @@ says = "1 differ by more than 1.0 ps"
 needs = ["build/handoff/sennar_fhp_func_SS.lib"]
 release = true
 
+[[fault]]
+name = "view_through_raised"
+build = "scripts/view_faults.sh through_raised build/handoff/sennar_fhp_func_SS.lib build/handoff/sennar_fhp_func_SS.lib"
+command = "make handoff-check-liberty HANDOFF_CHECK_VIEW=func_SS"
+says = "1 differ by more than 1.0 ps"
+needs = ["build/handoff/sennar_fhp_func_SS.lib"]
+release = true
+
 [[rebuilt]]
 committed = "views/constraints/sennar_fhp_*.sdc"
 built = "build/handoff/constraints/sennar_fhp_*.sdc"
