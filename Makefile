@@ -130,7 +130,7 @@ signoff: route handoff
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	echo "verdict: $${verdict:-none}"; \
 	[[ "$$verdict" == "SIGNOFF PASS"* ]]
-	$(MAKE) signoff-checks
+	$(MAKE) signoff-checks ROUTE_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
 # The own checks on the layout.
 signoff-checks: period-check directed directed-cases pnr-check pnr-check-cases route-check slvt-check clock-check lane-table lane-cells-check gls \
