@@ -132,6 +132,12 @@ All ports are on the top module ``sennar_fhp``. Parameters are ``EPC`` (elements
 
 Port timing is given in the plan, section Clocks and port budgets.
 
+Consecutive strobes must be at least six core_clk cycles plus one tx_clk cycle apart, which is four
+tx_clk cycles with core_clk at 800 or 941.2 ps. The strobe crossing reloads its held time at every
+strobe, so closer strobes can mix two times or be lost. Latencies across a clock crossing are given
+below for synchronisers that resolve at their first stage, and each one that resolves late adds up to
+one cycle of its clock.
+
 Receive and transmit lanes
 --------------------------
 
@@ -148,12 +154,14 @@ slot after them until the next alignment. A frame bit that rises inside a symbol
 the symbol at that nibble. After reset the lane first needs one nibble with frame bit 0.
 
 Transmit lane i sends the playout of the stream that ``LANE_MAP`` gives it, in the same format. It
-sends idle between the last element of a symbol and the first element of the next, while
-``tx_rst_n`` is asserted, and while the core is in reset. If its FIFO runs empty inside a symbol,
-it sends a zero element pair (eight clock cycles) and counts ``TX_UNDERFLOW[i]``. ``tx_fclk<i>``
-is ``tx_clk`` forwarded, high in the first half of each period, and every data and frame pin
-switches within 100 ps of its edges. From the assertion of ``tx_rst_n`` until the transmit side is
-out of reset, ``tx_fclk<i>`` is held low and the lane's data and frame pins are 0.
+sends idle between the last element of a symbol and the first element of the next, and while
+``tx_rst_n`` is asserted. After ``core_rst_n`` falls a lane can still take one more element pair from
+its FIFO, which may start a symbol, and then sends idle until the core is up and plays a symbol
+(section Resets gives the time). If its FIFO runs empty inside a symbol, it sends a zero element pair
+(eight clock cycles) and counts ``TX_UNDERFLOW[i]``. ``tx_fclk<i>`` is ``tx_clk`` forwarded, high in
+the first half of each period, and every data and frame pin switches within 100 ps of its edges. From
+the assertion of ``tx_rst_n`` until the transmit side is out of reset, ``tx_fclk<i>`` is held low and
+the lane's data and frame pins are 0.
 
 Block floating point
 --------------------
@@ -231,7 +239,7 @@ from bit 0. Multi-byte fields are big-endian.
      - 0x00
    * - 18 + 28 k
      - udCompParam of PRB k: reserved (7:4), exponent (3:0)
-     -
+     - reserved 0 on the uplink, not checked on the downlink
    * - 19 + 28 k to 45 + 28 k
      - 24 mantissas, I0 Q0 I1 Q1 .. I11 Q11, 9 bits each, most significant bit first
      -
@@ -243,7 +251,8 @@ Uplink
 ------
 
 Stream s is receive lane s. The uplink runs while ``UL_ENABLE`` is set, and discards elements while
-it is clear. If ``UL_ENABLE`` falls inside a symbol, the PRBs so far are sent as a shorter packet.
+it is clear. If ``UL_ENABLE`` falls inside a symbol, the PRBs so far are sent as a shorter packet. If
+it rises inside a symbol, the stream waits for the next first element.
 
 The core keeps a time-valid flag. It is set by every symbol strobe that the core accepts and
 cleared by core reset and while ``tx_rst_n`` holds the transmit side in reset. A stream takes
@@ -251,31 +260,38 @@ elements only from a first element that arrives while time is valid, and then ta
 whole. Elements before it are discarded, so no packet is built from data whose time or position
 is unknown.
 
-At its first element a stream latches the symbol time that the core is playing, less
-``RX_LATENCY`` symbols. ``PRBS_PER_PACKET`` and ``EAXC_ID[s]`` are read when each packet opens. The subtraction wraps through symbolId (0 to 13), slotId (0 to 1),
-subframeId (0 to 9) and frameId (0 to 255). Every packet of that symbol carries this time.
+At its first element a stream latches the symbol time of the last strobe that the core accepted,
+also while that strobe's pass waits for the one before, less ``RX_LATENCY`` symbols. The subtraction
+wraps through symbolId (0 to 13), slotId (0 to 1), subframeId (0 to 9) and frameId (0 to 255). Every
+packet of that symbol carries this time.
 
 The stream cuts its symbol into packets of ``PRBS_PER_PACKET`` PRBs, in PRB order from 0. The last
 packet holds the rest (at 273 PRBs and 17 a packet, 16 packets of 17 and one of 1). A first element
 inside a symbol closes the packet under assembly with the whole PRBs received so far and starts a
-new symbol. A partial PRB is never sent.
+new symbol. A partial PRB is never sent, and a packet closed with no whole PRB is not sent, counts
+nothing and uses no SEQ_ID.
 
-Each packet is assembled in one of the stream's two 512-byte frame slots and sent whole on
-``ul_axis`` once complete (store and forward), in order of completion. ``ul_axis_tvalid`` holds its
-beat until ``ul_axis_tready`` takes it. A packet that starts while both of its stream's slots are
-busy is discarded whole and counted in ``UL_DROP[s]``, and its SEQ_ID is still used. A slot is
-freed when the read of its last word is issued. This is the
-only place where the uplink drops data, so back-pressure on ``ul_axis`` never reaches the receive
-lanes. ``UL_PACKETS[s]`` counts packets sent.
+A packet opens when its first PRB has been compressed. It then reads ``PRBS_PER_PACKET`` and
+``EAXC_ID[s]`` and takes one of the stream's two 512-byte frame slots, or is dropped if both are busy.
+A dropped packet is discarded whole and counted in ``UL_DROP[s]``, and its SEQ_ID is still used. This
+is the only place where the uplink drops data, so back-pressure on ``ul_axis`` never reaches the
+receive lanes. The first packet of each stream after core reset carries SEQ_ID 0, and ``UL_ENABLE``
+does not restart the count.
+
+A packet is assembled in its slot and sent whole on ``ul_axis`` once complete (store and forward), in
+order of completion. ``ul_axis_tvalid`` holds its beat until ``ul_axis_tready`` takes it. A slot is
+freed when the read of its last word is issued. ``UL_PACKETS[s]`` counts packets sent.
 
 Downlink
 --------
 
-The downlink runs while ``DL_ENABLE`` is set. While it is clear, ``dl_axis_tready`` is high and
-packets are discarded without being counted. ``dl_axis_tready`` is low during core reset and the
-initialisation pass after it, and otherwise low only while the reorder write queue is full. The
-queue holds four PRBs, and ``dl_axis_tready`` is registered, so it falls when fewer than two entries
-are free.
+The downlink runs while ``DL_ENABLE`` is set. While it is clear, packets are discarded without being
+counted, and ``dl_axis_tready`` is high once a packet that started before the clear has ended and its
+PRBs are written. ``dl_axis_tready`` is low during core reset and the initialisation pass after it,
+and otherwise low only when the reorder write queue has no room. The queue holds four entries, one
+for each PRB of an on-time packet and one for the end of any packet whose last beat does not complete
+such a PRB. ``dl_axis_tready`` is registered, so it is low in a cycle where the entries in use, and one
+more if a beat was taken in the cycle before, leave none free.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -289,13 +305,14 @@ header shows any of:
 * N = 0, where numPrbu = 0 means N = ``PRBS_PER_SYMBOL`` with startPrbu 0,
 * startPrbu + N above ``PRBS_PER_SYMBOL``,
 * payload size other than 14 + 28 N,
-* tlast within the 18 header bytes.
+* tlast before byte 17.
 
 Byte 7 is not checked, and ``tkeep`` is read only on the last beat. A PC_ID that matches no
 ``EAXC_ID`` register drops the packet and counts ``DL_UNKNOWN``. If two ``EAXC_ID`` registers hold the
-same value, the lower stream takes the packet. A packet that is malformed counts only
+same value, the lower stream takes the packet. A packet that fails these checks counts only
 ``DL_MALFORMED``, whatever else is wrong with it. Time fields out of range (subframeId above 9, for
-example) do not make a packet malformed, but its PRBs are never admitted.
+example) do not make a packet malformed, but its PRBs are never admitted, and it counts early or
+late, which of the two is free.
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -312,8 +329,9 @@ expectation as after reset, and counts no sequence error.
 Classification
 ~~~~~~~~~~~~~~
 
-The core keeps N, the symbol now playing, and the core cycles elapsed since its strobe. A packet
-is for symbol P, given by its frameId, subframeId, slotId and symbolId. Symbols are numbered
+The core keeps N, the symbol of the last accepted strobe (also while its pass waits for the one
+before), and the core cycles elapsed since that strobe. A packet is for symbol P, given by its
+frameId, subframeId, slotId and symbolId. Symbols are numbered
 S = ((frameId x 10 + subframeId) x 2 + slotId) x 14 + symbolId, over a cycle of 71,680 symbols, and
 d = (S(P) - S(N)) mod 71,680. The parity of a symbol is bit 0 of its symbolId. The length of symbol
 x in core cycles, len(x), is ``SYMBOL_LEN0`` when its symbolId is 0 and ``SYMBOL_LEN`` otherwise.
@@ -362,8 +380,11 @@ Short and long packets
 A packet whose tlast comes before its N PRBs are complete keeps the PRBs that arrived whole. They
 stay written and play. The partial PRB is discarded, and the packet counts ``DL_MALFORMED`` and no
 class. A packet with bytes after its N PRBs keeps its PRBs, the extra bytes are discarded up to
-tlast, and it counts ``DL_MALFORMED`` and no class. A downlink without a packet store cannot undo
-PRBs that it has already written, which is why these rules keep them.
+tlast, and it counts ``DL_MALFORMED`` and no class. A packet of exactly 18 bytes is a short packet. A
+short or long packet of a known eAxC is checked for its SEQ_ID and sets the expectation like any
+packet that passes the header checks. With an unknown PC_ID it counts only ``DL_MALFORMED``. A
+downlink without a packet store cannot undo PRBs that it has already written, which is why these
+rules keep them.
 
 Reorder buffer and playout
 --------------------------
@@ -387,7 +408,8 @@ back means that a PRB not sent again for a later symbol of the same parity plays
 many symbols pass.
 
 After core reset an initialisation pass writes the invalid tag into all 8 x 273 tag words, and
-``dl_axis_tready`` stays low until it ends (``INIT_DONE``).
+``dl_axis_tready`` stays low until it ends (``INIT_DONE``). A strobe that the core accepts during the
+initialisation pass is served when that pass ends.
 
 The playout latency, from the cycle a pair read is requested to the cycle its elements are
 written into the lane FIFO, counting both, is 6 core cycles. ``PLAYOUT_LAT_LAST`` and
@@ -395,18 +417,24 @@ written into the lane FIFO, counting both, is 6 core cycles. ``PLAYOUT_LAT_LAST`
 
 A pass ends, and releases its lock, when playout writes back the last invalid tag. Playout runs ahead of
 the lanes by the transmit FIFO depth D, 16 pairs, and holds a PRB until every linked lane has room
-for its six pairs. A pass of more than D pairs a lane therefore ends D x 16.28 ns less 11 to 12 core
-cycles before its lanes send the last pair of the symbol: 249 to 250 ns at D = 16 with core_clk at
-941.2 ps, and 251.0 to 251.5 ns at 800 ps. A shorter pass is not held by credit and ends once its PRBs are read (18 core cycles after
-the strobe for two PRBs). Underflow slots or a slow core_clk move the end later by the slots lost.
-A packet for N+2 that is classified before the end of N's pass counts early, and one classified
-after it counts on time.
+for its six pairs. A pass of more than D pairs a lane therefore ends 8 D + 2 tx_clk cycles less 11 to
+12 core cycles before the tx_clk edge that launches the first nibble of the symbol's last pair. At
+D = 16 that is 253.2 to 254.1 ns with core_clk at 941.2 ps, and 254.9 to 255.7 ns at 800 ps.
+Underflow slots or a slow core_clk move the end later by the slots lost. A packet for N+2 that is
+classified before the end of N's pass counts early, and one classified after it counts on time.
+
+A shorter pass that starts with room for its pairs in the lanes' FIFOs is not held by credit and ends
+once its PRBs are read. When no other pass or PRB write holds it back, a pass of two PRBs ends one
+tx_clk cycle plus 22 to 23 core cycles after the tx_clk edge that samples its strobe. If the lanes are
+idle as well, the first nibble of a symbol leaves them 12 to 19 tx_clk cycles (24.4 to 38.7 ns) after
+that edge with core_clk at 941.2 ps, and 11 to 18 tx_clk cycles (22.4 to 36.6 ns) at 800 ps. The
+spread is the lanes' slot phase, because a lane starts a symbol only at a slot boundary.
 
 A parity is locked while its pass runs and while a strobe for it waits. A strobe that arrives
 while a playout pass still runs is served after that pass ends. A second waiting strobe replaces the
-first, whose lock is then released. While the
-transmit side is in reset, playout still reads and invalidates every PRB but writes no lane FIFO,
-so every lock is released.
+first, whose lock is then released. While the transmit side is in reset, playout still reads and
+invalidates every PRB but writes no lane FIFO and waits for no credit, so every lock is released. A
+pass cut by a transmit reset ends no later than it would have without the reset.
 
 Register port
 -------------
@@ -416,7 +444,8 @@ The register port is an asynchronous four-phase handshake. The requester sets ``
 when the access is done, with ``reg_rdata`` valid and held while ``reg_ack`` is high. The requester
 then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_ack`` stays low while the core is in
 reset. Addresses are byte addresses of 32-bit registers (bits 1:0 are ignored). Writes to read-only
-or unknown addresses are ignored, and reads of unknown addresses return 0.
+or unknown addresses are ignored, and reads of unknown addresses return 0. Bits outside the listed
+fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +514,12 @@ or unknown addresses are ignored, and reads of unknown addresses return 0.
      - ``PLAYOUT_LAT_LAST``
      - RO
      - 0
-     - core cycles
+     - 7:0, core cycles
    * - 0x048
      - ``PLAYOUT_LAT_MAX``
      - RO
      - 0
-     - core cycles
+     - 7:0, core cycles
    * - 0x100 + 16s
      - ``DL_EARLY[s]``
      - RO
@@ -538,8 +567,9 @@ or unknown addresses are ignored, and reads of unknown addresses return 0.
      - counter
 
 The range rules of ``PRBS_PER_SYMBOL`` and ``PRBS_PER_PACKET`` apply to the whole 32-bit word, so a
-write of 0x10001 is ignored rather than cut to 1. A request raised while the core is in reset is
-served after the reset ends.
+write of 0x10001 is ignored rather than cut to 1. A request that is still up when a core reset ends
+is served after it, again if the reset dropped its acknowledge, so a write held across a reset takes
+effect.
 
 The reset values of ``LEAD``, ``SYMBOL_LEN0`` and ``SYMBOL_LEN`` count core cycles at 1.0625 GHz. With
 core_clk at 1.25 GHz, software writes the same times in cycles of that clock: 2248, 45247 and 44596.
@@ -560,7 +590,7 @@ Requests that meet
    * - A counter read in the cycle that the counter counts
      - The read returns the value before or after the count. Either is correct, and the next read shows the count.
    * - A configuration write while a packet uses the register
-     - The packet keeps the value that it read at its header (downlink) or first element (uplink).
+     - The packet keeps the value that it read at its header (downlink) or when it opened (uplink).
    * - ``DL_ENABLE`` cleared between the first beat of a packet and its header check, one cycle after the third beat
      - The packet keeps the ``DL_ENABLE`` of its first beat and is handled as usual. It counts ``DL_SEQERR[s]`` only against an expectation still held at its header check, so only if ``DL_ENABLE`` was still set at the core_clk edge that took its third beat. It sets no expectation if ``DL_ENABLE`` is still clear at its header check. If ``DL_ENABLE`` is set again before the header check, which takes two register writes within the packet's first three beats, the packet sets the expectation.
    * - ``DL_ENABLE`` cleared and set again with no beat on ``dl_axis`` in between
@@ -590,9 +620,9 @@ ignore their pins, and transmit lanes send idle.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - All core state is cleared: registers to their reset values, counters to 0, frame slots empty, locks clear, time not valid. Every crossing FIFO is emptied on both sides. The initialisation pass runs after release. Receive lanes keep running, but their elements are dropped until the core side is up, and each stream then waits for a first element with valid time.
+     - All core state is cleared: registers to their reset values, counters to 0, frame slots empty, locks clear, time not valid. Every crossing FIFO is emptied on both sides. Transmit lanes go idle within 12 tx_clk cycles after ``core_rst_n`` falls. The initialisation pass runs after release, and a strobe is ignored until the strobe crossing is up again, at most 7 tx_clk plus 10 core_clk cycles after ``core_rst_n`` rises. Receive lanes keep running, but their elements are dropped until the core side is up, and each stream then waits for a first element with valid time.
    * - ``tx_rst_n``
-     - Transmit lanes send idle and their FIFOs are emptied on both sides. Time becomes not valid, so strobes are ignored, the uplink discards data until a first element with valid time, and downlink packets classify early. A playout pass in progress finishes without writing the lane FIFOs.
+     - Transmit lanes send idle and their FIFOs are emptied on both sides. Time becomes not valid, and strobes are ignored until the strobe crossing is up again, at most 11 tx_clk plus 4 core_clk cycles after ``tx_rst_n`` rises. The uplink discards data until a first element with valid time, and downlink packets classify early. A playout pass in progress finishes without writing the lane FIFOs.
    * - ``rx_rst_n<i>``
      - Lane i loses alignment and its FIFO is emptied on both sides. The stream's partial RB is discarded and the packet under assembly is closed with its whole PRBs. The stream waits for a first element with valid time.
 
