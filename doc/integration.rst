@@ -161,7 +161,9 @@ Resets
 taken at once by its domain's two-flop reset synchroniser, whose output the domain's registers see at
 their next clock edge, and is released on the second clock edge after the port rises. In test mode the
 port reaches the registers directly. They may come in any order, a clock may
-start after its reset is released, and a domain may be reset alone while the others run. At the ports:
+start after its reset is released, and a domain may be reset alone while the others run. The times
+below are for synchronisers that resolve at their first stage, and each one that resolves late adds up
+to one cycle of its clock. At the ports:
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +171,9 @@ start after its reset is released, and a domain may be reset alone while the oth
    * - Reset alone
      - What the ports show
    * - ``core_rst_n``
-     - ``dl_axis_tready``, ``ul_axis_tvalid`` and ``reg_ack`` low. Counters read 0 and registers their reset values afterwards. Receive lanes keep running but their elements are dropped, and transmit lanes send idle, until the core side is up and the initialisation pass has run.
+     - ``dl_axis_tready``, ``ul_axis_tvalid`` and ``reg_ack`` low. Counters read 0 and registers their reset values afterwards. A register request that is still up when the reset ends is served after it, so a write held across the reset takes effect. Receive lanes keep running but their elements are dropped until the core side is up. Transmit lanes go idle within 12 tx_clk cycles after ``core_rst_n`` falls and stay idle until the core side is up and the initialisation pass has run. A strobe is ignored until the strobe crossing is up again, at most 7 tx_clk plus 10 core_clk cycles after ``core_rst_n`` rises.
    * - ``tx_rst_n``
-     - Transmit lanes send idle. Time is not valid until the first strobe after release, so the uplink discards data until a first element with valid time, and downlink packets classify early.
+     - Transmit lanes send idle with ``tx_fclk<i>`` held low. A strobe is ignored until the strobe crossing is up again, at most 11 tx_clk plus 4 core_clk cycles after ``tx_rst_n`` rises. Time is not valid until the first strobe accepted after that, so the uplink discards data until a first element with valid time, and downlink packets classify early.
    * - ``rx_rst_n<i>``
      - Lane i ignores its pins. Its stream's partial RB is discarded, the packet under assembly closes with its whole PRBs, and the stream waits for a first element with valid time.
 
