@@ -194,7 +194,8 @@ class Tables:
 
     def through_tables(self, port, input_pin, kind, timing, pin_capacitance):
         """Input-to-output delay and output slew against the slew that the chip's driver gives at the input
-        pin and the chip's load, for each output edge."""
+        pin and the chip's load, for each output edge. The block's delay counts from the driver's input, so
+        the chip's driver delay to the pin is taken off."""
         min_max = 'min' if kind == 'through_early' else 'max'
         tables = {}
         for transition in ('rise', 'fall'):
@@ -209,7 +210,7 @@ class Tables:
                 index_1.append(driver['pin_slew'])
                 rows = [self.block_value(port, input_pin, kind, input_edge, transition, 0.0, load, input_load)
                         for load in self.output_loads]
-                delays.append([row['value'] for row in rows])
+                delays.append([row['value'] - driver['pin_arrival'] for row in rows])
                 slews.append([row['pin_slew'] for row in rows])
             if any(later <= earlier for earlier, later in zip(index_1, index_1[1:])):
                 raise Failure('%s %s: the driver slews do not rise with the load: %s' % (input_pin, input_edge, index_1))

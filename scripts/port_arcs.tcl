@@ -225,9 +225,11 @@ proc output_arcs {clock_slew load} {
 }
 
 # COMBINATIONAL ARCS
-# The delay from the input pin to the output pin, counted from the pin's own arrival so that the driver and
-# the input's clocks drop out, late and early for each input edge. The chip wire on the input (input_load)
-# sets the slew at the pin, and the chip session's driver rows give that slew for the view's index.
+# The delay from the driver's input to the output pin, late and early for each input edge, counted from the
+# launching edge so that the input's clocks drop out. The timers place the input wire's delay on either side
+# of the port, so the driver is kept in and the rewrite takes the chip's driver delay off. The chip wire on
+# the input (input_load) sets the slew at the pin, and the chip session's driver rows give that slew and
+# delay for the view.
 proc through_arcs {input_load load} {
     foreach pair $::through_pairs {
         lassign $pair input port
@@ -240,7 +242,7 @@ proc through_arcs {input_load load} {
                 foreach end [find_timing_paths -${transition}_from [get_ports $input] -to [get_ports $port] \
                                  -path_delay $min_max -group_path_count 100 -endpoint_path_count 16] {
                     lassign [launch_arrivals $end] pin_arrival arrival
-                    set delay [expr {($arrival - $pin_arrival) * 1e12}]
+                    set delay [expr {$arrival * 1e12}]
                     set key [edge_name [$end end_transition]]
                     set better [expr {$kind eq "through_late" ? "max" : "min"}]
                     if {[dict exists $delays $key]} {
@@ -291,9 +293,6 @@ foreach clock_slew $clock_slews {
     foreach load $input_loads {
         set_load -pin_load $load $input_ports
         input_arcs $clock_slew $load
-        if {$session eq "chip" && $sweep eq "tables"} {
-            through_drivers $load
-        }
     }
 }
 set_load -pin_load 0 $input_ports
@@ -301,6 +300,13 @@ set_load -pin_load 0 $input_ports
 # The views give their delays without the block's derates, because the chip puts its own on every arc.
 if {$sweep eq "tables"} {
     unset_timing_derate
+}
+if {$session eq "chip" && $sweep eq "tables"} {
+    foreach load $input_loads {
+        set_load -pin_load $load $input_ports
+        through_drivers $load
+    }
+    set_load -pin_load 0 $input_ports
 }
 if {!($session eq "chip" && $sweep eq "tables")} {
     foreach clock_slew $clock_slews {
