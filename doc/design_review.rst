@@ -346,3 +346,50 @@ to the layout, since none had been built.
      - minor
      - The two choices are compared by the masks they change, and ``clock_tree`` stays in the frozen table.
      - Covered. The gate term was chosen (``runs/eco_1_3.rst``): it changes M1 to M4 and the cuts V1 to V3, and the frozen group of run signoff-10 finds the clock tree and every layer from V4 up unchanged, with no exception.
+
+Release 1.4
+-----------
+
+Release 1.4 mends defects of release 1.3 that were each shown in the simulator with legal input, and two
+places where the flow or its checks did not hold to the requirements. Each has a directed run or an own
+check that fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R33
+     - ``ul_axis_tvalid``, ``dl_axis_tready`` and ``reg_ack`` clear only at a core_clk edge, so a MAC can transfer a beat after ``core_rst_n`` falls, at the first edge of a clock started after the release, and from the flops' power-up state.
+     - serious
+     - The three ports are ANDed with the core reset synchroniser's output.
+     - Covered. ``make directed`` runs ``reset_ports_core_running``, ``reset_ports_clock_stopped`` and ``reset_ports_power_up``, which fail with the gates taken out (``make directed-cases``).
+   * - R34
+     - After ``tx_rst_n`` falls, the falling-edge output flops show their old state for half a period, so the lanes send non-zero nibbles and ``tx_fclk<i>`` a last high phase in reset.
+     - serious
+     - Every transmit data, frame and ``tx_fclk`` pin is ANDed with the transmit reset synchroniser's output, and the gate is matched in every lane's output stage. Its reset path is a false path, held by an assertion.
+     - Covered. Directed runs ``tx_reset_idle`` and ``tx_reset_playing`` fail with the gate out, and ``tx_reset_release`` fails with a fault on the gate's release; ``make lane-cells-check`` holds the matched cells.
+   * - R35
+     - The elapsed count saturates at 65,535, so a packet for N+2 after its deadline counts on time when no strobe has come for that long.
+     - serious
+     - The count is 17 bits and saturates at 131,071.
+     - Covered. Directed runs ``elapsed_reset_values`` and ``elapsed_long_symbols`` fail with the 16-bit count.
+   * - R36
+     - The downlink class is sampled at the header's second beat, so a pause before the third beat moves a packet across the late boundary or past the end of a pass.
+     - serious
+     - The classifier starts at the header's last beat, and its class is ready when the first PRB completes.
+     - Covered. Directed runs ``class_pause_late``, ``class_pause_lock``, ``class_lead_edge`` and ``class_back_to_back`` fail with the old sample point.
+   * - R37
+     - The reorder SRAM clock branch was placed at typed coordinates, and the clock figures left the SRAM clock pins, falling-edge registers and lane pin flops out.
+     - minor
+     - The branch is placed by query of the root, rows, channels and macro pins and refuses a place off the rows or in a hard blockage. ``make clock-check`` takes every sink of both clocks on the sign-off parasitics.
+     - Covered. ``make clock-check`` in ``make signoff``; ``make route-check-cases`` sees it fail on the placed design and at a 1 ps skew limit.
+   * - R38
+     - The gated ports gained combinational arcs from ``core_rst_n`` and ``tx_rst_n``. The view writer's arcs were up to 11 ps off the layout, and the port sweep counted the reset path as a clock-to-output arc.
+     - serious
+     - Clock-to-output arcs count only paths from a register, and each combinational arc is written and checked from the block's own timing.
+     - Covered. ``make handoff-check`` compares every combinational arc, and the damaged view ``through_raised`` fails it (``make handoff-check-cases``, and a release fault).

@@ -133,8 +133,8 @@ timer must pass the clock through such a gate, as sign-off's libraries let it do
 kit's libraries as installed the registers behind the gates, and with them the MAC ports, go untimed.
 
 The top balances its own registers on ``core_clk`` and ``tx_clk`` to these figures. ``tx_fclk0`` to
-``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR,
-like the lane's data pins, and the path from the ``tx_clk`` port through the tree and the output stage
+``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk`` through an XOR
+and the transmit reset gate, like the lane's data pins, and the path from the ``tx_clk`` port through the tree and the output stage
 is at most 300 ps at SS (233.0 ps on the worst lane in release 1.2, ``runs/lane_table.rst``). The chip routes each lane's six wires as a matched group
 and creates each forwarded clock as a generated clock of ``tx_clk`` on its pin.
 

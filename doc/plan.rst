@@ -502,9 +502,10 @@ Transmit skew. With an output mux selected by tx_clk, the clock would be data an
 would earn no common-path credit. At 10% OCV over 350 ps of tree and 80 ps of output stage that is
 43 ps, over the 40 ps left on the late side after the 60 ps uncertainty. The output stage therefore
 launches every data pin from a rising and a falling flop combined by an XOR, and launches the
-forwarded clock from the same structure with constant data, on a short tx_clk sub-tree. Data and
-clock then share the tree up to the last buffer, and their difference is one flop and one XOR
-each, matched by placement. The sub-tree plus output stage must stay within 300 ps at SS, which
+forwarded clock from the same structure with constant data, on a short tx_clk sub-tree. Each pin is
+then ANDed with the transmit reset synchroniser's output, so that it is low from the moment
+``tx_rst_n`` falls. Data and clock share the tree up to the last buffer, and their difference is one
+flop, one XOR and one AND each, matched by placement. The sub-tree plus output stage must stay within 300 ps at SS, which
 keeps the uncredited part at 5% of 300 ps a side.
 
 Receive window. The lane's capture flops sit next to their pins. With 260 ps of stable data each
@@ -597,7 +598,7 @@ so the strip under it runs over the last reorder macro.
   middle of the lanes. ``ul_axis`` sits above ``dl_axis`` and core_clk on the east edge. The scan pins
   of the ten core chains are spread along the north edge and those of the lane chains sit at its west
   end.
-* Each transmit pin's DDR flops, XOR and port buffer are placed in the pin's row and kept from later
+* Each transmit pin's DDR flops, XOR, reset gate and port buffer are placed in the pin's row and kept from later
   repair, so that data and forwarded clock stay matched.
 * Signals use M1 to M7. Every third M7 track (x = 0.016 + 0.192 k um) carries a routing obstruction
   over the whole die, so that the SoC can route its feedthrough between the Ethernet subsystem and the

@@ -92,3 +92,6 @@ ci-15,9d4f39e,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in
 signoff-10,3cebd73,final,11.5,0.0,11.9,0,0,39913,52882,"make signoff ECO_SIGNOFF_FLAGS=--record in a clean checkout with an empty home, 79 minutes: release 1.2 rebuilt (final.def cfd1c890f7c2), the ECO drawn on it (f8ecf174bc18), both configurations side by side: SIGNOFF PASS sennar_fhp-eco on 31 groups (frozen 16 of 16, goals 10 of 10 with 0 cells added, removed, moved, resized and 34 nets rerouted, fault eco_rtl_dropped caught, rebuilt 12 of 12 against views_eco, 77.09 mW) and SIGNOFF PASS sennar_fhp on 30 (record 19 of 19); then every own check on the ECO layout passed (record: Release 1.3 ECO)"
 release-06,eec32b0,final,11.5,0.0,11.9,0,0,39913,52882,"make eco-release in a clean checkout with an empty home, 41 minutes: route, the ECO layout and views, the hand-off check, then signoff run signoff/sennar_fhp_eco.toml --release: SIGNOFF PASS, 32 groups, rebuilt 12 of 12 against views_eco, faults 10 of 10 (nine damaged views and the patch without its RTL half), record 19 of 19 against signoff-10; release 1.3, tagged v1.3 where tags are kept (record: Release 1.3 ECO)"
 ci-16,888df31,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 14.6 minutes, beside the ECO release run"
+refs-01,93b93ce,final,,,,,,,,"signoff run --only sdc on the new layout (final.def 0a3ba2a270c8), about 17 minutes: the reference registers that sign-off chooses for each port budget, taken into constraints/reference_registers.tsv by make reference-registers (commit 238c7a0)"
+ci-17,238c7a0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS, with the directed runs and their cases, beside signoff-11"
+signoff-11,238c7a0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, about 42 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, layout final.def 0a3ba2a270c8; own checks passed up to the hand-off check, which failed on the shift views (6 early arcs of ul_axis_tvalid, dl_axis_tready and reg_ack up to 11.64 ps below the block, the combinational path from core_rst_n taken as a clock-to-output arc and the writer's own arc for it); the checks after it did not run; clock figures by the layout extraction"
