@@ -1,6 +1,20 @@
 Hand-off views of the routed block
 ==================================
 
+Release 1.4 views
+-----------------
+
+Release 1.4 gates three core ports with the core reset and every transmit pin with the transmit reset, so
+the views gain combinational arcs from ``core_rst_n`` (to ``ul_axis_tvalid``, ``dl_axis_tready`` and
+``reg_ack``) and from ``tx_rst_n`` (to the 24 transmit pins). The port sweep writes their tables from the
+block's own timing, counted from the driver's input, and counts a clock-to-output arc only on paths from a
+register. ``make handoff-check`` compares every such arc, and a tenth damaged view (``through_raised``, the
+early arc from ``core_rst_n`` to ``ul_axis_tvalid`` 3 ps later) must fail it. In run signoff-12 every
+timed and combinational arc lay within 0.16 ps (func, 1,564 arcs) and 0.02 ps (shift, 1,588 arcs) of the
+block, and the block in the router's timer within 0.43 ps of sign-off's. Cause and fix are in the record
+of release 1.4. The sections below describe the views of release 1.1.1, on which the form of the check is
+built.
+
 Release 1.1.1 views
 -------------------
 

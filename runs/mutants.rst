@@ -369,3 +369,32 @@ table above already answers, and the first stage of a receive reset synchroniser
      - Listed, as in 1.0: the first stage moves the release of the receive reset by one rx_fclk2 cycle,
        which the specification does not fix.
 
+
+Draw of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The mutants group of run signoff-12 (release 1.4, commit 7b4e0c8) caught 27 of 30 (90.0%) and 19 of 20
+in control logic (95.0%). The RTL changed, so the draw changed too. Its survivors are the changes of the
+8e2f10d draw under new numbers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 11 (all)
+     - bit 3 of ``in_flight + 6`` inverted in the credit compare of ``fhp_playout``, as 12 above
+     - The credit cases of the transmit stress runs, which killed it as 11 and 12 (``mutant-kill-11``).
+       Not run again on release 1.4, in which ``fhp_playout`` has not changed since 8e2f10d.
+   * - 17 (all)
+     - the clear value of ``u_underflow_sync2.src_toggle``, as 16 above
+     - Proved equal as 16 (``mutant-proofs``). Not run again on release 1.4, in which only a comment of
+       ``fhp_pulse_sync`` has changed since 8e2f10d.
+   * - 19 (all)
+     - core_clk inverted at the gate of entry 4 in transmit FIFO 2
+     - Listed as timing only.
+   * - 110 (control)
+     - ``u_rx_reset_sync2.sync_meta`` never reset
+     - Listed, as in 1.0.

@@ -95,3 +95,6 @@ ci-16,888df31,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in
 refs-01,93b93ce,final,,,,,,,,"signoff run --only sdc on the new layout (final.def 0a3ba2a270c8), about 17 minutes: the reference registers that sign-off chooses for each port budget, taken into constraints/reference_registers.tsv by make reference-registers (commit 238c7a0)"
 ci-17,238c7a0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS, with the directed runs and their cases, beside signoff-11"
 signoff-11,238c7a0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, about 42 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, layout final.def 0a3ba2a270c8; own checks passed up to the hand-off check, which failed on the shift views (6 early arcs of ul_axis_tvalid, dl_axis_tready and reg_ack up to 11.64 ps below the block, the combinational path from core_rst_n taken as a clock-to-output arc and the writer's own arc for it); the checks after it did not run; clock figures by the layout extraction"
+signoff-12,7b4e0c8,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 59 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, IR 0.91% VDD and 1.24% VSS, layout final.def 0a3ba2a270c8 as signoff-11, recorded figures equal to runs/signoff.csv; every own check passed, the hand-off checks with the combinational arcs (Liberty within 0.16 ps func, 0.02 ps shift; 10 damaged views caught) and the clock trees and lane table on the run's parasitics: core_clk 54.5/294.7 ps SS, 77.1/231.5 FF; tx_clk 28.7/140.4, 20.6/93.5; output stage 256.7; receive margin at least 137.6, transmit skew at most 31.4 (record: Release 1.4)"
+ci-18,b6228e0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 16.5 minutes, beside the release run"
+release-07,b6228e0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 51 minutes: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11 (ten damaged views and the sequence clear reverted), record 19 of 19; release 1.4 (record: Release 1.4)"

@@ -25,10 +25,16 @@ out (`make directed`, `make directed-cases`, 15 runs and 15 cases):
 
 The reorder SRAM clock branch is now placed by query and balanced over the channels, and `make
 clock-check` takes skew and insertion over every sink of core_clk and tx_clk, the SRAM clock pins and the
-lane pin flops included. From a clean checkout of commit 238c7a0, `make signoff SIGNOFF_FLAGS=--record`
-gave SIGNOFF PASS on 30 groups (run signoff-11, final.def sha256 0a3ba2a270c8) and recorded
-`runs/signoff.csv`. Of the own checks that follow it, the hand-off check failed on the shift views and
-stopped the rest (see Open). No release run has been made of 1.4.
+lane pin flops included, on the sign-off run's parasitics. The timing views carry the combinational arcs
+that the gates add, from `core_rst_n` and `tx_rst_n`, written and checked from the block's own timing.
+From a clean checkout of commit 7b4e0c8, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on 30
+groups with every own check passing (run signoff-12, final.def sha256 0a3ba2a270c8), and its recorded
+figures equal those in `runs/signoff.csv`. From a clean checkout of commit b6228e0, which adds only
+documents and records to 7b4e0c8, `make release` gave SIGNOFF PASS on 31 groups, with the committed views
+equal to the rebuilt ones, all eleven planted faults caught (the ten damaged views and the sequence clear
+reverted) and the 19 recorded figures matched (run release-07). The tag v1.4, where tags are kept, is on
+the commit that adds this record, which changes only documents and records after b6228e0. The record of
+the release is `runs/release_1_4.rst`.
 
 Release 1.3 (commit eec32b0, tag v1.3 where tags are kept) is a metal-only change of release 1.2. Its ECO
 scripts and patches (`eco/`, `mk/eco*.mk`), its configuration `signoff/sennar_fhp_eco.toml` and its views
@@ -64,8 +70,8 @@ Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept)
 
 ## Targets and results
 
-Release 1.4, from run signoff-11 (clean checkout of 238c7a0) and the own checks that `make signoff` ran on
-it; clock and lane figures by the layout stages' extraction of the same layout.
+Release 1.4, from run signoff-12 (clean checkout of 7b4e0c8) and the own checks that `make signoff` ran on
+it, clock and lane figures on that run's parasitics.
 
 | Target | Limit | Release 1.4 |
 |---|---|---|
@@ -75,17 +81,22 @@ it; clock and lane figures by the layout stages' extraction of the same layout.
 | Power on the workload | | 76.6 mW |
 | Die area | at most 78,850 um2 | 75,251 um2, the 1.1.1 outline and pins (`make lef-compare`) |
 | Cell area, standard cells | | 11,471 um2 |
+| Static IR drop at the power above | 3% a rail | 0.91% VDD, 1.24% VSS |
 | Size | ceiling 100,000 cells | 50,130 synthesized |
-| core_clk and tx_clk trees over every sink, SS and FF | skew 80 ps, insertion 350 ps | core_clk 56.2 ps and 298.2 ps at SS, 73.6 ps and 229.4 ps at FF; tx_clk 29.7 and 145.4, 21.5 and 98.8 |
-| Transmit sub-tree and output stage | 300 ps at SS | 263.0 ps |
-| Receive window margin, every lane, SS and FF | 260 ps stable either side | at least 137.3 ps |
-| Transmit pin skew, every lane, SS and FF | within 100 ps | at most 32.3 ps |
+| core_clk and tx_clk trees over every sink, SS and FF | skew 80 ps, insertion 350 ps | core_clk 54.5 ps and 294.7 ps at SS, 77.1 ps and 231.5 ps at FF; tx_clk 28.7 and 140.4, 20.6 and 93.5 (`runs/lane_table.rst`) |
+| Transmit sub-tree and output stage | 300 ps at SS | 256.7 ps |
+| Receive window margin, every lane, SS and FF | 260 ps stable either side | at least 137.6 ps |
+| Transmit pin skew, every lane, SS and FF | within 100 ps | at most 31.4 ps |
 | Lane cells | the same cells on every pin of a lane | pass, 8 lane groups |
 | SLVT share | at most 32% | 7.7% |
 | Uplink rate, downlink burst rate, playout latency | 367 M/s, 1,340 M/s, 7 cycles | 469.6, 2,195.1, 6 |
+| Coverage | 90% of lines and branches | 99.8% and 99.06% |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 27 of 30 and 19 of 20, survivors 11, 17, 19 and 110 (`runs/mutants.rst`) |
 | Directed runs | each passes, and fails with its mend out | 15 of 15, 15 of 15 caught |
 | Four-state reset runs and scan flush | own checks | pass |
-| Hand-off views against the layout | Liberty within 1 ps | func views pass (worst 0.43 ps); shift views FAIL, 6 arcs up to 11.64 ps (Open) |
+| Hand-off views against the layout | abstract matches, Liberty within 1 ps | every timed and combinational arc, 0.16 ps worst on 1,564 (func) and 0.02 ps on 1,588 (shift) arcs; block within 0.43 ps of sign-off's timer; 10 damaged views caught |
+| Reference registers of the constraint copies | equal to the run's | 36 of 36 |
+| Abstract against release 1.1.1's | outline and pins equal | equal, 346 pins |
 
 Releases 1.0 to 1.3:
 
@@ -274,24 +285,34 @@ Closed in release 1.2:
   with the nine damaged views caught and the record matched.
 - The design review table marks R18 to R27 with the run or test that covers each.
 
+Closed in release 1.4:
+
+- The four defects at the ports and in the classifier (findings R33 to R36), each with directed runs
+  that pass and fail with the mend taken out, in CI.
+- The 1.3 sequence clear in `rtl/`, and `tb/` equal to the locked testbench (`signoff lock`).
+- The reorder SRAM clock branch placed by query, and the clock figures over every sink on the sign-off
+  parasitics, within 80 ps and 350 ps at SS and FF (R37).
+- The combinational arcs from the reset ports in the timing views, written and checked from the block's
+  own timing (R38).
+- Sign-off from a clean checkout with every own check passing (run signoff-12), and the release run
+  (run release-07).
+- The interface specification and the integration notes give the port cases that they left open: the
+  strobe spacing, the lanes after `core_rst_n`, the strobes after either reset, the write queue, the
+  uplink packet's opening, register bits outside the fields and the rest.
+
 Open in release 1.4:
 
-- The hand-off check fails on the shift views: the early arcs of `ul_axis_tvalid`, `dl_axis_tready` and
-  `reg_ack` read up to 11.64 ps (SS) and 7.09 ps (FF) below the block in the chip session. These are the
-  ports gated with the core reset, which in shift mode reaches them from `core_rst_n` through the test-mode
-  bypass. The cause in the views is not yet found. `make signoff` stopped at this check, so the damaged-view
-  cases, the reference registers against the full run, the runs at 941.2 and 870 ps and the window sweeps
-  at those periods were not run on this layout.
-- The views in `views/` and `constraints/reference_registers.tsv` come from this layout, the registers
-  from a sign-off run of the constraint groups only (refs-01); `make reference-check` against signoff-11
-  was not reached.
-- No release run (`make release`) has been made of 1.4, and `runs/release_1_2.rst` style record of the
-  new layout is not written beyond the commit messages.
-- The interface specification and integration notes do not yet carry the cases of the ports that they
-  leave open (strobe spacing, lane idle after `core_rst_n`, queue wording and the rest), apart from the
-  sentences on `tx_fclk` in reset and on the class sample.
-- The paths from the transmit reset synchroniser through the pin gates are a false path, asserted in the
-  directed transmit reset runs; the ports gated with the core reset are timed.
+- core_clk skew at FF is 77.1 ps over every sink, 2.9 ps under the 80 ps limit. The latest sink at both
+  corners is a reorder SRAM clock pin, so the branch is now late rather than early. TT is not measured.
+- The transmit output stage reads 256.7 ps at SS (233.0 in 1.2), because every pin gained the reset gate,
+  within the 300 ps budget.
+- The paths from the transmit reset synchroniser through the pin gates are a false path, held by an
+  assertion in the directed transmit reset runs. The ports gated with the core reset are timed.
+- Transmit lanes can send for up to 12 tx_clk cycles after `core_rst_n` falls, as the interface
+  specification states.
+- Not run on this layout: the lane table through the views at a chip top (`make chip-lane-check`), the
+  power at 941.2 ps (`make power-periods`), and the answers to the mutant survivors 11 and 17, which are
+  changes that earlier draws answered (`runs/mutants.rst`).
 
 Open in release 1.3:
 
@@ -334,8 +355,7 @@ Open and listed in release 1.2 (carried by 1.3, whose layout changes none of the
   those families.
 - `make stress-check-cases` has three new cases that fill the 4-entry FIFO at both periods, because the
   1.1 cases no longer filled it at 800 ps (`runs/stress_800.rst`).
-- `dl_axis_tready` stays high with one parser entry free when no beat is taken, which the interface
-  specification does not state in those words. `make classify-check` always releases the old lock before
+- `make classify-check` always releases the old lock before
   the strobe, so it does not classify against a lock that changes in the strobe cycle without a release.
 
 Carried from 1.1.1, unchanged by 1.2:
