@@ -160,9 +160,9 @@ sign-off chooses for each clock, mode and corner. The chip's copies in ``views/c
 self-contained file a mode and corner (``sennar_fhp_func_SS.sdc`` to ``sennar_fhp_shift_FF.sdc``), name
 the registers chosen in run refs-01 on the layout of release 1.4 (``constraints/reference_registers.tsv``),
 and ``make reference-check`` finds them equal to the choice of run signoff-12 (36 rows, 0 differ). The
-chip reads the file of the corner that it times. The copies' port slacks in sign-off's timer were last
-compared on release 1.3, where all 1,656 equalled those of run signoff-10 (``make
-eco-handoff-sdc-check``, ``runs/handoff_constraints.rst``). The router's timer takes an output delay's
+chip reads the file of the corner that it times. In sign-off's timer with the hand-off parasitics, the
+copies give all 1,656 port slacks of run signoff-12 within 1 ps (``make handoff-sdc-check``, run
+sdc-check-03, ``runs/handoff_constraints.rst``). The router's timer takes an output delay's
 reference register as a capturing clock, and on release 1.1.1 it read the MAC and scan outputs up to
 38.4 ps worse (run sdc-check-01). In shift, the scan enable holds the test enable of every clock gate
 high. The chip's timer must pass the clock through such a gate, as sign-off's libraries let it do,

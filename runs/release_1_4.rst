@@ -108,7 +108,8 @@ route checks and their cases, SLVT share (7.7%), clock trees, lane table, lane c
 and scan flush, hold classes, hand-off checks and cases, the abstract against 1.1.1's, the reference
 registers against the run (36 rows, 0 differ), the twelve runs at 941.2 and 870 ps (24 of 24) and the
 window sweeps at the three periods. The recorded figures equal signoff-11's, so ``runs/signoff.csv`` did
-not change.
+not change. Afterwards, in the same checkout, ``make handoff-sdc-check`` found the
+chip's constraint copies giving all 1,656 port slacks of the run within 1 ps (run sdc-check-03).
 
 =============================================  ======================  ======================
 Figure                                         Release 1.2 and 1.3     Release 1.4

@@ -98,3 +98,5 @@ signoff-11,238c7a0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--r
 signoff-12,7b4e0c8,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 59 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, IR 0.91% VDD and 1.24% VSS, layout final.def 0a3ba2a270c8 as signoff-11, recorded figures equal to runs/signoff.csv; every own check passed, the hand-off checks with the combinational arcs (Liberty within 0.16 ps func, 0.02 ps shift; 10 damaged views caught) and the clock trees and lane table on the run's parasitics: core_clk 54.5/294.7 ps SS, 77.1/231.5 FF; tx_clk 28.7/140.4, 20.6/93.5; output stage 256.7; receive margin at least 137.6, transmit skew at most 31.4 (record: Release 1.4)"
 ci-18,b6228e0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 16.5 minutes, beside the release run"
 release-07,b6228e0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 51 minutes: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11 (ten damaged views and the sequence clear reverted), record 19 of 19; release 1.4 (record: Release 1.4)"
+sdc-check-03,7b4e0c8,handoff,,,,,,,,"make handoff-sdc-check in the signoff-12 checkout, 13 minutes: the chip's constraint copies in sign-off's timer with the hand-off parasitics against sign-off run signoff-12, 1656 port slacks of MAC, symbol-time and scan ports at SS and FF in both modes: PASS, 0 differ by more than 1 ps, 0 missing"
+ci-19,dc775f1,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 14.3 minutes"

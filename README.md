@@ -96,6 +96,7 @@ it, clock and lane figures on that run's parasitics.
 | Four-state reset runs and scan flush | own checks | pass |
 | Hand-off views against the layout | abstract matches, Liberty within 1 ps | every timed and combinational arc, 0.16 ps worst on 1,564 (func) and 0.02 ps on 1,588 (shift) arcs; block within 0.43 ps of sign-off's timer; 10 damaged views caught |
 | Reference registers of the constraint copies | equal to the run's | 36 of 36 |
+| Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | all 1,656 equal (`make handoff-sdc-check`, run sdc-check-03) |
 | Abstract against release 1.1.1's | outline and pins equal | equal, 346 pins |
 
 Releases 1.0 to 1.3:
