@@ -121,9 +121,10 @@ proc transmit_figures {lane} {
     set ports [get_ports "tx_d${lane}[*] tx_frm$lane"]
     set figures {}
     foreach min_max {max min} {
-        foreach end [find_timing_paths -to $ports -path_delay $min_max -group_path_count 1000 -endpoint_path_count 8] {
-            # The paths from the transmit reset through the pin gates are false and carry no check.
-            if {[$end target_clk] eq "NULL"} {
+        foreach end [find_timing_paths -to $ports -path_delay $min_max -group_path_count 1000 -endpoint_path_count 64] {
+            # The paths from the transmit reset through the pin gates carry no lane data. The block's
+            # constraints make them false, and through the views they start at the tx_rst_n port.
+            if {[$end target_clk] eq "NULL" || [get_property [get_property $end startpoint] is_port]} {
                 continue
             }
             set data [ps [$end data_arrival_time]]

@@ -24,6 +24,15 @@ if {$arcs_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# TRANSMIT RESET GATES
+# The block's constraints make the path from the transmit reset synchroniser through each pin gate false, so a
+# view's clock-to-output arcs of the transmit pins come from the output flops alone. Only the block session
+# holds these flops.
+set tx_reset_flops [get_cells -quiet u_tx_reset_sync.sync_q*]
+if {[llength $tx_reset_flops]} {
+    set_false_path -from $tx_reset_flops -to [get_ports {tx_d*[*] tx_frm* tx_fclk*}]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
