@@ -350,7 +350,7 @@ to the layout, since none had been built.
 Release 1.4
 -----------
 
-Release 1.4 mends defects of release 1.3 that were each shown in the simulator with legal input, and two
+Release 1.4 mends defects of release 1.3 that were each shown in the simulator with legal input, and three
 places where the flow or its checks did not hold to the requirements. Each has a directed run or an own
 check that fails without the fix.
 
@@ -393,3 +393,8 @@ check that fails without the fix.
      - serious
      - Clock-to-output arcs count only paths from a register, and each combinational arc is written and checked from the block's own timing.
      - Covered. ``make handoff-check`` compares every combinational arc, and the damaged view ``through_raised`` fails it (``make handoff-check-cases``, and a release fault).
+   * - R39
+     - The views' late rising arcs of every transmit pin held the path from the transmit reset synchroniser through the pin gate, 528 ps at SS, which the block's constraints make false. A chip timing the lanes through the views would read the transmit skew 350 ps above the block.
+     - serious
+     - The sweep constraints that write the views carry the block's false path, so the arcs come from the output flops alone.
+     - Covered. ``make chip-lane-check`` found it (run chip-lane-05) and reads 9.9 to 17.4 ps above the block after the fix (chip-lane-06), which stays listed as the known lack of common-path credit in a view.

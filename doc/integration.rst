@@ -2,11 +2,11 @@ Sennar-FHP integration notes
 ============================
 
 Sennar-FHP is one flat ASAP7 block, ``sennar_fhp``, with ten SRAM macros and 50,130 cells after
-synthesis in release 1.4 (run signoff-12). It runs core_clk at up to 1.25 GHz, and its outline is given
+synthesis in release 1.4 (run signoff-13). It runs core_clk at up to 1.25 GHz, and its outline is given
 under Physical. These notes give what the SoC top must provide and what it can rely on. Ports and
 registers are in the interface specification, and the floorplan and clocking in the plan. Figures name
-the run that made them (``runs/runs.csv``). Release 1.4 is signed off by run signoff-12, ``make signoff``
-on commit 7b4e0c8 with the layout whose final DEF has sha256 0a3ba2a270c8. It passed on 30 groups with
+the run that made them (``runs/runs.csv``). Release 1.4 is signed off by run signoff-13, ``make signoff``
+on commit 218a7c0 with the layout whose final DEF has sha256 0a3ba2a270c8. It passed on 30 groups with
 8.6 ps of setup slack and 12.6 ps of hold slack, and every own check of the block passed.
 
 Changes in release 1.4
@@ -43,7 +43,7 @@ Views
 
 The views of release 1.4 are committed in ``views/``, and ``make handoff`` writes them again from the
 routed layout in ``build/route`` to ``build/handoff`` after ``make route``. Sign-off compares the committed
-views and constraint copies with the built ones, and found every one equal in run signoff-12. Each view
+views and constraint copies with the built ones, and found every one equal in run signoff-13. Each view
 opens with the sha256 of the final DEF that it was written from.
 
 .. list-table::
@@ -85,16 +85,21 @@ constraints bound every path from a reset port (section Port budgets).
 The views define no generated clocks, so the chip creates ``tx_fclk0`` to ``tx_fclk3`` on the block's
 output pins from ``tx_clk``, as the block's constraints do. A view has no common clock path, so the chip
 reads the transmit pin skew above the block's own figure, whose derates stop at the branch of the
-``tx_clk`` tree. The chip lane check (``runs/chip_lane_check.rst``) has not been run on release 1.4. On
-the views of release 1.2 (run chip-lane-03) it read the transmit skew 10.3 to 16.7 ps above the block's
-figure and the receive figures of lanes 1 to 3 within 0.6 ps. In that release lane 0's clock pin drove
-8.4 fF of wire to the first buffer of its tree, which a view gives as a lumped load, so the chip read that
-lane's falling-edge hold up to 2.5 ps below the block's figure.
+``tx_clk`` tree. The chip lane check (``runs/chip_lane_check.rst``, run chip-lane-06) reads the transmit
+skew 9.9 to 17.4 ps above the block's figure through the release 1.4 views, and the receive figures of
+lanes 1 and 3 within 2 ps. Lane 0's receive figures read up to 2.4 ps and lane 2's up to 4.4 ps below
+the block's. In release 1.2 the cause for lane 0 was the wire from its clock pin to the first buffer of its
+tree, which a view gives as a lumped load. The cause for lane 2 in release 1.4 has not been traced.
+
+The views' clock-to-output arcs of the transmit pins and forwarded clocks come from the output flops
+alone. The path from the transmit reset synchroniser through each pin gate is false in the block's
+constraints, because the synchroniser releases only at an edge where both flops of a pin hold the same
+level, and the views leave it out as well.
 
 ``make handoff-check`` holds the abstract to the routed DEF (outline, pin shapes, supply pins on M9, no
 obstruction on a reserved M7 track) and every arc of each timing model, timed in a chip top, to the
 block's own timing of the same corner within 1 ps (``runs/handoff_views.rst``). It also holds the block's
-own timing in the router's timer to that of sign-off's timer. Run signoff-12 gives:
+own timing in the router's timer to that of sign-off's timer. Run signoff-13 gives:
 
 ==========================================  =====  ======  =====  ===============
 Comparison                                  Mode   Corner  Arcs   Worst (ps)
@@ -128,7 +133,7 @@ The clocks are asynchronous to each other, and every crossing inside the block i
 
 The trees of core_clk and tx_clk are held to 80 ps of skew and 350 ps of insertion at SS and FF, over
 every sink (register clock pins of both edges, the ten SRAM clock pins and the lane pin flops), on
-sign-off's parasitics (``make clock-check``). TT is not measured by that check. Run signoff-12 gives:
+sign-off's parasitics (``make clock-check``). TT is not measured by that check. Run signoff-13 gives:
 
 ========  ======  =========  ==============
 Clock     Corner  Skew (ps)  Insertion (ps)
@@ -140,7 +145,7 @@ tx_clk    FF      20.6       93.5
 ========  ======  =========  ==============
 
 The insertion that the chip sees at the registers behind the ports is their mean clock arrival, which
-run signoff-12 gives per corner (figures ``clock_arrival_*``, the same in both modes):
+run signoff-13 gives per corner (figures ``clock_arrival_*``, the same in both modes):
 
 ========  ========  ========  ========
 Clock     SS (ps)   TT (ps)   FF (ps)
@@ -159,7 +164,7 @@ The block's constraints count the MAC, symbol-time and scan budgets from a regis
 sign-off chooses for each clock, mode and corner. The chip's copies in ``views/constraints``, one
 self-contained file a mode and corner (``sennar_fhp_func_SS.sdc`` to ``sennar_fhp_shift_FF.sdc``), name
 the registers chosen in run refs-01 on the layout of release 1.4 (``constraints/reference_registers.tsv``),
-and ``make reference-check`` finds them equal to the choice of run signoff-12 (36 rows, 0 differ). The
+and ``make reference-check`` finds them equal to the choice of run signoff-13 (36 rows, 0 differ). The
 chip reads the file of the corner that it times. In sign-off's timer with the hand-off parasitics, the
 copies give all 1,656 port slacks of run signoff-12 within 1 ps (``make handoff-sdc-check``, run
 sdc-check-03, ``runs/handoff_constraints.rst``). The router's timer takes an output delay's
@@ -172,7 +177,7 @@ ports, go untimed.
 ``tx_fclk0`` to ``tx_fclk3`` are forwarded by the block. Each leaves a pair of output flops on ``tx_clk``
 through an XOR and the transmit reset gate, like the lane's data pins. The path from the ``tx_clk`` port
 through the tree and the output stage must stay within 300 ps at SS, and takes 249.4 to 256.7 ps over the
-four lanes in run signoff-12 (``make clock-check``). The chip routes each lane's six wires as a matched
+four lanes in run signoff-13 (``make clock-check``). The chip routes each lane's six wires as a matched
 group and creates each forwarded clock as a generated clock of ``tx_clk`` on its pin.
 
 Symbol registers
@@ -189,7 +194,7 @@ Register                    1.0625 GHz      1.25 GHz
 ``SYMBOL_LEN``              37907 (reset)   44596
 ==========================  ==============  ============
 
-The 1.25 GHz values run in sign-off's bench (``test=fullsize`` at 800 ps, run signoff-12).
+The 1.25 GHz values run in sign-off's bench (``test=fullsize`` at 800 ps, run signoff-13).
 
 Resets
 ------
@@ -256,7 +261,7 @@ parasitics.
 Lane hand-off table
 -------------------
 
-Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-12 extracted and
+Each lane against its budget at SS and FF, on the parasitics that sign-off run signoff-13 extracted and
 judged, each corner in a session of its own (``make lane-table``, whose method and earlier tables are in
 ``runs/lane_table.rst``). Slack, skew and margin are in ps. The receive columns are the capture flops'
 setup and hold slack against the 260 ps window on each ``rx_fclk`` edge, and the transmit columns the
@@ -281,7 +286,7 @@ Hold margin for flat timing
 The chip times this block flat, where hold inside a block reads a few picoseconds worse than alone. The
 block's routing ends with a repair of hold to 10 ps over its constraints in both modes, on extracted
 wires. The margin that flat timing at the top may use up inside the block is the worst hold slack of
-each path class at FF in sign-off run signoff-12 (``scripts/hold_classes.py`` on its timing tables).
+each path class at FF in sign-off run signoff-13 (``scripts/hold_classes.py`` on its timing tables).
 Every class is worst at FF, except the lane stages in func, which keep 62.3 ps at SS. The floor for flat
 timing is +5 ps.
 
@@ -308,7 +313,7 @@ flush of every chain is simulated on the placed netlist (``make gls``).
 Physical
 --------
 
-* The outline and every pin shape are those of release 1.1.1 (``make lef-compare`` in run signoff-12), as
+* The outline and every pin shape are those of release 1.1.1 (``make lef-compare`` in run signoff-13), as
   in releases 1.2 and 1.3, so a top built for them takes the abstract unchanged. The die is 274.32 um a
   side, with the core at 2.16 um from each edge (plan, section Floorplan). Release 1.0 was 280.8 um a
   side, and every pin has since kept its edge, layer and place in the order along the edge while its
@@ -321,7 +326,7 @@ Physical
 * Pins are on M4 on the west and east edges and on M5 on the north edge.
 * At 1.25 GHz the block's static IR drop is 1.24% on VSS and 0.91% on VDD of the 3% allowed to a rail,
   fed over its M9 pins, at 76.56 mW on the workload, 5.64 mW of it in the clock network (run
-  signoff-12). The top's grid may take the rest, 1.76% on VSS and 2.09% on VDD. The SRAM power in these
+  signoff-13). The top's grid may take the rest, 1.76% on VSS and 2.09% on VDD. The SRAM power in these
   figures is 3 mW for each 2048x39 macro and 1.5 mW for each 256x64 macro, and the SRAM views are
   abstract, so they are estimates.
 
@@ -329,7 +334,7 @@ Spare cells
 -----------
 
 71 spare groups are spread over the standard-cell area for metal-only changes, about 0.5% of the cell
-area (run signoff-12). Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
+area (run signoff-13). Each group holds a NAND2x1, a NOR2x1, two INVx2, a BUFx2 and an SDFHx1, with every input, the
 flop's clock included, on the group's own TIELOx1. They are named ``spare_g<N>_nand2``, ``_nor2``,
 ``_inv0``, ``_inv1``, ``_buf``, ``_flop`` and ``_tie``, and the tie net ``spare_g<N>_low``, so a change
 finds them with ``get_cells spare_g*``. The gates are marked dont_touch and the flop is not, because a

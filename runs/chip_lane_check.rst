@@ -28,6 +28,33 @@ reconvergence credit taken off. ``scripts/chip_lane_check.py`` compares the 80 f
 10 columns) with the committed table at its printed precision and ends with a ``PASS:`` or ``FAIL:`` line.
 It exits with 1 on a difference over 2.0 ps, a missing row or column, or a file that it cannot parse.
 
+Run on the release 1.4 views
+----------------------------
+
+On the views of run signoff-12 (layout 0a3ba2a270c8) the check read transmit skew on the rising edge 347.7
+to 355.6 ps above the block's table at SS and 180.9 to 188.6 ps at FF (run chip-lane-05). The late rising
+arcs of every transmit data, frame and ``tx_fclk`` pin were 528 ps at SS, the path from the transmit reset
+synchroniser through the new pin gate. The block's constraints make that path false, and stop tx_clk there
+as a clock, but the port sweep that writes the views did not carry the exception. The Liberty check of
+``make handoff-check`` reads the same sweep constraints in both of its sessions, so it agreed with the views.
+
+The sweep constraints now carry the false path, and the check skips paths that start at an input port,
+which are the resets' combinational arcs. On the rebuilt views (run chip-lane-06):
+
+::
+
+    0     SS      Tx skew rise   45.9   29.5       +16.4       fail
+    0     SS      Tx skew fall   48.8   31.4       +17.4       fail
+    2     SS      Rx hold fall   154.6  159.0      -4.4        fail
+    0     FF      Rx hold fall   192.2  194.6      -2.4        fail
+    3     FF      Tx skew rise   26.4   16.5       +9.9        fail
+    FAIL: 38 of 80 figures differ by more than 2.0 ps (worst +17.4 ps, lane 0 at SS, Tx skew fall)
+
+The transmit skew reads 9.9 to 17.4 ps above the block, as in release 1.2, because a view has no common
+clock path on which to take the derates off. Receive lane 0 reads up to 2.4 ps and lane 2 up to 4.4 ps
+below the block, and lanes 1 and 3 agree within 2 ps. The cause for lane 2 has not been traced. The
+check stays failing and listed.
+
 Run on the release 1.1 views
 ----------------------------
 

@@ -11,8 +11,10 @@ block's own timing, counted from the driver's input, and counts a clock-to-outpu
 register. ``make handoff-check`` compares every such arc, and a tenth damaged view (``through_raised``, the
 early arc from ``core_rst_n`` to ``ul_axis_tvalid`` 3 ps later) must fail it. In run signoff-12 every
 timed and combinational arc lay within 0.16 ps (func, 1,564 arcs) and 0.02 ps (shift, 1,588 arcs) of the
-block, and the block in the router's timer within 0.43 ps of sign-off's. Cause and fix are in the record
-of release 1.4. The sections below describe the views of release 1.1.1, on which the form of the check is
+block, and the block in the router's timer within 0.43 ps of sign-off's (the same in signoff-13). The
+sweep constraints also carry the block's false path from the transmit reset synchroniser through the pin
+gates, so the transmit pins' clock-to-output arcs come from the output flops alone. Cause and fix are in
+the record of release 1.4. The sections below describe the views of release 1.1.1, on which the form of the check is
 built.
 
 Release 1.1.1 views

@@ -4,7 +4,7 @@ Lane hand-off table
 Made by ``scripts/lane_table.tcl`` (``make lane-table`` in ``make signoff``) on the routed layout of
 release 1.4 (final.def sha256 0a3ba2a270c8), with the parasitics that sign-off run signoff-12 extracted
 and judged (``SS.spef`` and ``FF.spef`` of its ``parasitics`` folder), each corner timed in a session of
-its own. Slack and skew are in ps.
+its own. Run signoff-13 gave the same tables. Slack and skew are in ps.
 
 The receive budget is data stable 260 ps either side of each ``rx_fclk<i>`` edge at the pins. The four
 receive columns are the setup and hold slack of the capture flops against that window, on the rising and

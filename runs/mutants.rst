@@ -373,7 +373,7 @@ table above already answers, and the first stage of a receive reset synchroniser
 Draw of release 1.4
 ~~~~~~~~~~~~~~~~~~~
 
-The mutants group of run signoff-12 (release 1.4, commit 7b4e0c8) caught 27 of 30 (90.0%) and 19 of 20
+The mutants group of runs signoff-12 and signoff-13 (release 1.4) caught 27 of 30 (90.0%) and 19 of 20
 in control logic (95.0%). The RTL changed, so the draw changed too. Its survivors are the changes of the
 8e2f10d draw under new numbers:
 

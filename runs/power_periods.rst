@@ -6,6 +6,25 @@ The block is signed off with core_clk at 800 ps, and release 1.2 must also give 
 constraints, so we time the layout ourselves at both periods with activity from our own runs of the
 workload.
 
+Release 1.4
+-----------
+
+Run power-periods-03 is the same target in the checkout of sign-off run signoff-12 (layout
+0a3ba2a270c8), on that run's TT parasitics:
+
+::
+
+    ===========  =========  =========  ========  ========  ===========  ============  ========  =========  =================  =================
+    core_clk ps  activity   length us  total mW  clock mW  clock share  registers mW  comb. mW  macros mW  sign-off total mW  sign-off clock mW
+    ===========  =========  =========  ========  ========  ===========  ============  ========  =========  =================  =================
+    941.2        measured   26.78      70.19     5.04      7.2 %        7.12          1.14      56.89
+    800.0        measured   26.75      76.77     5.68      7.4 %        8.01          1.14      61.93      76.56              5.64
+    800.0        whole run  28.64      76.53     5.64      7.4 %        7.88          1.08      61.93      76.56              5.64
+    ===========  =========  =========  ========  ========  ===========  ============  ========  =========  =================  =================
+
+Our whole run at 800 ps reads 76.53 mW against sign-off's 76.56, and 70.19 mW at 941.2 ps, 0.46 mW under
+release 1.2's 70.65.
+
 Release 1.2
 -----------
 

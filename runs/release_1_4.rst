@@ -4,8 +4,9 @@ Release 1.4
 Release 1.4 lays the block out again from the RTL of release 1.3, with four defects at the ports and in
 the downlink classifier mended, the reorder SRAM clock branch placed by query, and the clock figures taken
 over every sink. The outline, pins and pin order are those of release 1.1.1. Its sign-off is run
-signoff-12, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7b4e0c8, and its
-release run is release-07 (below).
+signoff-13, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 218a7c0, and its
+release run is release-08 on the same commit (below). Runs signoff-12 and release-07 passed on the same
+layout with views that still held the transmit reset path (section Transmit arcs of the views).
 
 Defects and their mends
 -----------------------
@@ -37,7 +38,7 @@ The reorder SRAM clock branch is placed by query: the root, the rows, the channe
 and the logic, and the macros' clock pins give each buffer's place, and a place off the rows or inside a
 hard blockage stops the stage. The receive pins get three hold buffers each at placement, because repair
 had padded lane 2 unevenly. The layout repeats exactly from a clean checkout (final.def sha256
-0a3ba2a270c8 in signoff-11, signoff-12 and release-07).
+0a3ba2a270c8 in signoff-11 to signoff-13 and release-07 and release-08).
 
 .. image:: sram_clock_branch.png
 
@@ -46,7 +47,7 @@ Clock figures over every sink
 
 ``make clock-check`` now takes every sink of core_clk and tx_clk: register clock pins of both edges, the
 ten SRAM clock pins and the lane pin flops. ``make signoff`` runs it on the parasitics of its own sign-off
-run. From signoff-12:
+run. From signoff-12, and the same in signoff-13:
 
 ::
 
@@ -89,27 +90,41 @@ the check, in ``make handoff-check-cases`` and as a release fault.
     PASS: 1564 arcs of 340 pins within 1.0 ps of the block's timing (worst 0.15 ps)
     hand-off checks: both clean views pass and 10 damaged views fail
 
+Transmit arcs of the views
+--------------------------
+
+After signoff-12, the lane table timed at a chip top through the views (``make chip-lane-check``, run
+chip-lane-05) read transmit skew on the rising edge 350 ps above the block at SS. The views' late rising
+arcs of the transmit pins were 528 ps at SS: the path from the transmit reset synchroniser through the pin
+gate, which the block's constraints make false and where they stop tx_clk as a clock. The port sweep did not
+carry that exception, and the Liberty check reads the same sweep constraints in both sessions, so it passed.
+The sweep constraints now carry it. The late rising arc of ``tx_d0[0]`` is 214 ps at SS, and through the
+views the transmit skew reads 9.9 to 17.4 ps above the block, the known effect of a view without common-path
+credit (run chip-lane-06, ``runs/chip_lane_check.rst``).
+
 Sign-off
 --------
 
-Run signoff-12 (summary lines of the sign-off log):
+Run signoff-13 (summary lines of the sign-off log):
 
 ::
 
-    PASS  slack        42 of 42 items passed, 566 s
-    PASS  clocks       40 of 40 items passed, 1168 s
-    PASS  drc          3 of 3 items passed, 1499 s
-    PASS  mutants      2 of 2 items passed, 1565 s
-    PASS  faults       1 of 1 items passed, 109 s
+    PASS  slack        42 of 42 items passed, 693 s
+    PASS  clocks       40 of 40 items passed, 1579 s
+    PASS  drc          3 of 3 items passed, 1811 s
+    PASS  mutants      2 of 2 items passed, 1886 s
+    PASS  faults       1 of 1 items passed, 114 s
     SIGNOFF PASS sennar_fhp: 30 passed; not applicable: frozen, antenna, levels, record
 
 Every own check of ``make signoff`` that follows passed: period, directed runs and cases, placement and
 route checks and their cases, SLVT share (7.7%), clock trees, lane table, lane cells, four-state reset runs
 and scan flush, hold classes, hand-off checks and cases, the abstract against 1.1.1's, the reference
 registers against the run (36 rows, 0 differ), the twelve runs at 941.2 and 870 ps (24 of 24) and the
-window sweeps at the three periods. The recorded figures equal signoff-11's, so ``runs/signoff.csv`` did
-not change. Afterwards, in the same checkout, ``make handoff-sdc-check`` found the
-chip's constraint copies giving all 1,656 port slacks of the run within 1 ps (run sdc-check-03).
+window sweeps at the three periods. It took 58 minutes. Every figure below is the same in signoff-12, and
+the recorded figures equal signoff-11's, so ``runs/signoff.csv`` did not change. In the checkout of
+signoff-12, ``make handoff-sdc-check`` found the chip's constraint copies giving all 1,656 port slacks of
+the run within 1 ps (run sdc-check-03), and ``make power-periods`` read 70.2 mW at 941.2 ps (run
+power-periods-03, ``runs/power_periods.rst``).
 
 =============================================  ======================  ======================
 Figure                                         Release 1.2 and 1.3     Release 1.4
@@ -134,28 +149,26 @@ Mutants caught, all and control                27 of 30, 19 of 20      27 of 30,
 Release run
 -----------
 
-Run release-07 is ``make release`` from a clean checkout of commit b6228e0, which differs from 7b4e0c8 in
-documents only.
-
-It rebuilt the same layout (final.def sha256 0a3ba2a270c8) and views, ran the hand-off check, then
-``signoff run signoff/sennar_fhp.toml --release``, in 51 minutes:
+Run release-08 is ``make release`` from a clean checkout of commit 218a7c0, beside signoff-13. It rebuilt
+the same layout (final.def sha256 0a3ba2a270c8) and views, ran the hand-off check, then ``signoff run
+signoff/sennar_fhp.toml --release``, in 50 minutes:
 
 ::
 
     PASS  rebuilt      12 of 12 items passed, 3 s
-    PASS  faults       11 of 11 items passed, 136 s
+    PASS  faults       11 of 11 items passed, 131 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS sennar_fhp: 31 passed; not applicable: frozen, antenna, levels
 
-The eleven faults are the ten damaged views and the sequence clear reverted. CI passed on the same commit
-in 16.5 minutes (run ci-18).
+The eleven faults are the ten damaged views and the sequence clear reverted. Run release-07 had passed the
+same way on b6228e0, with the views before the transmit exception.
 
 Not checked
 -----------
 
-* The lane table through the views at a chip top (``make chip-lane-check``) was not run on 1.4. Release
-  1.2 read transmit skew 10.3 to 16.7 ps above the block there.
-* Power at 941.2 ps (``make power-periods``) was not run on this layout.
+* The lane table through the views at a chip top (``make chip-lane-check``, run chip-lane-06) fails its
+  2.0 ps bound: transmit skew 9.9 to 17.4 ps above the block, as in 1.2, and receive lanes 0 and 2 up to
+  2.4 and 4.4 ps below. The cause for lane 2 has not been traced.
 * The SRAMs have typical, abstract views only, so paths through them, power and IR drop are estimates.
   DRC ran on 157 of 784 windows.
 * Survivors 11 and 17 of the mutant draw are changes that earlier draws answered (``runs/mutants.rst``).

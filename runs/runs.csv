@@ -97,6 +97,11 @@ ci-17,238c7a0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS, w
 signoff-11,238c7a0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, about 42 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, layout final.def 0a3ba2a270c8; own checks passed up to the hand-off check, which failed on the shift views (6 early arcs of ul_axis_tvalid, dl_axis_tready and reg_ack up to 11.64 ps below the block, the combinational path from core_rst_n taken as a clock-to-output arc and the writer's own arc for it); the checks after it did not run; clock figures by the layout extraction"
 signoff-12,7b4e0c8,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 59 minutes: SIGNOFF PASS, 30 groups, 76.6 mW, IR 0.91% VDD and 1.24% VSS, layout final.def 0a3ba2a270c8 as signoff-11, recorded figures equal to runs/signoff.csv; every own check passed, the hand-off checks with the combinational arcs (Liberty within 0.16 ps func, 0.02 ps shift; 10 damaged views caught) and the clock trees and lane table on the run's parasitics: core_clk 54.5/294.7 ps SS, 77.1/231.5 FF; tx_clk 28.7/140.4, 20.6/93.5; output stage 256.7; receive margin at least 137.6, transmit skew at most 31.4 (record: Release 1.4)"
 ci-18,b6228e0,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 16.5 minutes, beside the release run"
-release-07,b6228e0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 51 minutes: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11 (ten damaged views and the sequence clear reverted), record 19 of 19; release 1.4 (record: Release 1.4)"
+release-07,b6228e0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 51 minutes: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11 (ten damaged views and the sequence clear reverted), record 19 of 19; views before the transmit reset exception, replaced by release-08 (record: Release 1.4)"
 sdc-check-03,7b4e0c8,handoff,,,,,,,,"make handoff-sdc-check in the signoff-12 checkout, 13 minutes: the chip's constraint copies in sign-off's timer with the hand-off parasitics against sign-off run signoff-12, 1656 port slacks of MAC, symbol-time and scan ports at SS and FF in both modes: PASS, 0 differ by more than 1 ps, 0 missing"
 ci-19,dc775f1,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 14.3 minutes"
+power-periods-03,7b4e0c8,power,,,,,,,,"make power-periods POWER_SIGNOFF=build/signoff/sennar_fhp in the signoff-12 checkout (layout 0a3ba2a270c8), TT parasitics of that run, workload gate-level on the routed netlist: 70.19 mW at 941.2 ps (clock 5.04, 7.2%), 76.77 at 800 ps over the measured window, 76.53 over the whole run against sign-off's 76.56 (clock 5.64, 7.4%)"
+chip-lane-05,7b4e0c8,handoff,,,,,,,,"make chip-lane-check CHIP_TABLE=build/route/lane_table.rst on the views of the signoff-12 checkout: FAIL, 38 of 80 figures over 2.0 ps, transmit skew rise 347.7 to 355.6 ps above the block at SS and 180.9 to 188.6 at FF: the views' late rising arcs of the transmit pins (528 ps at SS) held the path from the transmit reset synchroniser through the pin gates, which the block's constraints make false"
+chip-lane-06,010d328,handoff,,,,,,,,"make chip-lane-check against signoff-12's lane table on views with the transmit reset exception (late rising arc of tx_d0[0] 214 ps at SS): FAIL, 38 of 80 figures over 2.0 ps, transmit skew 9.9 to 17.4 ps above the block (no common-path credit in a view, as 1.2), receive lane 0 up to 2.4 ps and lane 2 up to 4.4 ps below, lanes 1 and 3 within 2 ps"
+signoff-13,218a7c0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 58 minutes, beside release-08: SIGNOFF PASS, 30 groups, every own check passed, every figure, clock tree, lane table and hold class equal to signoff-12 (layout 0a3ba2a270c8), views with the transmit reset exception; recorded figures equal to runs/signoff.csv (record: Release 1.4)"
+release-08,218a7c0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 50 minutes, beside signoff-13: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11, record 19 of 19; release 1.4 (record: Release 1.4)"

@@ -27,14 +27,13 @@ The reorder SRAM clock branch is now placed by query and balanced over the chann
 clock-check` takes skew and insertion over every sink of core_clk and tx_clk, the SRAM clock pins and the
 lane pin flops included, on the sign-off run's parasitics. The timing views carry the combinational arcs
 that the gates add, from `core_rst_n` and `tx_rst_n`, written and checked from the block's own timing.
-From a clean checkout of commit 7b4e0c8, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on 30
-groups with every own check passing (run signoff-12, final.def sha256 0a3ba2a270c8), and its recorded
-figures equal those in `runs/signoff.csv`. From a clean checkout of commit b6228e0, which adds only
-documents and records to 7b4e0c8, `make release` gave SIGNOFF PASS on 31 groups, with the committed views
-equal to the rebuilt ones, all eleven planted faults caught (the ten damaged views and the sequence clear
-reverted) and the 19 recorded figures matched (run release-07). The tag v1.4, where tags are kept, is on
-the commit that adds this record, which changes only documents and records after b6228e0. The record of
-the release is `runs/release_1_4.rst`.
+From a clean checkout of commit 218a7c0, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on 30
+groups with every own check passing (run signoff-13, final.def sha256 0a3ba2a270c8), and its recorded
+figures equal those in `runs/signoff.csv`. From another clean checkout of the same commit, `make release`
+gave SIGNOFF PASS on 31 groups, with the committed views equal to the rebuilt ones, all eleven planted
+faults caught (the ten damaged views and the sequence clear reverted) and the 19 recorded figures matched
+(run release-08). The tag v1.4, where tags are kept, is on the commit that adds this record, which changes
+only documents and records after 218a7c0. The record of the release is `runs/release_1_4.rst`.
 
 Release 1.3 (commit eec32b0, tag v1.3 where tags are kept) is a metal-only change of release 1.2. Its ECO
 scripts and patches (`eco/`, `mk/eco*.mk`), its configuration `signoff/sennar_fhp_eco.toml` and its views
@@ -70,7 +69,7 @@ Release 1.0 remains buildable from commit f75237c (tag v1.0 where tags are kept)
 
 ## Targets and results
 
-Release 1.4, from run signoff-12 (clean checkout of 7b4e0c8) and the own checks that `make signoff` ran on
+Release 1.4, from run signoff-13 (clean checkout of 218a7c0) and the own checks that `make signoff` ran on
 it, clock and lane figures on that run's parasitics.
 
 | Target | Limit | Release 1.4 |
@@ -78,7 +77,7 @@ it, clock and lane figures on that run's parasitics.
 | Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack; hold at least +5 ps | setup +8.6 ps, hold +12.6 ps |
 | Hold by path class | at least +5 ps | pass (`make hold-classes`) |
 | DRC, LVS, routing, grid, clocks, electrical, constraints, exceptions | sign-off checks | pass, 30 groups |
-| Power on the workload | | 76.6 mW |
+| Power on the workload | | 76.6 mW at 1.25 GHz (clock 5.64 mW, 7.4%); 70.2 mW at 1.0625 GHz on the same layout and parasitics (clock 5.04 mW, run power-periods-03) |
 | Die area | at most 78,850 um2 | 75,251 um2, the 1.1.1 outline and pins (`make lef-compare`) |
 | Cell area, standard cells | | 11,471 um2 |
 | Static IR drop at the power above | 3% a rail | 0.91% VDD, 1.24% VSS |
@@ -294,9 +293,10 @@ Closed in release 1.4:
 - The reorder SRAM clock branch placed by query, and the clock figures over every sink on the sign-off
   parasitics, within 80 ps and 350 ps at SS and FF (R37).
 - The combinational arcs from the reset ports in the timing views, written and checked from the block's
-  own timing (R38).
-- Sign-off from a clean checkout with every own check passing (run signoff-12), and the release run
-  (run release-07).
+  own timing (R38), and the transmit pins' clock-to-output arcs without the reset synchroniser's false
+  path (R39).
+- Sign-off from a clean checkout with every own check passing (run signoff-13), and the release run
+  (run release-08).
 - The interface specification and the integration notes give the port cases that they left open: the
   strobe spacing, the lanes after `core_rst_n`, the strobes after either reset, the write queue, the
   uplink packet's opening, register bits outside the fields and the rest.
@@ -311,9 +311,11 @@ Open in release 1.4:
   assertion in the directed transmit reset runs. The ports gated with the core reset are timed.
 - Transmit lanes can send for up to 12 tx_clk cycles after `core_rst_n` falls, as the interface
   specification states.
-- Not run on this layout: the lane table through the views at a chip top (`make chip-lane-check`), the
-  power at 941.2 ps (`make power-periods`), and the answers to the mutant survivors 11 and 17, which are
-  changes that earlier draws answered (`runs/mutants.rst`).
+- Through the views at a chip top (`make chip-lane-check`, run chip-lane-06) the transmit skew reads 9.9
+  to 17.4 ps above the block's table, as in 1.2, and receive lanes 0 and 2 up to 2.4 and 4.4 ps below it,
+  over the check's 2.0 ps bound. The cause for lane 2 has not been traced (`runs/chip_lane_check.rst`).
+- The answers to the mutant survivors 11 and 17, changes that earlier draws answered, were not run again
+  on 1.4 (`runs/mutants.rst`).
 
 Open in release 1.3:
 
