@@ -97,6 +97,7 @@ it, clock and lane figures on that run's parasitics.
 | Reference registers of the constraint copies | equal to the run's | 36 of 36 |
 | Constraint copies against sign-off's port slacks, MAC, symbol time and scan, SS and FF, both modes | within 1 ps | all 1,656 equal (`make handoff-sdc-check`, run sdc-check-03) |
 | Abstract against release 1.1.1's | outline and pins equal | equal, 346 pins |
+| Lane table from the views alone, at a chip top | within 2 ps of the block's table | fails: transmit skew 9.9 to 17.4 ps above, receive lanes 0 and 2 up to 2.4 and 4.4 ps below (run chip-lane-06, Open) |
 
 Releases 1.0 to 1.3:
 
