@@ -105,3 +105,4 @@ chip-lane-05,7b4e0c8,handoff,,,,,,,,"make chip-lane-check CHIP_TABLE=build/route
 chip-lane-06,010d328,handoff,,,,,,,,"make chip-lane-check against signoff-12's lane table on views with the transmit reset exception (late rising arc of tx_d0[0] 214 ps at SS): FAIL, 38 of 80 figures over 2.0 ps, transmit skew 9.9 to 17.4 ps above the block (no common-path credit in a view, as 1.2), receive lane 0 up to 2.4 ps and lane 2 up to 4.4 ps below, lanes 1 and 3 within 2 ps"
 signoff-13,218a7c0,final,8.6,0.0,12.6,0,0,,50130,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 58 minutes, beside release-08: SIGNOFF PASS, 30 groups, every own check passed, every figure, clock tree, lane table and hold class equal to signoff-12 (layout 0a3ba2a270c8), views with the transmit reset exception; recorded figures equal to runs/signoff.csv (record: Release 1.4)"
 release-08,218a7c0,final,8.6,0.0,12.6,0,0,,50130,"make release in a clean checkout, 50 minutes, beside signoff-13: route (final.def 0a3ba2a270c8), views and the hand-off check, then signoff run --release: SIGNOFF PASS, 31 groups, rebuilt 12 of 12, faults 11 of 11, record 19 of 19; release 1.4 (record: Release 1.4)"
+ci-20,5135594,ci,,,,,,,,".ci/run in a clean clone with an empty HOME: CI PASS in 13.7 minutes, on the release 1.4 documents"
